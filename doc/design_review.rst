@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. A second review
+followed on the plan as fixed. Every fix below is part of the specification,
+and no requirement was eased. Top bench runs are named by their ``+test=``
+value, and lane bench runs by ``hiu_lane_tb`` and theirs. Checks marked not
+yet run have not been run on the design. The others are part of the benches,
+the RTL and ``scripts/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A context holds ray A (slot 5) when ray B (slot 9) is dispatched to it.
+       B's beats land at steps 84 to 89 and overwrite tmax and the state, so A
+       is compared against B's tmax and returned with B's ray ID and slot.
+       Slot 9 runs twice and slot 5 never returns.
+     - serious
+     - tmax and the state word, which carries the ray ID, go into a pending
+       header per context, which becomes current at step 0. Coefficient words are read
+       only in rows 1 to 75.
+     - ``hiu_lane_tb`` run ``back_to_back``, which reloads each context while
+       it runs and checks every return against the model, slot and ray ID
+       included. ``scripts/check_program.py`` for coefficient reads after row
+       75.
+   * - A DONE slot stays DONE until ``hit_ready`` takes its record, so the hit
+       engine reads it again into the second buffer entry. The record leaves
+       twice, and the second handshake frees the slot while a new ray holds
+       it.
+     - serious
+     - A sixth slot state, SENDING, entered when the state word is read and
+       left on the hit handshake.
+     - ``backpressure``, which holds ``hit_ready`` low for long stretches.
+       Every top run fails on a record for a ray that is not in the block.
+   * - Six aligned lanes share one seven-cycle window. Round-robin grants lane
+       0 a second dispatch while its bit is still set, the second five beats
+       overwrite the first ray, and its slot stays ACTIVE for ever. About four
+       slots leak every 96 cycles, and ``req_ready`` stays low after about
+       12,300 cycles.
+     - serious
+     - At most one dispatch per context in each window, and the lane takes
+       at most five beats per window.
+     - The assertion ``one_dispatch_per_window`` in ``hiu_dispatcher``.
+       ``hiu_lane_tb`` run ``extra_beats``. ``workload``, which like every top
+       run fails when an accepted ray never leaves as a record.
+   * - With context 0 at step 10 and context 1 at step 58, rows 10 and 58
+       each give both FMAs an operation. That is four operations, twelve
+       reads and four writes in one cycle, against two FMAs, six read ports
+       and two write ports.
+     - serious
+     - Rows ``s`` and ``s + 48`` never use the same FMA, seed unit or compare
+       unit, so each context has 96 FMA issues per iteration.
+     - ``scripts/check_program.py``, which fails on a doubly booked unit.
+       Every ``hiu_lane_tb`` run.
+   * - The kit's SRAM model ORs a write into the stored word. A state word
+       with u = 0.5, rewritten by a return with u = 0.25, reads back as
+       u = 1.0, and ``rd_out`` is X while ``ce_in`` is low. Every run fails at
+       the first return.
+     - moderate
+     - The project's own behavioural model of the macro, which overwrites.
+       The wrapper uses ``rd_out`` only in the cycle after a read. Figures
+       that rest on the model or on the typical-only Liberty are estimates.
+     - ``directed`` and ``random`` with slot reuse, on the RTL and on the
+       netlists of both levels.
+   * - The configuration crossed as a toggle. After an even number of ring
+       writes, a core reset alone leaves the synchronized toggle equal to the
+       detector's reset value, so the lanes run on reset values while the ring
+       reads back the written ones. A ring reset alone with the toggle at 1
+       makes a false edge.
+     - serious
+     - A held word with request and acknowledge. The core asks for the
+       configuration when its reset ends, and the ring offers it after every
+       write. After a ring reset the ring reloads from the core's snapshot.
+     - ``core_reset_odd``, ``core_reset_even``, ``ring_reset_odd``,
+       ``ring_reset_even``, each in mid-traffic after an odd or even number
+       of writes, reading the configuration back.
+   * - A core reset comes while both hit buffer entries are full and
+       ``hit_ready`` is 0. The entries' clock gate opens only on a push or a
+       pop, so the flops keep a discarded ray's record, and its handshake
+       later frees a slot that the intake has given out. At power-up the
+       gate's enable is X and the flops stay X through reset.
+     - serious
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``core_reset_odd`` and ``core_reset_even`` with hit records waiting.
+       ``make four-state``, in which no control output is unknown after
+       reset; it passes at commit 73ebdce and fails on a ``hit_valid``
+       register without reset.
+   * - Registering every port with a scan flop puts one on ``scan_en``. In
+       shift that flop takes chain data, so lane flops switch between shift
+       and capture with the pattern bits.
+     - serious
+     - The clocks, the raw resets and the scan ports have no pin register.
+       ``scan_en`` is a buffered net timed in shift mode.
+     - ``make scan-shift-lane scan-shift-top``, which shifts through every
+       chain of the routed netlists of both levels (4 chains in the lane, 16
+       at the top through the lanes' chains); both pass at commit 73ebdce.
+   * - The counters crossed without an acknowledge. A counter that changes
+       every 4 core cycles rewrites its held word while the ring captures it,
+       so a read of 0x0FFF going to 0x1000 can return 0x1FFF.
+     - moderate
+     - The core holds a snapshot until the ring's acknowledge returns.
+     - ``counters``, which reads the counters over the ring under full load,
+       and checks that they move and that they match the bench's own count
+       once the block is idle.
+   * - With ``disp_open`` seen four cycles late, a read at step 86 lands at
+       step 98, after step 0 has read the old words. With all lanes of a bank
+       leaving reset together, one context per window runs empty, and the
+       throughput figure is 57.6 against the limit of 48.
+     - serious
+     - L = 2 is stated. ``disp_open`` is high at steps 74 to 80, so
+       dispatches start at steps 76 to 82. A bank's lanes leave reset eight
+       cycles apart.
+     - The round-trip assertions ``return_on_time`` in ``hiu_bank`` and
+       ``hold_bound`` in ``hiu_return_arbiter``, and
+       ``one_dispatch_per_window`` in ``hiu_dispatcher``. The throughput figure
+       of ``workload``.
+   * - At SS, stage 3 of the FMA with a 76-bit add and the whole
+       normalization shift takes about 505 ps and stage 4 about 270 ps. The
+       235 ps gap is far over the 95 ps allowed.
+     - serious, gate-depth estimate
+     - The fine normalization shift moves into stage 4, leaving about 85 ps
+       between stages. After the first placement, the leading-zero
+       anticipation also moved into stage 2.
+     - ``make report-stage-balance-routed-lane`` on the routed lane with its
+       parasitics: the four stages lie within 38.7 ps (FMA 0) and 48.9 ps
+       (FMA 1) of each other at commit 73ebdce (*RTL freeze*).
+   * - A 66 by 72 um tile holds 3,231 um² of cells at 68%. The operand file
+       and the two FMAs alone take about 2,880 um², and the lane about
+       3,700 um², which is 78%.
+     - moderate, area estimate
+     - The tile is about 72 by 78 um and the die about 520 by 260 um, both
+       fixed at RTL freeze from measured areas: the tile is 72.036 by
+       75.87 um and the die 520.398 by 271.35 um (*RTL freeze*).
+     - ``make check-floorplan-lane check-floorplan-top``: after scan
+       insertion the lane is at 68.1% and the top at 62.0%, placed at 68.7%
+       and 63.0% (*RTL freeze*).
+   * - With 60 ps of boundary skew at FF, a top register feeding a lane pin
+       register gives about 33 ps of arrival against about 86 ps of capture
+       clock, uncertainty, hold time and OCV. About 2,000 link bits and every
+       SRAM input need hold buffers.
+     - moderate
+     - At most 30 ps of boundary skew at every corner, carried by the lane's
+       input minimum delays. The SRAM input hold buffers are counted in the
+       top's estimate.
+     - ``make flat-timing`` across both levels: hold WNS +5.2 ps at FF and
+       +12.6 ps at SS, +16.3 ps at FF on paths across the lane boundary, at
+       commit 73ebdce. The top's tree keeps the boundary skew at most
+       19.0 ps (``flow/hiu_top/clock.tcl`` report).
+   * - With ``hit_ready`` registered at the pin, the top sees a take a cycle
+       late, and ``hit_valid`` stays 1 with the same record for that cycle. A
+       traversal unit that keeps ``hit_ready`` at 1 takes the record twice,
+       and the second take frees a slot that a new ray may hold. A lane
+       ``ret_ready`` registered on both sides has the same lag.
+     - serious
+     - ``hit_ready`` enables the hit output register directly, within its
+       380 ps input budget. The lane has no ``ret_ready``. Each return is a
+       one-cycle pulse into a holding register for that lane at the top.
+     - ``backpressure`` and ``random``, which fail on a record for a ray that
+       is no longer in the block. Every ``hiu_lane_tb`` run, which expects one
+       return pulse per iteration.
+   * - ``cfg_enable`` reached the lanes without a rule for rays in flight, so
+       a ray whose lane sees ``enable`` fall could stop with its slot ACTIVE
+       for ever. A ring reset alone returned ``CONTROL`` and ``TOLERANCE`` to
+       their reset values and offered them to the core, so a disabled block
+       started taking requests and rays in flight changed tolerance.
+     - serious
+     - ``enable`` exists only at the top and gates only new requests.
+       Accepted rays always finish, and the lane has no enable port. A ring
+       reset alone keeps the core's configuration, and the ring reloads
+       ``CONTROL`` and ``TOLERANCE`` from the core's next snapshot, unless
+       written since its reset.
+     - ``enable``, ``ring_reset_odd``, ``ring_reset_even``.
+   * - A core reset clears the counter snapshot while its request is high and
+       the ring is about to capture it. The ring takes a word that is partly
+       the old sample and partly zero. After the release a new request can
+       rise before the ring has dropped the acknowledge of the old one.
+     - moderate
+     - The snapshot register has no reset. After a core reset its request
+       stays low until the ring's acknowledge has been low for at least 24
+       core cycles. The core samples the counters every 768 cycles.
+     - ``core_reset_odd``, ``core_reset_even``, ``counters``.

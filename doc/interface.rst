@@ -1,0 +1,462 @@
+Gorlitz-HIU interface
+=====================
+
+This page gives what a user of the block sees at its ports and registers. It is the
+reference for the testbenches, so every number a check needs is stated here once. Bit
+numbering is little-endian throughout: word ``n`` of a bus occupies bits ``32n+31:32n``.
+All values in the data formats are IEEE binary32 unless a field says otherwise.
+
+Top-level ports
+---------------
+
+``hiu_top`` has one parameter, ``LANES`` (even, 6 to 12). The core logic runs on
+``core_clk``. The configuration ring runs on ``ring_clk``, which is asynchronous to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 14 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 952 ps.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low. Synchronized inside.
+   * - ``req_valid``
+     - in
+     - 1
+     - core_clk
+     - A request beat is offered.
+   * - ``req_last``
+     - in
+     - 1
+     - core_clk
+     - The beat is the second beat of its request.
+   * - ``req_data``
+     - in
+     - 256
+     - core_clk
+     - Request beat, see `Request`_.
+   * - ``req_ready``
+     - out
+     - 1
+     - core_clk
+     - The top takes the offered beat at this edge.
+   * - ``hit_valid``
+     - out
+     - 1
+     - core_clk
+     - A hit record is offered.
+   * - ``hit_data``
+     - out
+     - 128
+     - core_clk
+     - Hit record, see `Hit record`_.
+   * - ``hit_ready``
+     - in
+     - 1
+     - core_clk
+     - The traversal unit takes the record at this edge.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Configuration ring clock, 5 ns.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Ring reset, active low. Synchronized inside.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring_clk
+     - Ring beats from the previous node.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring_clk
+     - Ring beats to the next node.
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk, ring_clk
+     - Scan shift enable. Held at 0 in functional mode.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - core_clk, ring_clk
+     - Scan chain ends. ``scan_out`` is driven 0 in the RTL and is live only in
+       the netlist after scan insertion.
+
+A beat or record moves on a link at a rising edge of ``core_clk`` at which both the
+valid and the ready signal are 1. Both links are ordinary valid/ready links: a valid
+signal never waits for ready, and the offered data stays unchanged until it is taken.
+
+``req_ready`` and ``hit_valid`` come straight from registers. ``hit_ready`` enables the
+hit output register directly, so a record taken at one edge is replaced (or
+``hit_valid`` falls) at that same edge, and no record is ever taken twice.
+
+Request
+-------
+
+A request is two beats. The first has ``req_last`` = 0 and the second ``req_last`` = 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Beat
+     - Word
+     - Field
+   * - 0
+     - 0 to 2
+     - P0.x, P0.y, P0.z
+   * - 0
+     - 3 to 5
+     - P1.x, P1.y, P1.z
+   * - 0
+     - 6, 7
+     - P2.x, P2.y
+   * - 1
+     - 0
+     - P2.z
+   * - 1
+     - 1 to 3
+     - P3.x, P3.y, P3.z
+   * - 1
+     - 4, 5
+     - r0, r1 (radius at u = 0 and u = 1)
+   * - 1
+     - 6
+     - ray ID (32-bit integer, returned unchanged)
+   * - 1
+     - 7
+     - tmax
+
+The control points are in the ray's frame: the ray starts at the origin and runs along
++z with unit speed, so a point's z is its distance along the ray.
+
+The top raises ``req_ready`` only when it can take a whole request: a slot is free, the
+intake buffer is free, ``CONTROL.enable`` is 1, and the core holds a configuration that
+it has received from the ring since its last reset. Once the first beat has been taken,
+``req_ready`` stays 1 until the second beat is taken. A beat with ``req_last`` = 1 where
+a first beat is expected is taken and dropped. A beat with ``req_last`` = 0 where a
+second beat is expected is taken and replaces the first beat.
+
+The block holds at most 512 rays, 256 in each bank, so while no hit record is taken
+it accepts exactly 512 requests and then keeps ``req_ready`` at 0.
+
+Slot allocation is not visible at the ports. The top picks the bank with more free
+slots (bank 0 on a tie) and its lowest free slot.
+
+Hit record
+----------
+
+Every accepted request leaves exactly once as a hit record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ray ID
+     - As in the request.
+   * - 63:32
+     - t
+     - Hit distance along the ray from the last iteration.
+   * - 95:64
+     - u
+     - Curve parameter from the last iteration.
+   * - 100:96
+     - count
+     - Iterations run, 1 to 16.
+   * - 102:101
+     - status
+     - 1 hit (converged on the tube within [0, tmax]), 2 missed, 3 capped at 16
+       iterations. 0 never appears in a record.
+   * - 127:103
+     - zero
+     -
+
+The values of t, u and status are those of the reference model (``model/``) for the same
+request and tolerance, bit for bit. Hit records leave in any order relative to their
+requests; the order is free, because rays need different numbers of iterations and
+share the lanes.
+
+State word, dispatch and return formats
+---------------------------------------
+
+These are internal to the block, but the lane tile is delivered as a hardened block,
+so its ports are specified as well. The state word is 128 bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - ray ID
+     -
+   * - 63:32
+     - t
+     - Start value +0.0.
+   * - 95:64
+     - u
+     - Start value 0.5 (``0x3F000000``).
+   * - 100:96
+     - count
+     - Iterations done, start value 0.
+   * - 102:101
+     - status
+     - 0 running, 1 hit, 2 missed, 3 capped.
+   * - 110:103
+     - slot
+     - Slot within its bank.
+   * - 111
+     - bank
+     -
+   * - 127:112
+     - zero
+     -
+
+A hit record is bits 102:0 of the slot's final state word with the upper bits zero.
+
+Lane tile ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Lane clock, from the top's tree.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, already synchronized and registered at the top.
+   * - ``disp_valid``, ``disp_data``
+     - in
+     - 1, 128
+     - Dispatch link, five beats per iteration.
+   * - ``disp_open``
+     - out
+     - 2
+     - Context 0 or 1 may take a dispatch now.
+   * - ``ret_valid``, ``ret_data``
+     - out
+     - 1, 128
+     - Return link, a one-cycle pulse per iteration with the new state word.
+   * - ``cfg_tolerance``
+     - in
+     - 32
+     - Convergence tolerance, quasi-static.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan.
+
+There is no ready on the return link. A return is a one-cycle pulse that the top
+captures in a holding register of its own for that lane, which the return arbiter
+empties long before the lane's next return (at most one return per lane every 48
+cycles).
+
+Each lane holds two contexts. Context 0's step runs from 0 to 95 and wraps, and context
+1 runs 48 steps behind it. Both start at the release of the lane's reset. ``disp_open[c]``
+is 1 while context c is at steps 74 to 80. The top sees it two cycles later (its pin
+register, then the dispatcher's decision), so a dispatch starts at context step 76 to 82
+at the latest. A dispatch is five consecutive beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Beat
+     - Contents
+   * - 0, 1, 2
+     - Coefficient words 0 to 11 (P0, P1, P2, P3 in request order), four a beat.
+   * - 3
+     - Words 4 to 7 of request beat 1: r0, r1, ray ID, tmax.
+   * - 4
+     - The slot's state word.
+
+The beats of a window belong to the context whose window opened last, and the lane
+takes at most five beats in one window. Beat 4 must reach the lane's pin by context step
+93. A context that has received no complete dispatch by step 0 runs empty and returns
+nothing.
+
+Configuration ring
+------------------
+
+The ring is a daisy chain of nodes on ``ring_clk`` without back-pressure. A packet is
+two beats in consecutive cycles with ``ring_in_valid`` = 1: a header and a data word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Header bits
+     - Field
+     - Meaning
+   * - 31:30
+     - op
+     - 1 write, 2 read, 3 response, 0 other.
+   * - 29:24
+     - hop
+     - Nodes still to pass before the addressed one.
+   * - 23:16
+     - address
+     - Register address.
+   * - 15:0
+     - zero
+     -
+
+A write or read packet with hop > 0 is passed on with hop reduced by one. A write or
+read packet with hop = 0 is for this node: it does the write, if any, and sends on a
+response packet (op 3, hop 0, the same address) whose data word is the register's value
+after the write. Responses and op-0 packets are passed on unchanged. Each packet leaves
+``ring_out_*`` a fixed number of ``ring_clk`` cycles after it arrived, in arrival order,
+and beats stay consecutive. A write to a read-only register or to an unused address
+changes nothing, and its response carries the register's value (0 for an unused
+address).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 18 44
+
+   * - Address
+     - Register
+     - Access
+     - Reset value
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - read
+     - ``0x48495501``
+     - Block identifier.
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - ``0x00000001``
+     - Bit 0 ``enable``: new requests are taken. Other bits read 0.
+   * - 0x02
+     - ``TOLERANCE``
+     - read, write
+     - ``0x38800000``
+     - Convergence tolerance on ``|du|`` (binary32, 2^-14).
+   * - 0x03
+     - ``ITERATIONS``
+     - read
+     - 0
+     - Iterations returned by all lanes since the core's reset, modulo 2^32.
+   * - 0x04
+     - ``RETIRED``
+     - read
+     - 0
+     - Hit records taken since the core's reset, modulo 2^32.
+   * - 0x05
+     - ``LANES``
+     - read
+     - LANES
+     - Number of lane tiles.
+
+``enable`` gates only new requests. Rays that were accepted always finish and leave as
+hit records, whatever ``enable`` does meanwhile. A change of ``TOLERANCE`` applies to
+iterations that start after it reaches the lanes, so a ray in flight may see the old
+value for some iterations and the new one for the rest.
+
+The two counters are copies in the ring domain of counters in the core domain. The
+core samples both every 768 ``core_clk`` cycles, counted from the release of its reset,
+and sends the sample across as a held word with a request and acknowledge. A read
+therefore returns a value at most about 1,000 ``core_clk`` cycles old, and the
+difference between two samples is the count over an exact multiple of 768 cycles
+(768 is a multiple of the 96-cycle program, so a fully busy block adds exactly
+768 x LANES / 48 iterations a sample). A ring reset clears both copies, which read 0
+until the next sample arrives. Between resets of either domain neither copy ever
+decreases.
+
+The configuration crosses to the core domain the same way, as a held word with a
+request and acknowledge. The ring node offers it after every write and whenever the
+core asks for it. A written value is in use in the core within 20 ``ring_clk`` cycles
+of the write's response leaving the node.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one leaves the other running. Both
+resets are asserted and released through two-stage synchronizers, so they act two to
+three cycles of their own clock after the pin changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - During and after
+     - What happens
+   * - ``core_rst_n`` low
+     - Every slot becomes free and every ray in the block is dropped without a hit
+       record. ``req_ready`` and ``hit_valid`` are 0. The lanes are held in reset. The
+       counters ``ITERATIONS`` and ``RETIRED`` restart from 0. The ring keeps running,
+       and its registers keep their values.
+   * - ``core_rst_n`` released
+     - The core asks the ring node for its configuration and keeps ``req_ready`` at 0
+       until the configuration has arrived. The lanes leave reset one after another, eight
+       cycles apart within each bank. ``hit_ready`` is ignored while ``hit_valid`` is 0.
+   * - ``ring_rst_n`` low
+     - The ring node drops any packet inside it, and ``ring_out_valid`` is 0. The core
+       keeps its configuration and its traffic.
+   * - ``ring_rst_n`` released
+     - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
+       that the two domains agree again, within 20 ``ring_clk`` cycles. ``ITERATIONS``
+       and ``RETIRED`` read 0 until the core's next sample arrives. A packet whose header is presented in the
+       first ``ring_clk`` cycle in which the node sees its reset released, or later, is
+       served.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Hit records against requests
+     - The order is free (see `Hit record`_).
+   * - Two requests with the same ray ID
+     - Both are served as separate rays. The ray ID is not checked.
+   * - A state SRAM wanted in one cycle by a return write, a dispatch read, a hit read
+       and an intake write
+     - Served in that order of priority. The others wait a cycle.
+   * - A coefficient SRAM wanted by a dispatch read and an intake write
+     - The dispatch read goes first.
+   * - Two lanes' returns in one cycle in one bank
+     - Both are held, each in its own lane's holding register, and written one per
+       cycle, round-robin.
+   * - A ring write to ``TOLERANCE`` while rays run
+     - See `Configuration ring`_.
+   * - A ring read of a counter while it counts
+     - Returns the last sample, which is never ahead of the core (see
+       `Configuration ring`_).
