@@ -1,0 +1,1484 @@
+// Self-checking testbench of the block
+module hiu_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam real RING_PHASE_NS = 1.3;
+
+  // Request cases, five tokens a line: beat 0, beat 1, tolerance, hit record, iterations
+  localparam int MAX_CASES = 1024;
+  localparam int CASE_TOKENS = 5;
+  localparam logic [255:0] UNREAD = {8{32'hDEAD_BEEF}};
+
+  // Ring packets and registers
+  localparam logic [1:0] OP_OTHER = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_READ = 2'd2;
+  localparam logic [1:0] OP_RESPONSE = 2'd3;
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h01;
+  localparam logic [7:0] ADDRESS_TOLERANCE = 8'h02;
+  localparam logic [7:0] ADDRESS_ITERATIONS = 8'h03;
+  localparam logic [7:0] ADDRESS_RETIRED = 8'h04;
+  localparam logic [7:0] ADDRESS_LANES = 8'h05;
+  localparam logic [31:0] ID_VALUE = 32'h4849_5501;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam logic [31:0] TOLERANCE_RESET = 32'h3880_0000;
+
+  // Tolerances of the two largest groups of cases (1e-6 and 1e-4)
+  localparam logic [31:0] TOLERANCE_MAIN = 32'h3586_37BD;
+  localparam logic [31:0] TOLERANCE_OTHER = 32'h38D1_B717;
+
+  // Rays the block holds, and how long req_ready must stay 0 once it is full
+  localparam int BLOCK_RAYS = 512;
+  localparam int FULL_CYCLES = 600;
+
+  // Counter samples
+  localparam int SAMPLE_CYCLES = 768;
+  localparam int LANE_INTERVAL = 48;
+
+  // A counter read may be up to about 1,000 cycles old. The bench allows 1,200.
+  localparam int COUNTER_AGE = 1200;
+  localparam int HISTORY = 4096;
+
+  // The specification gives no figure for a configuration crossing. The bench
+  // allows 50 ring cycles from the ring's response to the core acting on it.
+  localparam int CONFIG_RING_CYCLES = 50;
+
+  // Clocks and ports
+  real core_period_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic req_valid;
+  logic req_last;
+  logic [255:0] req_data;
+  logic req_ready;
+  logic hit_valid;
+  logic [127:0] hit_data;
+  logic hit_ready;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  hiu_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .req_valid      (req_valid),
+    .req_last       (req_last),
+    .req_data       (req_data),
+    .req_ready      (req_ready),
+    .hit_valid      (hit_valid),
+    .hit_data       (hit_data),
+    .hit_ready      (hit_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.952;
+    end
+    #1;
+    /* verilator lint_off ZERODLY */
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    /* verilator lint_on ZERODLY */
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #(RING_PHASE_NS);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Run state
+  string test_name;
+  string case_path;
+  int unsigned seed;
+  logic [63:0] random_state;
+  int error_count;
+  bit finished;
+  int core_cycle;
+  int ring_cycle;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit is_x(input logic value);
+    return (value !== 1'b0) && (value !== 1'b1);
+  endfunction
+
+  // Cases
+  logic [255:0] case_tokens [0:CASE_TOKENS * MAX_CASES - 1];
+  int case_count;
+  int group [$];
+
+  function automatic logic [255:0] case_beat(input int index, input int beat);
+    return case_tokens[CASE_TOKENS * index + beat];
+  endfunction
+
+  function automatic logic [31:0] case_tolerance(input int index);
+    return case_tokens[CASE_TOKENS * index + 2][31:0];
+  endfunction
+
+  function automatic logic [127:0] case_record(input int index);
+    return case_tokens[CASE_TOKENS * index + 3][127:0];
+  endfunction
+
+  task automatic load_cases();
+    logic [127:0] record;
+    for (int index = 0; index < $size(case_tokens); index++) begin
+      case_tokens[index] = UNREAD;
+    end
+    $readmemh(case_path, case_tokens);
+    case_count = 0;
+    while (case_count < MAX_CASES && case_tokens[CASE_TOKENS * case_count + 4] !== UNREAD) begin
+      case_count++;
+    end
+    if (case_count == 0) begin
+      fail($sformatf("no request cases read from %s", case_path));
+      finish_run();
+    end
+    for (int index = 0; index < case_count; index++) begin
+      record = case_record(index);
+      if (record[31:0] != case_beat(index, 1)[223:192] || record[100:96] != case_tokens[CASE_TOKENS * index + 4][4:0]) begin
+        fail($sformatf("case %0d: record %h does not agree with its request", index, record));
+      end
+    end
+  endtask
+
+  // Cases of one tolerance
+  task automatic select_group(input logic [31:0] tolerance);
+    group.delete();
+    for (int index = 0; index < case_count; index++) begin
+      if (case_tolerance(index) == tolerance) begin
+        group.push_back(index);
+      end
+    end
+    if (group.size() == 0) begin
+      fail($sformatf("no request case has tolerance %h", tolerance));
+      finish_run();
+    end
+  endtask
+
+  // Reporting
+  int requests_sent;
+  int records_total;
+  int rays_dropped;
+  int beats_dropped;
+  int ring_packets;
+  int counter_reads;
+  int status_seen [4];
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      error_count++;
+      $display("ERROR at %0t, core cycle %0d, ring cycle %0d: %s", $realtime, core_cycle, ring_cycle, message);
+      if (error_count >= 10) begin
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("hiu_top_tb test=%s seed=%0d cases=%0d", test_name, seed, case_count);
+      $display("requests %0d, records %0d (hit %0d, missed %0d, capped %0d), rays dropped by reset %0d, lone beats dropped %0d",
+               requests_sent, records_total, status_seen[1], status_seen[2], status_seen[3], rays_dropped, beats_dropped);
+      $display("ring packets %0d, counter reads %0d, core cycles %0d", ring_packets, counter_reads, core_cycle);
+      $display("errors %0d", error_count);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+  endtask
+
+  // Watchdog. The longest run takes about 10,000 cycles.
+  localparam int WATCHDOG_CYCLES = 30000;
+
+  //--------------------------------------------------------------------------
+  // Core side: request source, hit sink and the checks of both links
+  //--------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         last;
+    logic         completes;
+    logic [31:0]  ray;
+    logic [15:0]  case_index;
+    logic [15:0]  gap;
+  } beat_t;
+
+  beat_t beat_queue [$];
+  beat_t offered;
+  bit offering;
+  int gap_left;
+  bit request_hold;
+
+  // Rays in the block, by ray ID
+  logic [127:0] expected_record [int unsigned];
+  int expected_copies [int unsigned];
+  bit used_ray [int unsigned];
+  int outstanding;
+  int outstanding_iterations;
+
+  // Intake as the specification describes it
+  bit intake_has_first;
+  logic [255:0] intake_first;
+
+  // Since the last core reset
+  int records_taken;
+  int iterations_taken;
+  int records_history [0:HISTORY-1];
+  int iterations_history [0:HISTORY-1];
+
+  // hit_ready: percentage of cycles in which it is 1
+  int hit_ready_percent;
+
+  // Core reset, driven at rising edges by the core process
+  bit core_reset_request;
+  bit core_release_request;
+  bit core_pin_low;
+  bit core_started;
+  int core_fall_cycle;
+  int core_rise_cycle;
+  bit expect_not_ready;
+
+  // Previous cycle, for the link rules
+  logic last_hit_valid;
+  logic last_hit_ready;
+  logic [127:0] last_hit_data;
+
+  function automatic bit core_reset_acted();
+    if (core_pin_low) begin
+      return core_cycle >= core_fall_cycle + 4;
+    end
+    return core_started && core_cycle <= core_rise_cycle + 3;
+  endfunction
+
+  function automatic bit core_near_reset();
+    return core_pin_low || core_cycle <= core_rise_cycle + 4;
+  endfunction
+
+  task automatic register_ray(input logic [31:0] ray, input int case_index);
+    logic [127:0] record;
+    record = case_record(case_index);
+    record[31:0] = ray;
+    if (expected_copies.exists(ray)) begin
+      expected_copies[ray]++;
+    end else begin
+      expected_record[ray] = record;
+      expected_copies[ray] = 1;
+    end
+    outstanding++;
+    outstanding_iterations += int'(record[100:96]);
+  endtask
+
+  task automatic beat_taken(input beat_t beat);
+    if (!beat.last) begin
+      intake_has_first = 1'b1;
+      intake_first = beat.data;
+      return;
+    end
+    if (intake_has_first) begin
+      if (!beat.completes || intake_first != case_beat(int'(beat.case_index), 0)) begin
+        fail("bench: a request completed that the bench did not plan");
+      end else begin
+        register_ray(beat.ray, int'(beat.case_index));
+      end
+    end else begin
+      if (beat.completes) begin
+        fail("bench: a planned request lost its first beat");
+      end
+      beats_dropped++;
+    end
+    intake_has_first = 1'b0;
+  endtask
+
+  task automatic record_taken(input logic [127:0] record);
+    logic [31:0] ray;
+    logic [127:0] wanted;
+    ray = record[31:0];
+    records_taken++;
+    records_total++;
+    iterations_taken += int'(record[100:96]);
+    status_seen[record[102:101]]++;
+    if (record[127:103] != 0 || record[102:101] == 2'd0 || record[100:96] == 5'd0 || record[100:96] > 5'd16) begin
+      fail($sformatf("malformed hit record %h", record));
+    end
+    if (!expected_copies.exists(ray)) begin
+      fail($sformatf("hit record %h for ray %h, which is not in the block", record, ray));
+      return;
+    end
+    wanted = expected_record[ray];
+    if (record !== wanted) begin
+      fail($sformatf("ray %h: record %h, expected %h (t %h/%h, u %h/%h, count %0d/%0d, status %0d/%0d)",
+                     ray, record, wanted, record[63:32], wanted[63:32], record[95:64], wanted[95:64],
+                     record[100:96], wanted[100:96], record[102:101], wanted[102:101]));
+    end
+    outstanding--;
+    outstanding_iterations -= int'(wanted[100:96]);
+    expected_copies[ray]--;
+    if (expected_copies[ray] == 0) begin
+      expected_copies.delete(ray);
+      expected_record.delete(ray);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (core_cycle > WATCHDOG_CYCLES) begin
+      fail("watchdog: the run did not finish");
+      finish_run();
+    end
+    if (!finished) begin
+
+      // Sampled values of the cycle that ends here
+      if (core_reset_acted()) begin
+        if (req_ready !== 1'b0 || hit_valid !== 1'b0) begin
+          fail($sformatf("req_ready %b and hit_valid %b while the core is in reset", req_ready, hit_valid));
+        end
+      end else if (core_started) begin
+        if (!core_near_reset() && (is_x(req_ready) || is_x(hit_valid))) begin
+          fail($sformatf("unknown control output: req_ready %b hit_valid %b", req_ready, hit_valid));
+        end
+
+        // A record offered and not taken stays
+        if (!core_near_reset() && last_hit_valid === 1'b1 && last_hit_ready === 1'b0) begin
+          if (hit_valid !== 1'b1 || hit_data !== last_hit_data) begin
+            fail($sformatf("hit record %h changed or withdrawn before it was taken", last_hit_data));
+          end
+        end
+
+        // Once a first beat is in, req_ready stays up for the second
+        if (!core_near_reset() && intake_has_first && req_ready !== 1'b1) begin
+          fail("req_ready fell between the two beats of a request");
+        end
+        if (expect_not_ready && !intake_has_first && req_ready === 1'b1) begin
+          fail("req_ready is 1 while CONTROL.enable is 0");
+        end
+
+        if (req_valid === 1'b1 && req_ready === 1'b1) begin
+          beat_taken(offered);
+          offering = 1'b0;
+        end
+        if (hit_valid === 1'b1 && hit_ready === 1'b1) begin
+          record_taken(hit_data);
+        end
+      end
+      last_hit_valid = hit_valid;
+      last_hit_ready = hit_ready;
+      last_hit_data = hit_data;
+
+      // The reset has acted: every ray is dropped
+      if (core_pin_low && core_cycle == core_fall_cycle + 4) begin
+        rays_dropped += outstanding;
+        expected_record.delete();
+        expected_copies.delete();
+        outstanding = 0;
+        outstanding_iterations = 0;
+        intake_has_first = 1'b0;
+      end
+
+      // Resets asked for by the test
+      if (core_reset_request) begin
+        core_reset_request = 1'b0;
+        core_rst_n <= 1'b0;
+        core_pin_low = 1'b1;
+        core_fall_cycle = core_cycle;
+        offering = 1'b0;
+        gap_left = -1;
+        beat_queue.delete();
+        request_hold = 1'b1;
+      end else if (core_release_request) begin
+        core_release_request = 1'b0;
+        core_rst_n <= 1'b1;
+        core_pin_low = 1'b0;
+        core_started = 1'b1;
+        core_rise_cycle = core_cycle;
+        request_hold = 1'b0;
+        records_taken = 0;
+        iterations_taken = 0;
+        restart_counter_tracking();
+      end
+      records_history[core_cycle % HISTORY] = records_taken;
+      iterations_history[core_cycle % HISTORY] = iterations_taken;
+
+      // Next beat
+      if (!offering && !request_hold && beat_queue.size() > 0) begin
+        if (gap_left < 0) begin
+          gap_left = int'(beat_queue[0].gap);
+        end
+        if (gap_left == 0) begin
+          offered = beat_queue.pop_front();
+          offering = 1'b1;
+          gap_left = -1;
+          if (offered.completes) begin
+            requests_sent++;
+          end
+        end else begin
+          gap_left--;
+        end
+      end
+      req_valid <= offering;
+      req_last <= offering ? offered.last : random32() % 2 == 0;
+      req_data <= offering ? offered.data : {8{random32()}};
+      hit_ready <= random_range(1, 100) <= hit_ready_percent;
+    end
+  end
+
+  // Requests from the active group, each with a new ray ID
+  function automatic logic [31:0] new_ray();
+    logic [31:0] ray;
+    do begin
+      ray = random32();
+    end while (used_ray.exists(ray));
+    used_ray[ray] = 1'b1;
+    return ray;
+  endfunction
+
+  task automatic queue_case(input int case_index, input logic [31:0] ray, input int gap, input int beat_gap);
+    logic [255:0] second;
+    second = case_beat(case_index, 1);
+    second[223:192] = ray;
+    beat_queue.push_back('{data: case_beat(case_index, 0), last: 1'b0, completes: 1'b0, ray: ray,
+                           case_index: 16'(case_index), gap: 16'(gap)});
+    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b1, ray: ray,
+                           case_index: 16'(case_index), gap: 16'(beat_gap)});
+  endtask
+
+  // Random cases of the active group with at most iteration_limit iterations,
+  // which keeps the drain at the end of a run short
+  int iteration_limit;
+
+  task automatic queue_requests(input int count, input int gap_max, input int beat_gap_max);
+    int choices [$];
+    foreach (group[index]) begin
+      if (int'(case_record(group[index])[100:96]) <= iteration_limit) begin
+        choices.push_back(group[index]);
+      end
+    end
+    for (int request = 0; request < count; request++) begin
+      queue_case(choices[random_range(0, choices.size() - 1)], new_ray(),
+                 random_range(0, gap_max), random_range(0, beat_gap_max));
+    end
+  endtask
+
+  function automatic int requests_waiting();
+    return beat_queue.size() / 2 + (offering ? 1 : 0);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Ring side: packet source and sink
+  //--------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0] header;
+    logic [31:0] data;
+    logic [31:0] expect_header;
+    logic [31:0] expect_data;
+    logic        check_data;
+    logic        optional;
+    logic        in_reset;
+    int          number;
+  } packet_t;
+
+  packet_t send_queue [$];
+  packet_t expect_queue [$];
+  packet_t sending;
+  bit sending_data;
+  int ring_gap_left;
+  int ring_gap_max;
+  int packet_number;
+  int sent_at [int];
+  logic [31:0] result_of [int];
+  bit lost [int];
+  int ring_latency;
+
+  bit ring_reset_request;
+  bit ring_release_request;
+  bit ring_pin_low;
+  bit ring_started;
+  int ring_fall_cycle;
+  int ring_rise_cycle;
+  int ring_hold_until;
+  int ring_rise_core_cycle;
+
+  bit sink_has_header;
+  logic [31:0] sink_header;
+  int sink_header_cycle;
+
+  function automatic bit ring_reset_acted();
+    if (ring_pin_low) begin
+      return ring_cycle >= ring_fall_cycle + 4;
+    end
+    return ring_started && ring_cycle <= ring_rise_cycle + 3;
+  endfunction
+
+  function automatic logic [31:0] header_of(input logic [1:0] op, input int hop, input logic [7:0] address);
+    return {op, 6'(hop), address, 16'd0};
+  endfunction
+
+  task automatic packet_out(input logic [31:0] header, input logic [31:0] data, input int header_cycle);
+    packet_t head;
+
+    // Packets caught by a ring reset may or may not come out
+    while (expect_queue.size() > 0 && expect_queue[0].optional && expect_queue[0].expect_header !== header) begin
+      lost[expect_queue[0].number] = 1'b1;
+      result_of[expect_queue[0].number] = 32'd0;
+      void'(expect_queue.pop_front());
+    end
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("ring packet %h %h that the bench did not send", header, data));
+      return;
+    end
+    head = expect_queue.pop_front();
+    ring_packets++;
+    if (header !== head.expect_header) begin
+      fail($sformatf("ring packet %0d: header %h, expected %h", head.number, header, head.expect_header));
+    end
+    if (head.check_data && data !== head.expect_data) begin
+      fail($sformatf("ring packet %0d: data %h, expected %h", head.number, data, head.expect_data));
+    end
+    if (sent_at.exists(head.number)) begin
+      if (ring_latency < 0) begin
+        ring_latency = header_cycle - sent_at[head.number];
+      end else if (header_cycle - sent_at[head.number] != ring_latency) begin
+        fail($sformatf("ring packet %0d took %0d ring cycles, earlier packets %0d", head.number,
+                       header_cycle - sent_at[head.number], ring_latency));
+      end
+      sent_at.delete(head.number);
+    end
+    result_of[head.number] = data;
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!finished) begin
+
+      // Sink
+      if (ring_reset_acted()) begin
+        if (ring_out_valid !== 1'b0) begin
+          fail($sformatf("ring_out_valid %b while the ring node is in reset", ring_out_valid));
+        end
+        sink_has_header = 1'b0;
+      end else if (ring_started) begin
+        if (is_x(ring_out_valid)) begin
+          fail("ring_out_valid is unknown");
+        end else if (!sink_has_header) begin
+          if (ring_out_valid === 1'b1) begin
+            sink_has_header = 1'b1;
+            sink_header = ring_out_data;
+            sink_header_cycle = ring_cycle;
+          end
+        end else begin
+          sink_has_header = 1'b0;
+          if (ring_out_valid === 1'b1) begin
+            packet_out(sink_header, ring_out_data, sink_header_cycle);
+          end else if (!ring_pin_low) begin
+            fail($sformatf("ring header %h without its data beat in the next cycle", sink_header));
+          end
+        end
+      end
+
+      // The reset has acted: packets inside the node are gone
+      if (ring_pin_low && ring_cycle == ring_fall_cycle + 4) begin
+        foreach (expect_queue[index]) begin
+          lost[expect_queue[index].number] = 1'b1;
+          result_of[expect_queue[index].number] = 32'd0;
+        end
+        expect_queue.delete();
+      end
+
+      // Resets asked for by the test
+      if (ring_reset_request) begin
+        ring_reset_request = 1'b0;
+        ring_rst_n <= 1'b0;
+        ring_pin_low = 1'b1;
+        ring_fall_cycle = ring_cycle;
+        foreach (send_queue[index]) begin
+          lost[send_queue[index].number] = 1'b1;
+          result_of[send_queue[index].number] = 32'd0;
+        end
+        send_queue.delete();
+        foreach (expect_queue[index]) begin
+          expect_queue[index].optional = 1'b1;
+        end
+      end else if (ring_release_request) begin
+        ring_release_request = 1'b0;
+        ring_rst_n <= 1'b1;
+        ring_pin_low = 1'b0;
+        ring_started = 1'b1;
+        ring_rise_cycle = ring_cycle;
+        ring_rise_core_cycle = core_cycle;
+
+        // The node sees the release two edges after the pin, so a header
+        // driven at the second edge is in its first cycle out of reset.
+        ring_hold_until = ring_cycle + 2;
+      end
+
+      // Source
+      if (sending_data) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= sending.data;
+        sending_data = 1'b0;
+      end else if (ring_gap_left > 0) begin
+        ring_gap_left--;
+        ring_in_valid <= 1'b0;
+        ring_in_data <= random32();
+      end else if (send_queue.size() > 0 && (send_queue[0].in_reset
+                   || (!ring_pin_low && ring_started && ring_cycle >= ring_hold_until))) begin
+        sending = send_queue.pop_front();
+        ring_in_valid <= 1'b1;
+        ring_in_data <= sending.header;
+        sending_data = 1'b1;
+        if (!sending.in_reset) begin
+          sent_at[sending.number] = ring_cycle + 1;
+        end
+        ring_gap_left = random_range(0, ring_gap_max);
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= random32();
+      end
+    end
+  end
+
+  // One packet through the ring, waiting for what comes out
+  task automatic ring_transfer(input logic [31:0] header, input logic [31:0] data,
+                               input logic [31:0] expect_header, input logic [31:0] expect_data,
+                               input bit check_data, output logic [31:0] result, output bit was_lost);
+    int number;
+    int deadline;
+    number = packet_number;
+    packet_number++;
+    send_queue.push_back('{header: header, data: data, expect_header: expect_header, expect_data: expect_data,
+                           check_data: check_data, optional: 1'b0, in_reset: 1'b0, number: number});
+    expect_queue.push_back('{header: header, data: data, expect_header: expect_header, expect_data: expect_data,
+                             check_data: check_data, optional: 1'b0, in_reset: 1'b0, number: number});
+    deadline = ring_cycle + 400;
+    while (!result_of.exists(number) && ring_cycle < deadline) begin
+      @(negedge ring_clk);
+    end
+    if (!result_of.exists(number)) begin
+      fail($sformatf("ring packet %0d (%h %h) never came out", number, header, data));
+      result = 32'd0;
+      was_lost = 1'b1;
+      return;
+    end
+    result = result_of[number];
+    was_lost = lost.exists(number);
+    result_of.delete(number);
+    lost.delete(number);
+  endtask
+
+  // Counter copies: never decreasing, never ahead of the core, at most COUNTER_AGE cycles old
+  int last_iterations_read;
+  int last_retired_read;
+  int tracking_from;
+
+  task automatic restart_counter_tracking();
+    last_iterations_read = 0;
+    last_retired_read = 0;
+    tracking_from = core_cycle + 2 * SAMPLE_CYCLES;
+  endtask
+
+  task automatic check_counter(input logic [7:0] address, input logic [31:0] value);
+    int now;
+    int past;
+    now = core_cycle;
+    counter_reads++;
+    if (now < tracking_from || now < ring_rise_core_cycle + 2 * SAMPLE_CYCLES || core_pin_low) begin
+      return;
+    end
+    past = now - COUNTER_AGE;
+    if (address == ADDRESS_RETIRED) begin
+      if (int'(value) < last_retired_read) begin
+        fail($sformatf("RETIRED went down from %0d to %0d", last_retired_read, value));
+      end
+      if (int'(value) > records_taken) begin
+        fail($sformatf("RETIRED reads %0d, ahead of the %0d records taken", value, records_taken));
+      end
+      if (past >= core_rise_cycle && int'(value) < records_history[past % HISTORY]) begin
+        fail($sformatf("RETIRED reads %0d, older than %0d cycles (%0d records then)", value, COUNTER_AGE,
+                       records_history[past % HISTORY]));
+      end
+      last_retired_read = int'(value);
+    end else begin
+      if (int'(value) < last_iterations_read) begin
+        fail($sformatf("ITERATIONS went down from %0d to %0d", last_iterations_read, value));
+      end
+      if (int'(value) > iterations_taken + outstanding_iterations) begin
+        fail($sformatf("ITERATIONS reads %0d, more than the %0d that the rays so far can have run", value,
+                       iterations_taken + outstanding_iterations));
+      end
+      if (past >= core_rise_cycle && int'(value) < iterations_history[past % HISTORY]) begin
+        fail($sformatf("ITERATIONS reads %0d, older than %0d cycles (%0d iterations retired then)", value,
+                       COUNTER_AGE, iterations_history[past % HISTORY]));
+      end
+      last_iterations_read = int'(value);
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
+    bit was_lost;
+    ring_transfer(header_of(OP_READ, 0, address), random32(), header_of(OP_RESPONSE, 0, address), 32'd0, 1'b0,
+                  value, was_lost);
+    if (was_lost) begin
+      fail($sformatf("read of register %h lost", address));
+    end
+    if (address == ADDRESS_ITERATIONS || address == ADDRESS_RETIRED) begin
+      check_counter(address, value);
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    bit was_lost;
+    ring_transfer(header_of(OP_WRITE, 0, address), data, header_of(OP_RESPONSE, 0, address), 32'd0, 1'b0,
+                  value, was_lost);
+    if (was_lost) begin
+      fail($sformatf("write of register %h lost", address));
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== wanted) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, wanted));
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input logic [31:0] wanted);
+    logic [31:0] value;
+    ring_write(address, data, value);
+    if (value !== wanted) begin
+      fail($sformatf("write of %h to register %h answered %h, expected %h", data, address, value, wanted));
+    end
+  endtask
+
+  // A packet for another node
+  task automatic pass_packet(input logic [1:0] op, input int hop, input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    bit was_lost;
+    int hop_out;
+    hop_out = (hop > 0 && (op == OP_WRITE || op == OP_READ)) ? hop - 1 : hop;
+    ring_transfer(header_of(op, hop, address), data, header_of(op, hop_out, address), data, 1'b1, value, was_lost);
+    if (was_lost) begin
+      fail("a packet for another node was lost");
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Test steps
+  //--------------------------------------------------------------------------
+
+  task automatic wait_core(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic wait_ready(input int limit, input string reason);
+    int waited;
+    waited = 0;
+    while (req_ready !== 1'b1 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1) begin
+      fail($sformatf("req_ready still 0 %0d cycles %s", limit, reason));
+      finish_run();
+    end
+  endtask
+
+  task automatic reset_core(input int length, input int requests_after);
+    core_reset_request = 1'b1;
+    wait_core(length);
+    if (requests_after > 0) begin
+      queue_requests(requests_after, 4, 1);
+    end
+    core_release_request = 1'b1;
+    wait_core(1);
+  endtask
+
+  // The design's own assertions are held off until both resets have acted.
+  // From a random start (gate simulation) the lanes' registers hold any
+  // value until the top's lane reset registers have taken the reset.
+  task automatic power_up();
+    $assertoff;
+    wait_ring(6);
+    $asserton;
+    ring_release_request = 1'b1;
+    wait_ring(4);
+    core_release_request = 1'b1;
+    wait_core(2);
+    wait_ready(3000, "after power-up");
+  endtask
+
+  // Writes the tolerance with the block idle and waits for the core to take it
+  task automatic set_tolerance(input logic [31:0] tolerance);
+    if (outstanding != 0 || requests_waiting() != 0) begin
+      fail("bench: tolerance changed with rays in the block");
+    end
+    write_register(ADDRESS_TOLERANCE, tolerance, tolerance);
+    wait_ring(CONFIG_RING_CYCLES);
+    select_group(tolerance);
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while ((outstanding > 0 || requests_waiting() > 0) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (outstanding > 0 || requests_waiting() > 0) begin
+      fail($sformatf("%0d rays and %0d requests still in the block after %0d cycles", outstanding,
+                     requests_waiting(), limit));
+      finish_run();
+    end
+  endtask
+
+  // With the block idle, the counters settle to the bench's own counts
+  task automatic check_counters_idle();
+    logic [31:0] retired;
+    logic [31:0] iterations;
+    int deadline;
+    deadline = core_cycle + 2 * COUNTER_AGE;
+    do begin
+      ring_read(ADDRESS_RETIRED, retired);
+      ring_read(ADDRESS_ITERATIONS, iterations);
+    end while ((int'(retired) != records_taken || int'(iterations) != iterations_taken) && core_cycle < deadline);
+    if (int'(retired) != records_taken) begin
+      fail($sformatf("RETIRED reads %0d at idle, %0d records taken", retired, records_taken));
+    end
+    if (int'(iterations) != iterations_taken) begin
+      fail($sformatf("ITERATIONS reads %0d at idle, the records' counts add to %0d", iterations, iterations_taken));
+    end
+  endtask
+
+  // Keeps a number of rays in the block
+  bit feeding;
+  int feed_limit;
+  int feed_gap_max;
+
+  task automatic feeder();
+    while (feeding && !finished) begin
+      if (outstanding + requests_waiting() < feed_limit) begin
+        queue_requests(1, feed_gap_max, feed_gap_max > 0 ? 1 : 0);
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic start_feeding(input int limit, input int gap_max);
+    feed_limit = limit;
+    feed_gap_max = gap_max;
+    feeding = 1'b1;
+    fork
+      feeder();
+    join_none
+  endtask
+
+  // Register values and packets for other nodes
+  int lanes;
+
+  task automatic read_lanes();
+    logic [31:0] value;
+    ring_read(ADDRESS_LANES, value);
+    lanes = int'(value);
+    if (lanes < 6 || lanes > 12 || lanes % 2 != 0) begin
+      fail($sformatf("LANES reads %0d", lanes));
+    end
+  endtask
+
+  task automatic check_ring_registers();
+    expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_CONTROL, CONTROL_RESET);
+    expect_register(ADDRESS_TOLERANCE, TOLERANCE_RESET);
+    expect_register(ADDRESS_ITERATIONS, 32'd0);
+    expect_register(ADDRESS_RETIRED, 32'd0);
+    read_lanes();
+    expect_register(8'h06, 32'd0);
+    expect_register(8'hFF, 32'd0);
+
+    // Read-only and unused addresses ignore writes
+    write_register(ADDRESS_ID, 32'h1234_5678, ID_VALUE);
+    expect_register(ADDRESS_ID, ID_VALUE);
+    write_register(ADDRESS_LANES, 32'd2, 32'(lanes));
+    expect_register(ADDRESS_LANES, 32'(lanes));
+    write_register(ADDRESS_ITERATIONS, 32'hFFFF_0000, 32'd0);
+    write_register(8'h20, 32'hA5A5_A5A5, 32'd0);
+    expect_register(8'h20, 32'd0);
+
+    // Only bit 0 of CONTROL is kept
+    write_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'd1);
+    expect_register(ADDRESS_CONTROL, 32'd1);
+
+    // Packets for other nodes pass, and change nothing here
+    pass_packet(OP_WRITE, 1, ADDRESS_TOLERANCE, 32'h0000_0000);
+    pass_packet(OP_WRITE, 3, ADDRESS_CONTROL, 32'h0000_0000);
+    pass_packet(OP_READ, 1, ADDRESS_ID, 32'h0BAD_F00D);
+    pass_packet(OP_READ, 63, ADDRESS_TOLERANCE, 32'h1111_2222);
+    pass_packet(OP_RESPONSE, 0, ADDRESS_TOLERANCE, 32'h3333_4444);
+    pass_packet(OP_RESPONSE, 5, ADDRESS_CONTROL, 32'h5555_6666);
+    pass_packet(OP_OTHER, 0, ADDRESS_CONTROL, 32'h7777_8888);
+    pass_packet(OP_OTHER, 2, 8'h42, 32'h9999_AAAA);
+    expect_register(ADDRESS_TOLERANCE, TOLERANCE_RESET);
+    expect_register(ADDRESS_CONTROL, CONTROL_RESET);
+  endtask
+
+  // Writes of TOLERANCE and CONTROL, an odd or even number, ending at the given tolerance
+  task automatic write_configuration(input bit odd, input logic [31:0] first, input logic [31:0] last);
+    write_register(ADDRESS_TOLERANCE, first, first);
+    if (odd) begin
+      write_register(ADDRESS_CONTROL, 32'h0000_0003, 32'd1);
+    end
+    write_register(ADDRESS_TOLERANCE, last, last);
+    wait_ring(CONFIG_RING_CYCLES);
+    select_group(last);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+  //--------------------------------------------------------------------------
+
+  task automatic test_directed();
+    logic [31:0] tolerances [$];
+    logic [31:0] ray;
+    logic [255:0] second;
+    int first_case;
+
+    check_ring_registers();
+
+    // A few cases at the main tolerance and at each odd one in the file (zero,
+    // infinity, negative, and two on either side of a ray's last |du|), which
+    // only this run uses. One request alone first, then the others back to back.
+    tolerances.push_back(TOLERANCE_MAIN);
+    for (int index = 0; index < case_count; index++) begin
+      bit seen;
+      int size;
+      seen = 1'b0;
+      foreach (tolerances[known]) begin
+        seen |= tolerances[known] == case_tolerance(index);
+      end
+      size = 0;
+      for (int other = 0; other < case_count; other++) begin
+        size += int'(case_tolerance(other) == case_tolerance(index));
+      end
+      if (!seen && size < 10) begin
+        tolerances.push_back(case_tolerance(index));
+      end
+    end
+    hit_ready_percent = 100;
+    foreach (tolerances[index]) begin
+      set_tolerance(tolerances[index]);
+      if (index == 0) begin
+        queue_case(group[0], new_ray(), 0, 0);
+        drain(4000);
+      end
+      for (int request = index == 0 ? 1 : 0; request < 8 && request < group.size(); request++) begin
+        queue_case(group[request], new_ray(), 0, 0);
+      end
+      drain(4000);
+    end
+    expect_register(ADDRESS_TOLERANCE, tolerances[tolerances.size() - 1]);
+    set_tolerance(TOLERANCE_MAIN);
+
+    // A lone second beat is taken and dropped
+    first_case = group[0];
+    second = case_beat(first_case, 1);
+    second[223:192] = new_ray();
+    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b0, ray: second[223:192],
+                           case_index: 16'(first_case), gap: 16'd0});
+    queue_case(group[1], new_ray(), 0, 0);
+
+    // A first beat where a second is expected replaces the first
+    beat_queue.push_back('{data: case_beat(group[2], 0), last: 1'b0, completes: 1'b0, ray: 32'd0,
+                           case_index: 16'(group[2]), gap: 16'd3});
+    queue_case(group[3], new_ray(), 2, 2);
+
+    // Two requests with one ray ID are two rays
+    ray = new_ray();
+    queue_case(group[4], ray, 0, 0);
+    queue_case(group[4], ray, 5, 0);
+    drain(3000);
+
+    // hit_ready toggling, with gaps inside requests
+    hit_ready_percent = 50;
+    queue_requests(24, 3, 3);
+    drain(4000);
+    check_counters_idle();
+  endtask
+
+  task automatic test_random();
+    iteration_limit = 10;
+    set_tolerance(TOLERANCE_MAIN);
+    ring_gap_max = 4;
+    for (int phase = 0; phase < 5; phase++) begin
+      hit_ready_percent = random_range(20, 100);
+      queue_requests(50, random_range(0, 12), random_range(0, 3));
+      wait_core(random_range(200, 600));
+      expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
+    end
+    hit_ready_percent = 70;
+    drain(8000);
+    check_counters_idle();
+  endtask
+
+  task automatic test_backpressure();
+    int hold;
+    int waited;
+    set_tolerance(TOLERANCE_MAIN);
+
+    // Bursts with hit_ready low until every slot is taken
+    // Most rays take one or two iterations, so that the slots fill quickly.
+    hit_ready_percent = 0;
+    for (int burst = 0; burst < 6; burst++) begin
+      iteration_limit = burst == 5 ? 6 : 2;
+      queue_requests(100, 0, 0);
+      wait_core(random_range(100, 300));
+    end
+
+    // The block is empty at the start and no record is taken, so every ray
+    // accepted is still in it. It must take exactly 512 and then keep
+    // req_ready at 0 while requests wait.
+    hold = 0;
+    waited = 0;
+    while (hold < FULL_CYCLES && waited < 8000) begin
+      wait_core(1);
+      waited++;
+      hold = (requests_waiting() > 0 && req_ready === 1'b0) ? hold + 1 : 0;
+    end
+    if (outstanding != BLOCK_RAYS) begin
+      fail($sformatf("the block took %0d requests with hit_ready low, it holds %0d", outstanding, BLOCK_RAYS));
+    end
+    if (hold < FULL_CYCLES) begin
+      fail($sformatf("req_ready did not stay at 0 for %0d cycles with the block full", FULL_CYCLES));
+    end
+
+    // Long stretches of hit_ready low and high
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      hit_ready_percent = 100;
+      wait_core(random_range(20, 200));
+      hit_ready_percent = stretch % 3 == 0 ? 0 : random_range(0, 30);
+      wait_core(random_range(200, 800));
+    end
+    hit_ready_percent = 100;
+    drain(12000);
+    if (outstanding != 0) begin
+      fail("rays left in the block");
+    end
+    check_counters_idle();
+  endtask
+
+  task automatic test_core_reset(input bit odd);
+    int requests_before;
+
+    iteration_limit = 8;
+    write_configuration(odd, TOLERANCE_OTHER, TOLERANCE_MAIN);
+
+    // Traffic, then hit_ready low so that the hit path is full
+    hit_ready_percent = 70;
+    queue_requests(120, 4, 1);
+    wait_core(700);
+    hit_ready_percent = 0;
+    wait_core(200);
+
+    // Core reset alone, with a ring read while it is low
+    requests_before = requests_sent;
+    core_reset_request = 1'b1;
+    wait_core(8);
+    fork
+      expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
+    join_none
+    wait_core(40);
+
+    // A request is offered in the first cycle after the reset
+    queue_requests(1, 0, 0);
+    queue_requests(30, 3, 1);
+    hit_ready_percent = 80;
+    core_release_request = 1'b1;
+    wait_core(2);
+    wait_ready(3000, "after the core reset");
+    if (rays_dropped == 0) begin
+      fail("no ray was in the block when the core reset came");
+    end
+
+    // Configuration read back, and the next rays at that tolerance
+    expect_register(ADDRESS_CONTROL, CONTROL_RESET);
+    expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
+    expect_register(ADDRESS_ID, ID_VALUE);
+    queue_requests(60, 6, 2);
+    drain(8000);
+    if (requests_sent - requests_before < 91) begin
+      fail("requests after the reset were not all sent");
+    end
+    check_counters_idle();
+  endtask
+
+  task automatic test_ring_reset(input bit odd);
+    logic [31:0] control;
+    logic [31:0] tolerance;
+    int beats_before;
+    int records_before;
+    int deadline;
+
+    write_configuration(odd, TOLERANCE_MAIN, TOLERANCE_OTHER);
+    iteration_limit = 8;
+    hit_ready_percent = 90;
+    start_feeding(48, 4);
+    wait_core(800);
+
+    // A read in flight when the reset comes, then the reset alone
+    fork
+      begin
+        logic [31:0] unused_value;
+        bit unused_lost;
+        ring_transfer(header_of(OP_READ, 0, ADDRESS_ID), 32'd0, header_of(OP_RESPONSE, 0, ADDRESS_ID), ID_VALUE,
+                      1'b1, unused_value, unused_lost);
+      end
+    join_none
+    wait_ring(1);
+    records_before = records_total;
+    beats_before = requests_sent;
+    ring_reset_request = 1'b1;
+    wait_ring(8);
+
+    // A write while the node is in reset must be dropped, and nothing comes out
+    send_queue.push_back('{header: header_of(OP_WRITE, 0, ADDRESS_TOLERANCE), data: 32'h3F80_0000,
+                           expect_header: 32'd0, expect_data: 32'd0, check_data: 1'b0, optional: 1'b1,
+                           in_reset: 1'b1, number: -1});
+    wait_ring(12);
+    if (records_total == records_before || requests_sent == beats_before) begin
+      fail("core traffic stopped during the ring reset");
+    end
+
+    // A packet in the first ring cycle after the reset is served
+    fork
+      expect_register(ADDRESS_ID, ID_VALUE);
+    join_none
+    wait_ring(1);
+    ring_release_request = 1'b1;
+    wait_ring(2 * ring_latency + 20);
+
+    // The ring reloads the core's configuration
+    deadline = ring_cycle + CONFIG_RING_CYCLES;
+    do begin
+      ring_read(ADDRESS_CONTROL, control);
+      ring_read(ADDRESS_TOLERANCE, tolerance);
+      if (!(control == CONTROL_RESET && (tolerance == TOLERANCE_RESET || tolerance == TOLERANCE_OTHER))) begin
+        fail($sformatf("after the ring reset CONTROL reads %h and TOLERANCE %h", control, tolerance));
+      end
+    end while (tolerance != TOLERANCE_OTHER && ring_cycle < deadline);
+    if (tolerance != TOLERANCE_OTHER) begin
+      fail($sformatf("TOLERANCE reads %h after the ring reset, the core holds %h", tolerance, TOLERANCE_OTHER));
+    end
+    pass_packet(OP_READ, 2, ADDRESS_CONTROL, 32'h600D_CAFE);
+    expect_register(ADDRESS_ID, ID_VALUE);
+
+    // Traffic goes on at the core's tolerance
+    wait_core(800);
+    expect_register(ADDRESS_TOLERANCE, TOLERANCE_OTHER);
+    feeding = 1'b0;
+    drain(8000);
+    check_counters_idle();
+  endtask
+
+  task automatic test_counters();
+    int reads;
+    logic [31:0] iterations;
+    logic [31:0] retired;
+    logic [31:0] first_iterations;
+    logic [31:0] first_retired;
+
+    set_tolerance(TOLERANCE_MAIN);
+    iteration_limit = 8;
+    hit_ready_percent = 100;
+    start_feeding(64, 0);
+    wait_core(2 * SAMPLE_CYCLES);
+    ring_read(ADDRESS_ITERATIONS, first_iterations);
+    ring_read(ADDRESS_RETIRED, first_retired);
+    reads = 0;
+    while (core_cycle < core_rise_cycle + 5 * SAMPLE_CYCLES) begin
+      ring_read(ADDRESS_ITERATIONS, iterations);
+      ring_read(ADDRESS_RETIRED, retired);
+      reads++;
+    end
+    if (iterations == first_iterations || retired == first_retired) begin
+      fail("the counters did not move under load");
+    end
+    feeding = 1'b0;
+    drain(8000);
+    check_counters_idle();
+  endtask
+
+  task automatic test_enable();
+    int sent_before;
+
+    set_tolerance(TOLERANCE_OTHER);
+    iteration_limit = 8;
+    hit_ready_percent = 80;
+    start_feeding(40, 2);
+    wait_core(600);
+
+    // enable = 0: no new requests, the accepted rays all finish. req_ready
+    // also drops between requests, so the bench waits the crossing allowance
+    // and from then on requires it to stay 0.
+    write_register(ADDRESS_CONTROL, 32'd0, 32'd0);
+    wait_ring(CONFIG_RING_CYCLES);
+    expect_not_ready = 1'b1;
+    sent_before = requests_sent;
+    drain_rays(8000);
+    wait_core(200);
+
+    // A core reset with enable at 0: the core must wait for the ring's
+    // configuration, so req_ready stays 0 although its own reset value is 1.
+    core_reset_request = 1'b1;
+    wait_core(12);
+    core_release_request = 1'b1;
+    wait_core(400);
+    expect_register(ADDRESS_CONTROL, 32'd0);
+    if (requests_waiting() == 0) begin
+      fail("bench: no request waiting while disabled");
+    end
+
+    // enable = 1 again
+    expect_not_ready = 1'b0;
+    write_register(ADDRESS_CONTROL, 32'd1, 32'd1);
+    wait_ready(CONFIG_RING_CYCLES * 12, "after CONTROL.enable was set again");
+    wait_core(500);
+    feeding = 1'b0;
+    drain(8000);
+    if (requests_sent == sent_before) begin
+      fail("no request was taken after enable was set again");
+    end
+    check_counters_idle();
+  endtask
+
+  // Waits for the rays in the block only, with requests still offered
+  task automatic drain_rays(input int limit);
+    int waited;
+    waited = 0;
+    while (outstanding > 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (outstanding > 0) begin
+      fail($sformatf("%0d accepted rays did not finish with enable at 0", outstanding));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] first_value;
+    int first_cycle;
+    int change_cycle;
+    int last_change_cycle;
+    int per_sample;
+    int windows;
+    int difference;
+    int window_cycles;
+    int expected_iterations;
+    real first_ns;
+
+    set_tolerance(TOLERANCE_MAIN);
+    iteration_limit = 8;
+    hit_ready_percent = 100;
+    ring_gap_max = 0;
+    start_feeding(64, 0);
+
+    // The block is busy long before the sample at 2 x 768 cycles. From then on
+    // the arrival of new samples is timed by reading ITERATIONS back to back.
+    while (core_cycle < core_rise_cycle + 2 * SAMPLE_CYCLES + 8) begin
+      wait_core(1);
+    end
+    ring_read(ADDRESS_ITERATIONS, previous);
+    first_cycle = -1;
+    windows = 0;
+    per_sample = SAMPLE_CYCLES * lanes / LANE_INTERVAL;
+    while (windows < 3 && !finished) begin
+      ring_read(ADDRESS_ITERATIONS, value);
+      if (value != previous) begin
+        last_change_cycle = change_cycle;
+        change_cycle = core_cycle;
+
+        // Consecutive samples of a busy block differ by exactly one sample's worth
+        if (first_cycle >= 0 && (change_cycle - last_change_cycle + SAMPLE_CYCLES / 2) / SAMPLE_CYCLES == 1
+            && int'(value - previous) != per_sample) begin
+          fail($sformatf("ITERATIONS rose by %0d in one sample, a busy block adds %0d", value - previous, per_sample));
+        end
+        if (first_cycle < 0) begin
+          first_cycle = change_cycle;
+          first_value = value;
+          first_ns = $realtime;
+        end else begin
+          windows = (change_cycle - first_cycle + SAMPLE_CYCLES / 2) / SAMPLE_CYCLES;
+        end
+        previous = value;
+      end
+      if (core_cycle > core_rise_cycle + 20 * SAMPLE_CYCLES) begin
+        fail("ITERATIONS did not change for the measurement");
+        windows = 3;
+      end
+    end
+    difference = int'(value - first_value);
+    window_cycles = windows * SAMPLE_CYCLES;
+    expected_iterations = window_cycles * lanes / LANE_INTERVAL;
+    if (change_cycle - first_cycle - window_cycles > SAMPLE_CYCLES / 4 || window_cycles - (change_cycle - first_cycle) > SAMPLE_CYCLES / 4) begin
+      fail($sformatf("samples arrived %0d cycles apart, not a multiple of %0d", change_cycle - first_cycle, SAMPLE_CYCLES));
+    end
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE iterations %0d", difference);
+    $display("FIGURE window_cycles %0d", window_cycles);
+    $display("FIGURE window_start_ns %0.1f", first_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (difference != expected_iterations) begin
+      fail($sformatf("%0d iterations in %0d cycles on %0d lanes, a busy block gives %0d", difference, window_cycles,
+                     lanes, expected_iterations));
+    end
+    feeding = 1'b0;
+    drain(8000);
+    check_counters_idle();
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    error_count = 0;
+    finished = 1'b0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    requests_sent = 0;
+    records_total = 0;
+    rays_dropped = 0;
+    beats_dropped = 0;
+    ring_packets = 0;
+    counter_reads = 0;
+    for (int status = 0; status < 4; status++) begin
+      status_seen[status] = 0;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      records_history[index] = 0;
+      iterations_history[index] = 0;
+    end
+
+    offering = 1'b0;
+    gap_left = -1;
+    request_hold = 1'b1;
+    outstanding = 0;
+    outstanding_iterations = 0;
+    intake_has_first = 1'b0;
+    intake_first = '0;
+    records_taken = 0;
+    iterations_taken = 0;
+    hit_ready_percent = 100;
+    core_reset_request = 1'b0;
+    core_release_request = 1'b0;
+    core_pin_low = 1'b1;
+    core_started = 1'b0;
+    core_fall_cycle = 0;
+    core_rise_cycle = 0;
+    expect_not_ready = 1'b0;
+    last_hit_valid = 1'b0;
+    last_hit_ready = 1'b0;
+    last_hit_data = '0;
+
+    sending_data = 1'b0;
+    ring_gap_left = 0;
+    ring_gap_max = 2;
+    packet_number = 0;
+    ring_latency = -1;
+    ring_reset_request = 1'b0;
+    ring_release_request = 1'b0;
+    ring_pin_low = 1'b1;
+    ring_started = 1'b0;
+    ring_fall_cycle = 0;
+    ring_rise_cycle = 0;
+    ring_hold_until = 0;
+    ring_rise_core_cycle = 0;
+    sink_has_header = 1'b0;
+    sink_header = '0;
+    sink_header_cycle = 0;
+    last_iterations_read = 0;
+    last_retired_read = 0;
+    tracking_from = 0;
+    feeding = 1'b0;
+    feed_limit = 0;
+    feed_gap_max = 0;
+    lanes = 0;
+
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    req_valid = 1'b0;
+    req_last = 1'b0;
+    req_data = '0;
+    hit_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "directed";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_path)) begin
+      case_path = "tests/cases/request_cases.hex";
+    end
+    random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
+    load_cases();
+    iteration_limit = 16;
+
+    power_up();
+    read_lanes();
+
+    case (test_name)
+      "directed": test_directed();
+      "random": test_random();
+      "backpressure": test_backpressure();
+      "core_reset_odd": test_core_reset(1'b1);
+      "core_reset_even": test_core_reset(1'b0);
+      "ring_reset_odd": test_ring_reset(1'b1);
+      "ring_reset_even": test_ring_reset(1'b0);
+      "counters": test_counters();
+      "enable": test_enable();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
