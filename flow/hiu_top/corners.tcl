@@ -1,0 +1,25 @@
+# Views of the top at SS and FF, read by the stages from the clock tree on.
+# The cells, corners and reports are the lane's, and the top adds its macros.
+source flow/hiu_lane/corners.tcl
+
+set block_name hiu_top
+set build build/hiu_top
+set lane_views build/hiu_lane/views
+
+# Hardened lane and SRAM at both corners
+# The SRAM's Liberty is typical only, so the same file stands at both.
+read_lef $lane_views/hiu_lane.lef
+read_lef $platform/lef/fakeram_256x128.lef
+foreach corner {SS FF} {
+    read_liberty -corner $corner $lane_views/hiu_lane_$corner.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+# Hold cells
+# The kit's hold buffers (HB1xp67 to HB4xp67) fall under the platform's bar
+# on every xp cell, yet at FF an HB4xp67 gives about 30 ps for the area of a
+# BUFx4 that gives 17. The stages free them for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Utilization as the floorplan counts it
+source flow/hiu_top/utilization.tcl
