@@ -1,0 +1,317 @@
+# Gorlitz-HIU build: synthesis and layout by level, from committed files into build/
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+BUILD := build
+KLAYOUT ?= klayout
+
+.DELETE_ON_ERROR:
+
+.PHONY: FORCE
+FORCE:
+
+# $(call sums,FILE,INPUTS): FILE holds the SHA-256 sums of INPUTS and is
+# rewritten only when one of them changes, so a stage reruns on content, not
+# on dates.
+define sums
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Lane sources
+hiu_lane_RTL := $(sort $(wildcard rtl/lane/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/lane/*.sv))) \
+                rtl/common/hiu_clock_gate.sv
+hiu_lane_SDC := constraints/hiu_lane.func.sdc
+
+# Stages of one hardened block: synthesis, floorplan, scan, placement.
+# $(1) block, $(2) short name for the targets. Each layout stage reads the
+# previous stage's database and writes build/BLOCK/N_STAGE.odb and .def.
+define block_rules
+$(BUILD)/$(1)/synth.sums: FORCE
+	$$(call sums,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sums
+	$$(call run_synthesis,$(1),$$($(1)_SDC),$(BUILD)/$(1)/synth,$$($(1)_RTL))
+
+$(BUILD)/$(1)/floorplan.sums: $(BUILD)/$(1)/synth/$(1).v FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl tools/tools.mk)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sums
+	$$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+
+$(BUILD)/$(1)/scan.sums: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/scan.tcl tools/tools.mk)
+
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/scan.sums
+	$$(call run_layout,flow/$(1)/scan.tcl,$(BUILD)/$(1)/logs/3_scan.log)
+
+$(BUILD)/$(1)/place.sums: $(BUILD)/$(1)/3_scan.odb FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/place.tcl tools/tools.mk)
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sums
+	$$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/4_place.log)
+
+.PHONY: synth-$(2) floorplan-$(2) scan-$(2) place-$(2) check-floorplan-$(2)
+synth-$(2): $(BUILD)/$(1)/synth/$(1).v
+floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
+scan-$(2): $(BUILD)/$(1)/3_scan.odb
+place-$(2): $(BUILD)/$(1)/4_place.odb
+
+check-floorplan-$(2): export CHECK_BLOCK = $(1)
+check-floorplan-$(2): export CHECK_DEF = $(BUILD)/$(1)/4_place.def
+check-floorplan-$(2): export CHECK_FLOW = flow/$(1)
+check-floorplan-$(2): $(BUILD)/$(1)/4_place.odb
+	$$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log)
+
+.PHONY: report-fanout-$(2) report-stage-balance-$(2)
+report-fanout-$(2): export FANOUT_INPUT = $(BUILD)/$(1)/4_place.def
+report-fanout-$(2): export FANOUT_REPORT = $(BUILD)/$(1)/reports/4_place.fanout.rpt
+report-fanout-$(2): $(BUILD)/$(1)/4_place.odb
+	$$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/$(1)/logs/report_fanout.log)
+
+report-stage-balance-$(2): export STAGE_INPUT = $(BUILD)/$(1)/4_place.def
+report-stage-balance-$(2): export STAGE_SDC = $$($(1)_SDC)
+report-stage-balance-$(2): export STAGE_REPORT = $(BUILD)/$(1)/reports/4_place.stage_balance.rpt
+report-stage-balance-$(2): $(BUILD)/$(1)/4_place.odb
+	$$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/$(1)/logs/report_stage_balance.log)
+
+# Clock tree and route read both corners (flow/BLOCK/corners.tcl). The route
+# stage also writes build/BLOCK/final/: database, DEF, netlists and SPEF.
+$(BUILD)/$(1)/clock.sums: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/clock.tcl tools/tools.mk $$(LAYOUT_HOOKS))
+
+$(BUILD)/$(1)/5_clock.odb: $(BUILD)/$(1)/clock.sums
+	$$(call run_layout,flow/$(1)/clock.tcl,$(BUILD)/$(1)/logs/5_clock.log)
+
+$(BUILD)/$(1)/route.sums: $(BUILD)/$(1)/5_clock.odb FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/route.tcl tools/tools.mk $$(LAYOUT_HOOKS))
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/route.sums
+	$$(call run_layout,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/6_route.log)
+
+$(BUILD)/$(1)/gds.sums: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call sums,$$@,$(BUILD)/$(1)/final/$(1).def flow/$(1)/gds.py)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.sums
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(KLAYOUT) -zz -r flow/$(1)/gds.py -rd design=$(1) -rd build=$(BUILD)/$(1) \
+	    > $(BUILD)/$(1)/logs/7_gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+
+.PHONY: clock-$(2) route-$(2) gds-$(2) finish-$(2) eco-$(2)
+clock-$(2): $(BUILD)/$(1)/5_clock.odb
+route-$(2): $(BUILD)/$(1)/6_route.odb
+gds-$(2): $(BUILD)/$(1)/final/$(1).gds
+finish-$(2): gds-$(2)
+
+eco-$(2):
+	@echo "$(1): the ECO stage has no script yet; the flow ends at finish-$(2)" >&2
+	@exit 1
+endef
+
+$(eval $(call block_rules,hiu_lane,lane))
+
+# Picture of the routed lane for the documents, committed as doc/images/hiu_lane.png
+.PHONY: image-lane
+image-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
+	@mkdir -p doc/images
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_lane.png
+
+# Lane views and the top level
+include flow/hiu_top/rules.mk
+
+# The check must fail on a lane with plain flops, pins off the spine edge,
+# no chains and routing above M6
+.PHONY: check-floorplan-bad-input
+check-floorplan-bad-input: export CHECK_BLOCK = hiu_lane
+check-floorplan-bad-input: export CHECK_DEF = tests/cases/check_floorplan/bad_lane.def
+check-floorplan-bad-input: export CHECK_FLOW = tests/cases/check_floorplan/bad_flow
+check-floorplan-bad-input:
+	@mkdir -p $(BUILD)/tests
+	@if $(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/tests/check_floorplan_bad.log); \
+	then echo "the check passed a bad lane" >&2; exit 1; fi
+	@grep -q '^FAILED hiu_lane' $(BUILD)/tests/check_floorplan_bad.log || \
+	    { echo "the check stopped before its verdict" >&2; exit 1; }
+	@echo "the check failed the bad lane, as it must"
+
+# Project checks beyond sign-off: equivalence, scan shift through every
+# chain, a four-state run of the top's resets and flat timing. Each has a
+# target that must fail on a bad input. doc/verification.rst describes them.
+include tools/equivalence.mk
+
+VERIFY := $(BUILD)/verification
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# Scan shift
+# $(call scan_shift,NETLIST,TOP,OUT,OPTIONS): one shell command that traces
+# the chains, writes the bench and shifts random bits through every chain
+# with scan_en at 1
+scan_shift = mkdir -p $(3) && \
+    { python3 scripts/scan_shift.py --netlist $(1) --top $(2) --out $(3) \
+          --cells $(CELL_MODELS) $(4) > $(3)/trace.log || \
+      { cat $(3)/trace.log; exit 1; }; } && \
+    cat $(3)/trace.log && \
+    { $(call run_netlist_simulation,$(3)/files.f,scan_shift_tb,1) > $(3)/simulation.log 2>&1 || \
+      { grep -E 'MISMATCH|ERROR|rror' $(3)/simulation.log | head -n 20; exit 1; }; } && \
+    grep -q '^SCAN SHIFT PASS' $(3)/simulation.log && \
+    echo "every chain of $(2) shifts"
+
+.PHONY: scan-shift-lane scan-shift-top scan-shift-bad-input
+scan-shift-lane: $(BUILD)/hiu_lane/6_route.odb
+	@$(call scan_shift,$(BUILD)/hiu_lane/final/hiu_lane.v,hiu_lane,$(VERIFY)/scan_lane,--clock core_clk)
+
+# The lanes' chains are traced and shifted through the lane's final netlist
+scan-shift-top: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+	@$(call scan_shift,$(BUILD)/hiu_top/final/hiu_top.v,hiu_top,$(VERIFY)/scan_top,--clock core_clk --clock ring_clk \
+	    --block hiu_lane=$(BUILD)/hiu_lane/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv)
+
+# Must fail in simulation: the lane with one flop's scan enable tied low,
+# which the trace alone does not see
+scan-shift-bad-input: $(BUILD)/hiu_lane/6_route.odb
+	@mkdir -p $(VERIFY)/scan_bad
+	python3 scripts/netlist_edit.py $(BUILD)/hiu_lane/final/hiu_lane.v $(VERIFY)/scan_bad/hiu_lane.v \
+	    --tie 'cfg_tolerance_q[0]$$_DFF_P_/SE[0]=0'
+	@if ( $(call scan_shift,$(VERIFY)/scan_bad/hiu_lane.v,hiu_lane,$(VERIFY)/scan_bad,--clock core_clk) ) \
+	    > $(VERIFY)/scan_bad.log 2>&1; \
+	then echo "the check passed a broken chain" >&2; exit 1; fi
+	@grep -q '^MISMATCH' $(VERIFY)/scan_bad/simulation.log || \
+	    { echo "the check stopped before the shift" >&2; tail -n 20 $(VERIFY)/scan_bad.log; exit 1; }
+	@grep -E '^MISMATCH' $(VERIFY)/scan_bad/simulation.log | head -n 3
+	@echo "the check failed the broken chain, as it must"
+
+# Four-state run of the top's RTL
+.PHONY: four-state four-state-bad-input
+four-state:
+	@mkdir -p $(VERIFY)/four_state
+	$(call run_simulation,tb/four_state/files.f,hiu_four_state_tb,1) > $(VERIFY)/four_state/simulation.log 2>&1 || \
+	    { grep -A1 ERROR $(VERIFY)/four_state/simulation.log | head -n 20; exit 1; }
+	@grep -E '^(core cycles|FOUR-STATE PASS)' $(VERIFY)/four_state/simulation.log
+	@grep -q '^FOUR-STATE PASS' $(VERIFY)/four_state/simulation.log
+
+# Must fail: the hit engine with hit_valid's register left without reset
+four-state-bad-input:
+	@mkdir -p $(VERIFY)/four_state_bad
+	patch -s -o - rtl/top/hiu_hit_engine.sv tests/cases/four_state/hit_valid_without_reset.patch \
+	    > $(VERIFY)/four_state_bad/hiu_hit_engine.sv
+	sed 's#^rtl/top/hiu_hit_engine.sv$$#$(VERIFY)/four_state_bad/hiu_hit_engine.sv#' tb/four_state/files.f \
+	    > $(VERIFY)/four_state_bad/files.f
+	@if $(call run_simulation,$(VERIFY)/four_state_bad/files.f,hiu_four_state_tb,1) \
+	    > $(VERIFY)/four_state_bad/simulation.log 2>&1; \
+	then echo "the check passed a hit_valid without reset" >&2; exit 1; fi
+	@grep -q 'hit_valid is x while the core reset holds it' $(VERIFY)/four_state_bad/simulation.log || \
+	    { echo "the check failed for another reason" >&2; tail -n 20 $(VERIFY)/four_state_bad/simulation.log; exit 1; }
+	@echo "the check failed the hit engine without reset, as it must"
+
+# Flat timing
+# $(call flat_timing,MODES,CORNERS,LANE_SPEF,OUT): one shell command with a
+# session for each mode and corner; all run, and any negative slack fails
+flat_timing = mkdir -p $(4) && status=0 && \
+    export FLAT_TOP_NETLIST=$(BUILD)/hiu_top/final/hiu_top.v FLAT_TOP_SPEF=$(BUILD)/hiu_top/final/hiu_top.spef \
+           FLAT_LANE_NETLIST=$(BUILD)/hiu_lane/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) && \
+    for mode in $(1); do for corner in $(2); do \
+        export FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
+        $(call layout_check,scripts/flat_timing.tcl,$(4)/$${mode}_$${corner}.log) || status=1; \
+    done; done; exit $$status
+
+.PHONY: flat-timing flat-timing-bad-input
+flat-timing: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+	@$(call flat_timing,func shift,SS FF,$(BUILD)/hiu_lane/final/hiu_lane.spef,$(VERIFY)/flat_timing)
+
+# Must fail: the lane's parasitics with every capacitance twenty times over
+flat-timing-bad-input: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+	@mkdir -p $(VERIFY)/flat_timing_bad
+	awk '/^\*CAP/ { scale = 1; print; next } /^\*(RES|END|CONN|D_NET)/ { scale = 0 } \
+	    scale && NF >= 3 { $$NF = $$NF * 20 } { print }' $(BUILD)/hiu_lane/final/hiu_lane.spef \
+	    > $(VERIFY)/flat_timing_bad/hiu_lane.spef
+	@if ( $(call flat_timing,func,SS,$(VERIFY)/flat_timing_bad/hiu_lane.spef,$(VERIFY)/flat_timing_bad) ) \
+	    > $(VERIFY)/flat_timing_bad.log 2>&1; \
+	then echo "the check passed the slow lane" >&2; exit 1; fi
+	@grep '^FAIL' $(VERIFY)/flat_timing_bad.log || \
+	    { echo "the check stopped before its verdict" >&2; tail -n 20 $(VERIFY)/flat_timing_bad.log; exit 1; }
+	@echo "the check failed the slow lane, as it must"
+
+# Stage balance of the routed lane, with its extracted parasitics and tree
+.PHONY: report-stage-balance-routed-lane
+report-stage-balance-routed-lane: export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
+report-stage-balance-routed-lane: export STAGE_SPEF = $(BUILD)/hiu_lane/final/hiu_lane.spef
+report-stage-balance-routed-lane: export STAGE_CLOCK_TREE = 1
+report-stage-balance-routed-lane: export STAGE_SDC = $(hiu_lane_SDC)
+report-stage-balance-routed-lane: export STAGE_REPORT = $(BUILD)/hiu_lane/reports/final.stage_balance.rpt
+report-stage-balance-routed-lane: $(BUILD)/hiu_lane/6_route.odb
+	$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/hiu_lane/logs/report_stage_balance_routed.log)
+
+# Fanout of the routed lane's registers
+.PHONY: report-fanout-routed-lane
+report-fanout-routed-lane: export FANOUT_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
+report-fanout-routed-lane: export FANOUT_REPORT = $(BUILD)/hiu_lane/reports/final.fanout.rpt
+report-fanout-routed-lane: $(BUILD)/hiu_lane/6_route.odb
+	$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/hiu_lane/logs/report_fanout_routed.log)
+
+# Program table against the model, and the check seen to fail on a table
+# with one unit booked twice
+.PHONY: check-program vectors
+check-program:
+	python3 scripts/check_program.py
+	python3 scripts/check_program.py --rtl tests/cases/program_conflict.sv --expect-fail 'both use FMA1'
+
+vectors:
+	python3 model/gen_vectors.py
+
+# Sign-off command
+# $(call signoff_run,LEVEL,OPTIONS,RUN): each run gets its own folder, since
+# a run empties the one it writes to
+SIGNOFF_JOBS ?= 4
+signoff_run = signoff run signoff/$(1).toml $(2) --out $(BUILD)/signoff/$(1).$(3) -j $(SIGNOFF_JOBS)
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+LAYOUT_CHECKS := placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions
+
+.PHONY: function-lane function-top early-lane early-top layout-lane layout-top
+function-lane:
+	$(call signoff_run,hiu_lane,--only $(FUNCTION_CHECKS),function)
+
+function-top:
+	$(call signoff_run,hiu_top,--only $(FUNCTION_CHECKS),function)
+
+early-lane: $(BUILD)/hiu_lane/4_place.odb
+	$(call signoff_run,hiu_lane,--early $(BUILD)/hiu_lane/4_place.def,early)
+
+early-top: $(BUILD)/hiu_top/4_place.odb
+	$(call signoff_run,hiu_top,--early $(BUILD)/hiu_top/4_place.def,early)
+
+layout-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
+	$(call signoff_run,hiu_lane,--only $(LAYOUT_CHECKS),layout)
+
+layout-top: $(BUILD)/hiu_top/final/hiu_top.gds
+	$(call signoff_run,hiu_top,--only $(LAYOUT_CHECKS),layout)
+
+# The project's own checks, each with the run on its bad input
+PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
+                  check-floorplan-top check-top-floorplan-bad-input \
+                  report-fanout-lane report-fanout-routed-lane \
+                  report-stage-balance-routed-lane \
+                  scan-shift-lane scan-shift-top scan-shift-bad-input \
+                  four-state four-state-bad-input \
+                  flat-timing flat-timing-bad-input \
+                  equiv-lane equiv-top equiv-bad-input
+
+.PHONY: project-checks ci signoff
+project-checks: $(PROJECT_CHECKS)
+
+# Every landing: the command's function checks at both levels, both levels
+# through detailed routing with the early and layout checks, then the
+# project's checks and equivalence of the last netlists
+ci: check-program function-lane function-top finish-lane early-lane layout-lane \
+    finish-top early-top layout-top project-checks
+
+# Outside CI: every level from a clean checkout to GDS, the whole sign-off of
+# the lane and then the top, one at a time, and the project's checks
+# (their own folders, build/signoff/NAME, where the top's levels check finds
+# the lane's run)
+signoff: finish-lane finish-top project-checks
+	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS)
