@@ -1,0 +1,124 @@
+Runs
+====
+
+Every run that reached a new stage or decided a setting, one row each. WNS
+and TNS are setup at SS and hold WNS is the worst of SS and FF, all in ps
+from the flow's own timing at the last stage reached: estimated wires before
+detailed routing, and the platform's extraction after it. Overflow counts
+tracks over the derated capacity after global routing, and the DRC count is
+the router's own after detailed routing. Cell area leaves out taps and
+fillers. Each record under ``runs/`` gives the sign-off figures of its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Record
+     - Commit
+   * - lane trial, third RTL
+     - placed
+     - +40.2
+     - 0
+     - -16.1 (SS only)
+     - not run
+     - not run
+     - 3,370.4
+     - ``lane_trial.rst``
+     - 49a8ca9
+   * - lane route 1 (4,910 flops)
+     - GDS
+     - +38.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 3,640.1
+     - ``lane_route.rst``
+     - uncommitted
+   * - lane route 2 (5,340 flops, input buffers)
+     - GDS
+     - +38.5
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 3,798.7
+     - ``lane_route.rst``
+     - uncommitted
+   * - lane route 3 (5,364 flops, M2 rails)
+     - GDS
+     - +42.0
+     - 0
+     - +6.5
+     - 1
+     - 0
+     - 3,784.7
+     - ``lane_route.rst``
+     - uncommitted
+   * - top route 1 (10,240 flops, repair against crosstalk on)
+     - detailed route, failed
+     - -65.7
+     - -543.4
+     - -104.9
+     - overflowed in the reroute
+     - 5,427
+     - not kept
+     - ``top_route.rst``
+     - uncommitted
+   * - top route 2 (9,996 flops, a quarter held back on every layer)
+     - GDS
+     - +33.3
+     - 0
+     - +8.9
+     - 4,635
+     - 0
+     - 6,849.7
+     - ``top_route.rst``
+     - uncommitted
+   * - top route 3 (a tenth held back on M5 to M7)
+     - GDS
+     - +27.8
+     - 0
+     - +8.1
+     - 144
+     - 0
+     - 6,867.2
+     - ``top_route.rst``
+     - uncommitted
+   * - lane at RTL freeze (273 rows)
+     - GDS
+     - +30.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,768.4
+     - ``rtl_freeze.rst``
+     - 6a7bd04
+   * - top route 4 (outline at RTL freeze)
+     - GDS
+     - +106.7
+     - 0
+     - +2.4
+     - 113
+     - 0
+     - 6,788.7
+     - ``top_route.rst``
+     - uncommitted
+   * - top route 5 (beat register region, bank 0 east, padded return arbiters)
+     - GDS
+     - +156.3
+     - 0
+     - +6.2
+     - 1
+     - 0
+     - 6,699.3
+     - ``top_route.rst``
+     - uncommitted
