@@ -44,7 +44,7 @@ hiu_top_LAYOUT := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl
 $(BUILD)/hiu_top/synth.sums: $(hiu_lane_VIEWS) FORCE
 	$(call sums,$@,$(hiu_top_RTL) $(hiu_top_SDC) $(hiu_top_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
 
-$(BUILD)/hiu_top/synth/hiu_top.v: export SYNTH_MACRO_LIBS = $(hiu_top_MACRO_LIBS)
+$(BUILD)/hiu_top/synth/hiu_top.v: private export SYNTH_MACRO_LIBS = $(hiu_top_MACRO_LIBS)
 $(BUILD)/hiu_top/synth/hiu_top.v: $(BUILD)/hiu_top/synth.sums
 	$(call run_synthesis,hiu_top,$(hiu_top_SDC),$(BUILD)/hiu_top/synth,$(hiu_top_RTL))
 
