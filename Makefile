@@ -262,6 +262,11 @@ check-program:
 vectors:
 	python3 model/gen_vectors.py
 
+# The top's feed points for the IR check, from its floorplan's M9 straps
+.PHONY: feed-points
+feed-points: $(BUILD)/hiu_top/2_floorplan.odb
+	python3 scripts/feed_points.py $(BUILD)/hiu_top/2_floorplan.def signoff/hiu_top.toml
+
 # Sign-off command
 # $(call signoff_run,LEVEL,OPTIONS,RUN): each run gets its own folder, since
 # a run empties the one it writes to

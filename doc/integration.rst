@@ -182,7 +182,7 @@ them.
      - M7
    * - ``VDD``, ``VSS``
      - over the block
-     - M9 straps, 1.6 um wide at a 21.6 um pitch
+     - M9 straps, 1.6 um wide, one of each rail every 7.2 um
 
 The block routes signals on M2 to M7, and M8 and M9 carry its power only.
 
@@ -190,10 +190,11 @@ Power
 -----
 
 The supply pins are the block's M9 straps of ``VDD`` and ``VSS``. The chip
-connects its bumps to them. For the block's own static IR check, feed points
-stand for the bumps, every 50 um in both directions, each on the nearest M9
-strap of its rail. The chip's bumps should be at least that dense over the
-block, or the block's drop figure does not apply.
+connects its bumps to them. The block's own static IR check assumes 16 um
+square bump pads, the bumps of each rail 50 um apart in both directions, and
+VDD and VSS alternating every 25 um along x, centred on the block. Each pad
+feeds the M9 straps of its rail under it. The chip's bumps should be at least
+that dense over the block, or the block's drop figure does not apply.
 
 The requirements allow a static drop of 3% on each rail. It is shared out as
 2.0% in the top, from the feed points to the top's cells and the lanes' M6

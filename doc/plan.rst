@@ -1218,24 +1218,30 @@ carry power only.
 Power grid and IR drop
 ----------------------
 
-Both levels have M1 rails along the rows, and M5 and M6 straps at a 5.4 um
-pitch (0.12 um and 0.288 um wide), so no rail runs more than 2.7 um to a via.
-A lane's supply pins are its M6 straps. The top adds M7 straps 0.544 um wide
-at a 10.8 um pitch over the whole die, which land on the lanes' M6 pins, and
-M8 and M9 straps 1.6 um wide at a 21.6 um pitch for power only. The top's
-supply pins are its M9 straps. The SRAMs' M4 supply pins take the M5 straps
-that cross them.
+Both levels have M1 rails along the rows, doubled on M2, and M5 and M6 straps
+at a 5.4 um pitch (0.12 um and 0.288 um wide), so no rail runs more than
+2.7 um to a via. The M2 rails give each V1 cut of the grid an M2 end-cap, so
+it keeps the kit's 30 nm corner spacing to the V1 cuts of cells and signals
+beside it. A lane's supply pins are its M6 straps. The top adds M7 straps
+0.544 um wide at a 10.8 um pitch over the whole die, which land on the lanes'
+M6 pins, and M8 and M9 straps 1.6 um wide for power only, with a strap of each
+rail every 7.2 um. The kit allows no M8 or M9 wider than 2 um, so the grid
+gets its metal from the number of straps. The top's supply pins are its M9
+straps. The SRAMs' M4 supply pins take the M5 straps that cross them.
 
 The requirements allow a static drop of 3% on each rail. The drops of the two
 levels add, so the budget is shared out as 1.0% inside a lane and 2.0% at the
 top, each judged at its own level. At the kit's nominal 0.7 V that is 7 mV in
 a lane and 14 mV at the top. The lane's drop is judged from its M6 pins. The
-top's drop is judged with feed points that stand for the chip's bumps, placed
-every 50 um in both directions, each on the nearest M9 strap of its rail,
-rather than with every strap as a source. The M9 straps are 21.6 um apart, so
-a feed point is never more than about 11 um from the point of the grid that it
-stands for. Each SRAM counts as 2.5 mW, 25 mW for the ten. The lanes' and the
-top's own power come from the workload run's activity.
+top's drop is judged from the chip's bumps, not from every strap. A bump is a
+16 um square pad, the bumps of each rail stand 50 um apart in both
+directions, and VDD and VSS bumps alternate every 25 um along x, centred on
+the die. Each pad feeds the two or three M9 straps of its rail that run under
+it, and is given four feed points on each, 4 um apart along the strap
+(``scripts/feed_points.py`` writes them into the top's sign-off
+configuration from the floorplan). Each SRAM counts as 2.5 mW, 25 mW for the
+ten. The lanes' and the top's own power come from the workload run's
+activity.
 
 Sizing
 ------

@@ -244,18 +244,25 @@ place_edge_pins scan_en south M7 $die_middle 0.512
 # over the whole die and land on the lanes' M6 pins, and M8 and M9 straps,
 # for power only, carry it to the pins on M9. The via pitches on V6 and V8
 # keep the cuts at the spacing that the kit's rules ask for.
+# The rails are doubled on M2, as in the lanes, so that the straps' V1 cuts
+# lie under an M2 rail and keep 30 nm from a cell's or signal's V1 (V1.S.3).
+# M8 and M9 are thin for top layers and no wider than 2 um, so each rail
+# has a 1.6 um strap every 7.2 um on both. At a 21.6 um pitch the current of
+# twelve lanes crowded onto too few straps near each bump.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_connect -grid top -layers {M1 M5}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 7.2 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
