@@ -9,6 +9,11 @@ tracks over the derated capacity after global routing, and the DRC count is
 the router's own after detailed routing. Cell area leaves out taps and
 fillers. Each record under ``runs/`` gives the sign-off figures of its runs.
 
+Commits named in the rows and records up to *Lane at RTL freeze* and *top
+route 5* belong to an earlier history of this repository, which was not kept.
+The present history starts from the same files (the RTL of commit 817c18c is
+the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
+
 .. list-table::
    :header-rows: 1
 
