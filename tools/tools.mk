@@ -25,7 +25,7 @@ endef
 # $(call layout_check,SCRIPT,LOG): one shell command whose status is the
 # check's, with its PASS and FAIL lines shown
 layout_check = ( laypnr -no_splash -exit $(1) > $(2) 2>&1; status=$$?; \
-    grep -E '^(PASS|FAIL|PASSED|FAILED|Error)' $(2); exit $$status )
+    grep -E '^(PASS|FAIL|PASSED|FAILED|LISTED|NOTE|Error)' $(2); exit $$status )
 
 # $(call run_simulation,FILE_LIST,TOP,SEED)
 define run_simulation
