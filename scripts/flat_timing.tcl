@@ -100,8 +100,33 @@ close $summary
 
 set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, across the lane boundary setup %.1f ps hold %.1f ps" \
     $mode $corner {*}[dict values $figures]]
-if {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
-    puts "FAIL $line"
-    error "negative slack in flat timing, $mode mode at $corner"
+
+# Misses listed in signoff/pending
+# A miss passes only under its own key there, flat-timing-CHECK-MODE-CORNER.
+set listed {}
+set pending [open signoff/pending]
+foreach row [split [read $pending] \n] {
+    if {[regexp {^(flat-timing-\S+)} $row -> key]} { lappend listed $key }
 }
-puts "PASS $line"
+close $pending
+set misses {}
+if {[dict get $figures setup_wns] < 0} { lappend misses flat-timing-setup-$mode-$corner }
+if {[dict get $figures hold_wns] < 0} { lappend misses flat-timing-hold-$mode-$corner }
+set unlisted {}
+foreach miss $misses {
+    if {$miss ni $listed} { lappend unlisted $miss }
+}
+foreach key $listed {
+    if {[string match *-$mode-$corner $key] && $key ni $misses} {
+        puts "NOTE $key is listed in signoff/pending, but that check is met"
+    }
+}
+if {[llength $unlisted]} {
+    puts "FAIL $line"
+    error "negative slack in flat timing, $mode mode at $corner, not listed in signoff/pending ([join $unlisted {, }])"
+}
+if {[llength $misses]} {
+    puts "LISTED $line ([join $misses {, }] in signoff/pending)"
+} else {
+    puts "PASS $line"
+}
