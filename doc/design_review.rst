@@ -89,7 +89,7 @@ the RTL and ``scripts/``.
      - Every clock gate's enable includes its domain's synchronized reset.
      - ``core_reset_odd`` and ``core_reset_even`` with hit records waiting.
        ``make four-state``, in which no control output is unknown after
-       reset; it passes at commit 73ebdce and fails on a ``hit_valid``
+       reset; it passes at commit a2118b5 and fails on a ``hit_valid``
        register without reset.
    * - Registering every port with a scan flop puts one on ``scan_en``. In
        shift that flop takes chain data, so lane flops switch between shift
@@ -99,7 +99,7 @@ the RTL and ``scripts/``.
        ``scan_en`` is a buffered net timed in shift mode.
      - ``make scan-shift-lane scan-shift-top``, which shifts through every
        chain of the routed netlists of both levels (4 chains in the lane, 16
-       at the top through the lanes' chains); both pass at commit 73ebdce.
+       at the top through the lanes' chains); both pass at commit a2118b5.
    * - The counters crossed without an acknowledge. A counter that changes
        every 4 core cycles rewrites its held word while the ring captures it,
        so a read of 0x0FFF going to 0x1000 can return 0x1FFF.
@@ -129,7 +129,7 @@ the RTL and ``scripts/``.
        anticipation also moved into stage 2.
      - ``make report-stage-balance-routed-lane`` on the routed lane with its
        parasitics: the four stages lie within 38.7 ps (FMA 0) and 48.9 ps
-       (FMA 1) of each other at commit 73ebdce (*RTL freeze*).
+       (FMA 1) of each other at commit a2118b5.
    * - A 66 by 72 um tile holds 3,231 um² of cells at 68%. The operand file
        and the two FMAs alone take about 2,880 um², and the lane about
        3,700 um², which is 78%.
@@ -148,10 +148,11 @@ the RTL and ``scripts/``.
      - At most 30 ps of boundary skew at every corner, carried by the lane's
        input minimum delays. The SRAM input hold buffers are counted in the
        top's estimate.
-     - ``make flat-timing`` across both levels: hold WNS +5.2 ps at FF and
-       +12.6 ps at SS, +16.3 ps at FF on paths across the lane boundary, at
-       commit 73ebdce. The top's tree keeps the boundary skew at most
-       19.0 ps (``flow/hiu_top/clock.tcl`` report).
+     - ``make flat-timing`` across both levels at commit a2118b5: hold WNS
+       +16.1 ps at FF and +27.3 ps at SS on paths across the lane
+       boundary. One request-port input inside the top misses hold by
+       0.4 ps at FF and is listed as open. The top's tree keeps the
+       boundary skew at most 25.0 ps (route stage's clock tree report).
    * - With ``hit_ready`` registered at the pin, the top sees a take a cycle
        late, and ``hit_valid`` stays 1 with the same record for that cycle. A
        traversal unit that keeps ``hit_ready`` at 1 takes the record twice,

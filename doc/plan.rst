@@ -965,7 +965,7 @@ Outline
 
 The die is a near-2:1 rectangle with its long side east-west. The first
 estimate was 520 by 260 um, from lane tiles of 72 by 78 um and a spine 100 um
-tall. The outline was fixed at RTL freeze (commit e1eff71) from 68% utilization
+tall. The outline was fixed at RTL freeze (the RTL of commit 817c18c) from 68% utilization
 in the lanes and 62% at the top, where utilization counts standard cells, taps
 and macros over the core area less the keep-out, both after scan insertion
 (*RTL freeze*). The tiles came out 75.87 um tall and the spine 117.45 um, so

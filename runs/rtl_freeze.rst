@@ -1,13 +1,15 @@
 RTL freeze
 ==========
 
-The RTL was frozen at commit e1eff71, the last commit that touches ``rtl/``.
+The RTL was frozen at commit e1eff71 of the earlier history. The present
+history holds the same RTL from commit 817c18c on, and no later commit
+touches ``rtl/``.
 The outline of both levels was then fixed from the frozen netlists, at the
 point of the flow where the trials derived it: after scan insertion, when
 every flop is a scan flop and the scan enable tree is in, and before the
 placer's repairs, the clock trees and hold buffers. The figures below are the
 flow's own reports (``build/BLOCK/reports/3_scan.summary`` and later stages)
-from ``make finish-lane finish-top`` in a clean checkout of commit 73ebdce.
+from ``make finish-lane finish-top`` in a clean checkout of commit 73ebdce of the earlier history.
 The top's placed and routed figures are those of top route run 5, which adds
 the return arbiters' padding to that commit and leaves the scan stage as it
 was.

@@ -127,3 +127,13 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,699.3
      - ``top_route.rst``
      - uncommitted
+   * - top grid (M2 rails, M8 and M9 at 7.2 um)
+     - GDS
+     - +160.0
+     - 0
+     - +4.7
+     - 2
+     - 0
+     - 6,756.2
+     - ``top_grid.rst``
+     - cf68fba

@@ -2,7 +2,7 @@ Top sign-off, first whole run
 =============================
 
 The first whole run of ``signoff/hiu_top.toml``, on the top built by
-``make signoff`` from a clean checkout of commit 73ebdce (twelve lanes as
+``make signoff`` from a clean checkout of commit 73ebdce of the earlier history (twelve lanes as
 hardened blocks, whose own whole run in the same build gave SIGNOFF PASS with
 every figure within 2% of ``runs/signoff.csv``). It ran with four cores.
 
@@ -44,7 +44,7 @@ Causes and what followed
 
 * crossings, equiv, rtl. The configuration listed no crossings, and the ring's
   lockup latch rewires lane 0's first chain input, which the RTL feeds from the
-  scan port. Commit 71cad79 lists each crossing with its scheme and reason and
+  scan port. Commit 71cad79 of the earlier history lists each crossing with its scheme and reason and
   holds that lane pin at 0 for the equivalence checks, since the lane reads it
   only with scan_en at 1 (``make equiv-lane`` proves the lane equal with
   scan_en at 0). On the same build, ``--only crossings`` then passed 8 of 8
@@ -70,3 +70,62 @@ Causes and what followed
 
 Not run for this record: a second whole run after the fixes. The DRC deck ran
 on 297 of the die's 1,484 windows.
+
+Second whole run, commit a2118b5
+--------------------------------
+
+The top's grid was changed before this run (*Top grid*): M2 rails over the M1
+rails, M8 and M9 straps of each rail every 7.2 um instead of 21.6 um, and feed
+points for 16 um bump pads. The run used eight cores and ``--record``, which
+added the top's figures to ``runs/signoff.csv``, and took about 35 minutes,
+34 of them in the DRC deck. The lane's whole run at commit bb3484f stood in
+the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First run (73ebdce)
+     - Second run (a2118b5)
+   * - Setup slack at SS
+     - +148.4 ps
+     - +173.9 ps
+   * - Hold slack at FF
+     - -2.7 ps (3 request-port paths)
+     - +0.45 ps
+   * - Slew
+     - 2 pins over
+     - clean
+   * - Static drop, VDD and VSS
+     - 4.21% and 5.47%
+     - 1.15% and 0.97%
+   * - V1.S.3 markers
+     - 163
+     - 0
+   * - Verdict
+     - SIGNOFF FAIL, 20 passed
+     - SIGNOFF PASS, 29 passed
+
+Lines of the report::
+
+  PASS  slack        36 of 36 items passed, 985 s
+  PASS  ir           2 of 2 items passed, 1662 s
+          note: static, with ideal supplies: VDD at the 528 points of power.sources;
+          VSS at the 480 points of power.sources
+  PASS  drc          3 of 3 items passed, 2024 s
+          note: the deck ran on 297 of the die's 1484 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 1621 s
+          note: survivor 0, 11, 26, 94, 96 (listed in signoff/pending)
+  PASS  levels       1 of 1 items passed, 0 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  figures: bench_lanes=12 bench_iterations=576 bench_window_cycles=2304 synth_cells=30993
+           die_area_um2=1.4121e+05 cell_area_um2=6757.8 wire_length_um=9.3035e+05
+           power_mw=221.24 period_ns=0.952 setup_slack_ns=0.17392 hold_slack_ns=0.00045
+  SIGNOFF PASS hiu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The hold slack of +0.45 ps leaves no margin on the request-port inputs, and
+the project's flat timing of the same layout, on the flow's own extraction,
+reads -0.4 ps on one of them (``req_data[82]``), listed in
+``signoff/pending``. The DRC deck ran on a fifth of the windows. The record
+check compares nothing on the run that writes the record, so the top's
+figures are compared from the next whole run on.
