@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 72.036 x 75.87 um from 68% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5460.0
+max = 5470.0

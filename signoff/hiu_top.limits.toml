@@ -67,3 +67,10 @@ output_ns = [0.0, 2.5]
 figure = "lane_iteration_interval"
 value = "bench_window_cycles * bench_lanes / bench_iterations"
 max = 48.0
+
+# outline fixed at RTL freeze: 520.398 x 271.35 um (1.92:1, long side
+# east-west) from 62% utilization over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 141100.0
+max = 141300.0
