@@ -15,19 +15,19 @@ endef
 
 .PHONY: equiv-lane equiv-top equiv-bad-input
 
-equiv-lane: $(BUILD)/hiu_lane/6_route.odb
+equiv-lane: $(BUILD)/hiu_lane/7_eco.odb
 	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
 
 # The lanes and SRAMs are boxes compared at their pins. Scan insertion put
 # the ring node's flops and a lockup latch in front of lane 0's scan_in[0],
 # which the RTL feeds from the port; with scan_en at 0 the lane reads no
 # scan input (equiv-lane), so that pin is tied off in both designs.
-equiv-top: $(BUILD)/hiu_top/6_route.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
+equiv-top: $(BUILD)/hiu_top/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
 	$(call run_equivalence_check,hiu_top,$(EQUIV_TOP_NETLIST),$(BUILD)/hiu_top/synth/stages,$(EQUIV_DIR)/top,core_clk ring_clk,$(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS),$(hiu_top_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
 
 # Must end in exit 1: the lane's netlist with ret_data[5]'s output register
 # loading 0
-equiv-bad-input: $(BUILD)/hiu_lane/6_route.odb
+equiv-bad-input: $(BUILD)/hiu_lane/7_eco.odb
 	@status=0; $(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane_bad,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL),--mutate 'u_return_unit.ret_data_q[5]$$_DFF_P_/D[0]=0') || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/lane_bad/run.log; \
 	then echo "the check found the bad lane not equivalent, as it must"; \
