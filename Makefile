@@ -82,7 +82,7 @@ report-stage-balance-$(2): $(BUILD)/$(1)/4_place.odb
 	$$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/$(1)/logs/report_stage_balance.log)
 
 # Clock tree and route read both corners (flow/BLOCK/corners.tcl). The route
-# stage also writes build/BLOCK/final/: database, DEF, netlists and SPEF.
+# stage saves the routed database for the ECO stage.
 $(BUILD)/$(1)/clock.sums: $(BUILD)/$(1)/4_place.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/clock.tcl tools/tools.mk $$(LAYOUT_HOOKS))
 
@@ -95,23 +95,28 @@ $(BUILD)/$(1)/route.sums: $(BUILD)/$(1)/5_clock.odb FORCE
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/route.sums
 	$$(call run_layout,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/6_route.log)
 
-$(BUILD)/$(1)/gds.sums: $(BUILD)/$(1)/6_route.odb FORCE
+# ECO stage: extraction of the routed block, the last repairs in place and
+# the final views in build/BLOCK/final/
+$(BUILD)/$(1)/eco.sums: $(BUILD)/$(1)/6_route.odb FORCE
+	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/eco.tcl tools/tools.mk $$(LAYOUT_HOOKS))
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.sums
+	$$(call run_layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/7_eco.log)
+
+$(BUILD)/$(1)/gds.sums: $(BUILD)/$(1)/7_eco.odb FORCE
 	$$(call sums,$$@,$(BUILD)/$(1)/final/$(1).def flow/$(1)/gds.py)
 
 $(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.sums
 	@mkdir -p $(BUILD)/$(1)/logs
 	$(KLAYOUT) -zz -r flow/$(1)/gds.py -rd design=$(1) -rd build=$(BUILD)/$(1) \
-	    > $(BUILD)/$(1)/logs/7_gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+	    > $(BUILD)/$(1)/logs/8_gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/8_gds.log; exit 1; }
 
-.PHONY: clock-$(2) route-$(2) gds-$(2) finish-$(2) eco-$(2)
+.PHONY: clock-$(2) route-$(2) eco-$(2) gds-$(2) finish-$(2)
 clock-$(2): $(BUILD)/$(1)/5_clock.odb
 route-$(2): $(BUILD)/$(1)/6_route.odb
+eco-$(2): $(BUILD)/$(1)/7_eco.odb
 gds-$(2): $(BUILD)/$(1)/final/$(1).gds
 finish-$(2): gds-$(2)
-
-eco-$(2):
-	@echo "$(1): the ECO stage has no script yet; the flow ends at finish-$(2)" >&2
-	@exit 1
 endef
 
 $(eval $(call block_rules,hiu_lane,lane))
@@ -162,17 +167,17 @@ scan_shift = mkdir -p $(3) && \
     echo "every chain of $(2) shifts"
 
 .PHONY: scan-shift-lane scan-shift-top scan-shift-bad-input
-scan-shift-lane: $(BUILD)/hiu_lane/6_route.odb
+scan-shift-lane: $(BUILD)/hiu_lane/7_eco.odb
 	@$(call scan_shift,$(BUILD)/hiu_lane/final/hiu_lane.v,hiu_lane,$(VERIFY)/scan_lane,--clock core_clk)
 
 # The lanes' chains are traced and shifted through the lane's final netlist
-scan-shift-top: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+scan-shift-top: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
 	@$(call scan_shift,$(BUILD)/hiu_top/final/hiu_top.v,hiu_top,$(VERIFY)/scan_top,--clock core_clk --clock ring_clk \
 	    --block hiu_lane=$(BUILD)/hiu_lane/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv)
 
 # Must fail in simulation: the lane with one flop's scan enable tied low,
 # which the trace alone does not see
-scan-shift-bad-input: $(BUILD)/hiu_lane/6_route.odb
+scan-shift-bad-input: $(BUILD)/hiu_lane/7_eco.odb
 	@mkdir -p $(VERIFY)/scan_bad
 	python3 scripts/netlist_edit.py $(BUILD)/hiu_lane/final/hiu_lane.v $(VERIFY)/scan_bad/hiu_lane.v \
 	    --tie 'cfg_tolerance_q[0]$$_DFF_P_/SE[0]=0'
@@ -219,11 +224,11 @@ flat_timing = mkdir -p $(4) && status=0 && \
     done; done; exit $$status
 
 .PHONY: flat-timing flat-timing-bad-input
-flat-timing: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+flat-timing: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
 	@$(call flat_timing,func shift,SS FF,$(BUILD)/hiu_lane/final/hiu_lane.spef,$(VERIFY)/flat_timing)
 
 # Must fail: the lane's parasitics with every capacitance twenty times over
-flat-timing-bad-input: $(BUILD)/hiu_lane/6_route.odb $(BUILD)/hiu_top/6_route.odb
+flat-timing-bad-input: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
 	@mkdir -p $(VERIFY)/flat_timing_bad
 	awk '/^\*CAP/ { scale = 1; print; next } /^\*(RES|END|CONN|D_NET)/ { scale = 0 } \
 	    scale && NF >= 3 { $$NF = $$NF * 20 } { print }' $(BUILD)/hiu_lane/final/hiu_lane.spef \
@@ -242,14 +247,14 @@ report-stage-balance-routed-lane: export STAGE_SPEF = $(BUILD)/hiu_lane/final/hi
 report-stage-balance-routed-lane: export STAGE_CLOCK_TREE = 1
 report-stage-balance-routed-lane: export STAGE_SDC = $(hiu_lane_SDC)
 report-stage-balance-routed-lane: export STAGE_REPORT = $(BUILD)/hiu_lane/reports/final.stage_balance.rpt
-report-stage-balance-routed-lane: $(BUILD)/hiu_lane/6_route.odb
+report-stage-balance-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
 	$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/hiu_lane/logs/report_stage_balance_routed.log)
 
 # Fanout of the routed lane's registers
 .PHONY: report-fanout-routed-lane
 report-fanout-routed-lane: export FANOUT_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
 report-fanout-routed-lane: export FANOUT_REPORT = $(BUILD)/hiu_lane/reports/final.fanout.rpt
-report-fanout-routed-lane: $(BUILD)/hiu_lane/6_route.odb
+report-fanout-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
 	$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/hiu_lane/logs/report_fanout_routed.log)
 
 # Program table against the model, and the check seen to fail on a table

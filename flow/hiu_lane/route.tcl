@@ -47,20 +47,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement
 
-# Final views
-# The DEF and database are written before extraction, which drops the
-# router's patches.
-set final $build/final
-file mkdir $final
+# Routed database
+# Views, extraction and the last repairs follow in the ECO stage.
 save_stage $build 6_route
-write_db $final/$block_name.odb
-write_def $final/$block_name.def
-write_verilog $final/$block_name.v
-write_verilog -include_pwr_gnd $final/$block_name.pwr.v
-
-# Extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$block_name.spef
-read_spef $final/$block_name.spef
-report_stage $build 6_route
-report_corners 6_route

@@ -12,8 +12,8 @@ file mkdir $views
 # Each Liberty then carries the lane's insertion delay (min and
 # max_clock_tree_path), which the top's tree balances against, and port
 # checks that count from the lane's clock pin.
-set routed [expr {$source_stage eq "6_route"}]
-if {$source_stage in {5_clock 6_route}} {
+set routed [expr {$source_stage eq "7_eco"}]
+if {$source_stage in {5_clock 7_eco}} {
     set ::clock_tree_built 1
 }
 

@@ -23,3 +23,17 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 
 # Utilization as the floorplan counts it
 source flow/hiu_top/utilization.tcl
+
+# Input hold margin
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat timing counts the lanes' own registers into that mean and picks a
+# register 5.1 ps earlier than this session does with the lane views, which
+# took a request input from +4.7 ps of hold here to -0.4 ps there. Hold
+# repair therefore sees the functional inputs' minimum delay that much and
+# 5 ps more early. The stages read the constraints again before they report.
+set input_hold_margin 10
+
+proc widen_input_hold {margin} {
+    set inputs [get_ports {req_valid req_last req_data[*] hit_ready}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] $inputs
+}

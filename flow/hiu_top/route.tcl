@@ -34,9 +34,11 @@ report_stage $build 6_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup
+widen_input_hold $input_hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
 set_dont_use $hold_cells
+read_sdc constraints/hiu_top.func.sdc
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_route.congestion_repair.rpt
@@ -141,22 +143,6 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement
 
-# Final views
-# The DEF and database are written before extraction, which drops the
-# router's patches.
-set final $build/final
-file mkdir $final
+# Routed database
+# Views, extraction and the last repairs follow in the ECO stage.
 save_stage $build 6_route
-write_db $final/$block_name.odb
-write_def $final/$block_name.def
-write_verilog $final/$block_name.v
-write_verilog -include_pwr_gnd $final/$block_name.pwr.v
-
-# Extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$block_name.spef
-read_spef $final/$block_name.spef
-report_stage $build 6_route
-report_top_utilization $build 6_route
-report_corners 6_route
-report_clock_tree $build/reports/6_route.clock_tree.rpt $lane_views

@@ -6,7 +6,7 @@
 # Made from the lane's routed database and its SPEF, so that the top's tree
 # sees the lane's insertion delay. Each corner's Liberty comes from a session
 # of its own, and the abstract from the slow one.
-hiu_lane_VIEW_SOURCE ?= 6_route
+hiu_lane_VIEW_SOURCE ?= 7_eco
 hiu_lane_VIEW_DIR := $(BUILD)/hiu_lane/views
 hiu_lane_VIEW_CORNERS := SS TT FF
 hiu_lane_VIEWS := $(hiu_lane_VIEW_DIR)/hiu_lane.lef \
@@ -77,7 +77,7 @@ place-top: $(BUILD)/hiu_top/4_place.odb
 
 # Clock tree and routing
 # Both stages read SS and FF (flow/hiu_top/corners.tcl), and the lane views
-# with the lane's insertion delay. The route stage also writes
+# with the lane's insertion delay. The ECO stage after routing writes
 # build/hiu_top/final/: database, DEF, netlists and SPEF.
 hiu_top_CORNER_LAYOUT := flow/common/stage.tcl flow/hiu_lane/corners.tcl flow/hiu_top/corners.tcl \
                          flow/hiu_top/utilization.tcl scripts/report_clock_tree.tcl \
@@ -100,14 +100,21 @@ $(BUILD)/hiu_top/6_route.odb: $(BUILD)/hiu_top/route.sums
 # no layout in the kit and stay empty cells.
 hiu_lane_GDS := $(BUILD)/hiu_lane/final/hiu_lane.gds
 
-$(BUILD)/hiu_top/gds.sums: $(BUILD)/hiu_top/6_route.odb $(hiu_lane_GDS) FORCE
+# ECO stage
+$(BUILD)/hiu_top/eco.sums: $(BUILD)/hiu_top/6_route.odb FORCE
+	$(call sums,$@,$< $(hiu_top_SDC) $(hiu_top_CORNER_LAYOUT) flow/common/eco.tcl flow/hiu_top/eco.tcl)
+
+$(BUILD)/hiu_top/7_eco.odb: $(BUILD)/hiu_top/eco.sums
+	$(call run_layout,flow/hiu_top/eco.tcl,$(BUILD)/hiu_top/logs/7_eco.log)
+
+$(BUILD)/hiu_top/gds.sums: $(BUILD)/hiu_top/7_eco.odb $(hiu_lane_GDS) FORCE
 	$(call sums,$@,$(BUILD)/hiu_top/final/hiu_top.def $(hiu_lane_GDS) $(hiu_lane_VIEW_DIR)/hiu_lane.lef flow/hiu_top/gds.py)
 
 $(BUILD)/hiu_top/final/hiu_top.gds: $(BUILD)/hiu_top/gds.sums
 	@mkdir -p $(BUILD)/hiu_top/logs
 	$(KLAYOUT) -zz -r flow/hiu_top/gds.py -rd build=$(BUILD)/hiu_top \
 	    -rd lane_gds=$(hiu_lane_GDS) -rd lane_lef=$(hiu_lane_VIEW_DIR)/hiu_lane.lef \
-	    > $(BUILD)/hiu_top/logs/7_gds.log 2>&1 || { tail -n 30 $(BUILD)/hiu_top/logs/7_gds.log; exit 1; }
+	    > $(BUILD)/hiu_top/logs/8_gds.log 2>&1 || { tail -n 30 $(BUILD)/hiu_top/logs/8_gds.log; exit 1; }
 
 # Layout picture for the documents, from the GDS
 .PHONY: image-top
@@ -116,9 +123,10 @@ image-top: $(BUILD)/hiu_top/final/hiu_top.gds
 	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_top.png \
 	    > $(BUILD)/hiu_top/logs/image.log 2>&1 || { tail -n 30 $(BUILD)/hiu_top/logs/image.log; exit 1; }
 
-.PHONY: clock-top route-top gds-top finish-top
+.PHONY: clock-top route-top eco-top gds-top finish-top
 clock-top: $(BUILD)/hiu_top/5_clock.odb
 route-top: $(BUILD)/hiu_top/6_route.odb
+eco-top: $(BUILD)/hiu_top/7_eco.odb
 gds-top: $(BUILD)/hiu_top/final/hiu_top.gds
 finish-top: gds-top
 
