@@ -309,19 +309,31 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   flat-timing flat-timing-bad-input \
                   equiv-lane equiv-top equiv-bad-input
 
-.PHONY: project-checks ci signoff
+.PHONY: project-checks ci ci-targets signoff
 project-checks: $(PROJECT_CHECKS)
 
 # Every landing: the command's function checks at both levels, both levels
 # through detailed routing with the early and layout checks, then the
-# project's checks and equivalence of the last netlists
-ci: check-program function-lane function-top finish-lane early-lane layout-lane \
+# project's checks and equivalence of the last netlists. Four jobs run side
+# by side at their pinned thread counts, so the function checks run while
+# the lane is laid out, and the lane's layout checks while the top is.
+CI_JOBS ?= 4
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-targets
+
+ci-targets: check-program function-lane function-top finish-lane early-lane layout-lane \
     finish-top early-top layout-top project-checks
 
-# Outside CI: every level from a clean checkout to GDS, the whole sign-off of
-# the lane and then the top, one at a time, and the project's checks
-# (their own folders, build/signoff/NAME, where the top's levels check finds
-# the lane's run)
-signoff: finish-lane finish-top project-checks
-	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS)
+# Outside CI: every level from a clean checkout to GDS, then the whole
+# sign-off of the lane and then the top, one at a time, beside the project's
+# checks. The runs keep their own folders, build/signoff/NAME, where the
+# top's levels check finds the lane's run, and record their figures in
+# runs/signoff.csv.
+.PHONY: signoff-runs
+signoff:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target finish-lane finish-top
+	$(MAKE) -j 2 --output-sync=target signoff-runs project-checks
+
+signoff-runs: finish-lane finish-top
+	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --record
