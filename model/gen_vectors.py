@@ -1,12 +1,14 @@
 """Write the test vectors in tests/cases/ from the model."""
 
+import math
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fp32 import MAGNITUDE, QUIET_NAN, exponent_of, fma, from_float, hex32, to_float
+from fp32 import (HALF, MAGNITUDE, POSITIVE_INFINITY, QUIET_NAN, exponent_of, fma, from_float, hex32, is_nan,
+                  to_float, to_fraction)
 import iteration
 import program
 import seeds
@@ -212,7 +214,7 @@ def fma_vectors():
 
 # seed vectors
 
-def seed_vectors():
+def seed_inputs():
     generator = random.Random(20242)
     inputs = []
     for exponent in (1, 2, 3, 126, 127, 128, 129, 200, 251, 252, 253, 254):
@@ -226,11 +228,222 @@ def seed_vectors():
                0x7F7FFFFF, 0xFF7FFFFF, 0x7E800000, 0x7E7FFFFF, 0x3F800000, 0xBF800000]
     for _ in range(300):
         inputs.append(generator.getrandbits(32))
+    return inputs
+
+
+def seed_vectors():
     lines = []
-    for value in inputs:
+    for value in seed_inputs():
         for kind in (seeds.RECIPROCAL, seeds.RSQRT):
             lines.append("%x %s %s" % (kind, hex32(value), hex32(seeds.seed(kind, value))))
     return header(lines, "kind (0 reciprocal, 1 rsqrt) input expected")
+
+
+# Seed inputs carried to the lane's ports. An iteration at u = 0 with
+# P0 = (a, b, 0), P1 = (p, c, 0), P2 = P3 = 0 and r0 = r1 = R has
+# Dx = 3p - 3a, Dy = 3c - 3b, g = Dx^2 + Dy^2, f = a Dx + b Dy,
+# h = R^2 - a^2 - b^2 and Cz = 0, each rounded where the program rounds, and
+# returns u' = du and t' = -s. The search below picks the five words so that
+# g is the reciprocal input and h the rsqrt input of one seed vector.
+SEED_RAYS = 0x80000
+SEED_TOLERANCE = 0x38800000
+SEED_TMAX = from_float(100.0)
+THREE = 0x40400000
+ONE = 0x3F800000
+
+
+def reaching_form(value, kind):
+    """The word that reaches the seed unit for a seed vector's input.
+
+    The unit only sees FMA results, which are never subnormal and whose only
+    NaN is the quiet NaN, and g is a sum of squares, so it is never negative
+    and never -0.
+    """
+    if is_nan(value):
+        return QUIET_NAN
+    if exponent_of(value) == 0:
+        value &= 0x80000000
+    if kind == seeds.RECIPROCAL or value == 0x80000000:
+        value &= MAGNITUDE
+    return value
+
+
+def near_words(value, spread):
+    """Positive words around the binary32 nearest to a positive float."""
+    if value <= 0:
+        return [0]
+    centre = from_float(min(value, 3.0e38))
+    return [centre + step for step in range(-spread, spread + 1) if 0 < centre + step < 0x7F800000]
+
+
+def seed_chain_values(words):
+    """g, h and f of the construction, as the program rounds them."""
+    a, b, p, c, radius = words
+    dx = fma(THREE, p, fma(THREE, a, 0, 1, 0))
+    dy = fma(THREE, c, fma(THREE, b, 0, 1, 0))
+    g = fma(dy, dy, fma(dx, dx, 0))
+    f = fma(b, dy, fma(a, dx, 0))
+    h = fma(radius, radius, fma(b, b, fma(a, a, 0)), 0, 1)
+    return g, h, f
+
+
+def reciprocal_return(g, f, y0):
+    e0 = fma(g, y0, ONE, 1, 0)
+    y1 = fma(y0, e0, y0)
+    q0 = fma(f, y1, 0, 1, 0)
+    e1 = fma(g, q0, f, 1, 1)
+    return fma(e1, y1, q0)
+
+
+def rsqrt_return(h, z0):
+    s0 = fma(h, z0, 0)
+    k0 = fma(z0, HALF, 0)
+    e2 = fma(s0, k0, HALF, 1, 0)
+    s1 = fma(s0, e2, s0)
+    k1 = fma(k0, e2, k0)
+    e3 = fma(s1, s1, h, 1, 0)
+    return fma(e3, k1, s1)
+
+
+def seed_flips(kind, operand, other, result):
+    """Of the seed's bits 31 to 15, how many change the result when inverted."""
+    seed = seeds.seed(kind, operand)
+    shown = 0
+    for bit in range(15, 32):
+        if kind == seeds.RECIPROCAL:
+            changed = reciprocal_return(operand, other, seed ^ (1 << bit))
+        else:
+            changed = rsqrt_return(operand, seed ^ (1 << bit))
+        shown += changed != result
+    return shown
+
+
+def rsqrt_words(target, a):
+    """b and R with h = R^2 - a^2 - b^2 equal to target, or None."""
+    value = to_fraction(target) if exponent_of(target) != 0xFF else None
+    q0 = fma(a, a, 0)
+    if target == QUIET_NAN:
+        return 0, QUIET_NAN
+    if target == POSITIVE_INFINITY:
+        return 0, from_float(2.0 ** 100)
+    if target == POSITIVE_INFINITY | 0x80000000:
+        return from_float(2.0 ** 100), 0
+    base = float(to_fraction(q0))
+    for margin in (0.0, 2.0 ** -124, 2.0 ** -100):
+        if value >= 0:
+            # R carries h, b only trims the rounding
+            for radius in near_words(math.sqrt(float(value) + base + margin), 24):
+                square = fma(radius, radius, q0, 0, 1)
+                if exponent_of(square) == 0xFF:
+                    continue
+                rest = float(to_fraction(square) - value)
+                for b in near_words(math.sqrt(rest), 3) if rest > 0 else [0]:
+                    if seed_chain_values((a, b, 0, 0, radius))[1] == target:
+                        return b, radius
+        else:
+            # b carries h and R trims it
+            for b in near_words(math.sqrt(max(float(-value) - base + margin, 0.0)), 24):
+                square = fma(b, b, q0)
+                if exponent_of(square) == 0xFF:
+                    continue
+                rest = float(to_fraction(square) + value)
+                for radius in near_words(math.sqrt(rest), 3) if rest > 0 else [0]:
+                    if seed_chain_values((a, b, 0, 0, radius))[1] == target:
+                        return b, radius
+    return None
+
+
+def reciprocal_words(target, a, b):
+    """p and c with g equal to target, each with its rounding pair."""
+    found = []
+    if target == QUIET_NAN:
+        return [(QUIET_NAN, 0)]
+    if target == POSITIVE_INFINITY:
+        return [(from_float(2.0 ** 100), 0)]
+    value = float(to_fraction(target))
+    dx0 = to_float(fma(THREE, a, 0, 1, 0))
+    dy0 = to_float(fma(THREE, b, 0, 1, 0))
+    for share in (0.999, 0.9, 0.6, 0.3, 0.05, 0.0):
+        for p in near_words(math.sqrt(value * share) / 3 - dx0 / 3, 2) if share else [from_float(dx0 / -3)]:
+            dx = fma(THREE, p, fma(THREE, a, 0, 1, 0))
+            square = fma(dx, dx, 0)
+            if exponent_of(square) == 0xFF:
+                continue
+            rest = value - float(to_fraction(square))
+            if rest < 0:
+                continue
+            for c in near_words(math.sqrt(rest) / 3 - dy0 / 3, 6):
+                if seed_chain_values((a, b, p, c, 0))[0] == target:
+                    found.append((p, c))
+                    if len(found) == 4:
+                        return found
+                    break
+    return found
+
+
+def seed_case(value):
+    """Words a, b, p, c, R for one seed input, most telling first."""
+    reciprocal_target = reaching_form(value, seeds.RECIPROCAL)
+    rsqrt_target = reaching_form(value, seeds.RSQRT)
+    size = 1.0 if exponent_of(reciprocal_target) in (0, 0xFF) else float(to_fraction(reciprocal_target))
+    best = None
+    for scale in (0.25, 1.0, 4.0, 0.03):
+        a = ONE if reciprocal_target == 0 else from_float(math.sqrt(size) * scale)
+        if exponent_of(fma(a, a, 0)) == 0xFF:
+            continue
+        trims = rsqrt_words(rsqrt_target, a)
+        if trims is None:
+            continue
+        b, radius = trims
+        if reciprocal_target == 0:
+            pairs = [(a, 0)] if b == 0 else []
+        else:
+            pairs = reciprocal_words(reciprocal_target, a, b)
+        for p, c in pairs:
+            words = (a, b, p, c, radius)
+            g, h, f = seed_chain_values(words)
+            shown = seed_flips(seeds.RECIPROCAL, g, f, reciprocal_return(g, f, seeds.seed(seeds.RECIPROCAL, g)))
+            if best is None or shown > best[0]:
+                best = (shown, words)
+            if shown == 17:
+                return words
+    return None if best is None else best[1]
+
+
+def seed_iteration_vectors():
+    generator = random.Random(20247)
+    lines = []
+    missing = []
+    shown = {seeds.RECIPROCAL: 0, seeds.RSQRT: 0}
+    inputs = seed_inputs()
+    for number, value in enumerate(inputs):
+        words = seed_case(value)
+        if words is None:
+            missing.append(value)
+            continue
+        a, b, p, c, radius = words
+        coefficients = [a, b, 0, p, c, 0] + [0] * 6 + [radius, radius, SEED_RAYS + number, SEED_TMAX]
+        state = iteration.make_state(SEED_RAYS + number, slots.START_T, 0x00000000,
+                                     slot=generator.randrange(256), bank=generator.getrandbits(1))
+        trace = []
+        after = iteration.iterate(coefficients, state, SEED_TOLERANCE, trace=trace)
+        values = iteration.last_values(trace)
+        if (values["g"], values["h"]) != (reaching_form(value, seeds.RECIPROCAL), reaching_form(value, seeds.RSQRT)):
+            raise RuntimeError("seed input %s reaches the unit as g %s, h %s" % (hex32(value), hex32(values["g"]), hex32(values["h"])))
+        g, h, f = values["g"], values["h"], values["f"]
+        shown[seeds.RECIPROCAL] += seed_flips(seeds.RECIPROCAL, g, f, values["du"])
+        shown[seeds.RSQRT] += seed_flips(seeds.RSQRT, h, 0, values["s"])
+        beats = dispatch_beats(coefficients)
+        lines.append("%032x %032x %032x %032x %032x %s %032x"
+                     % (beats[0], beats[1], beats[2], beats[3], state, hex32(SEED_TOLERANCE), after))
+    if missing:
+        raise RuntimeError("no iteration found for seed inputs %s" % " ".join(hex32(value) for value in missing))
+    changed = [sum(reaching_form(value, kind) != value for value in inputs) for kind in (seeds.RECIPROCAL, seeds.RSQRT)]
+    print("seed_iteration_vectors: %d iterations, %d reciprocal and %d rsqrt inputs taken in the form that an FMA "
+          "gives; inverted seed bits 31:15 that change the return: reciprocal %.1f%%, rsqrt %.1f%%"
+          % (len(lines), changed[0], changed[1], 100.0 * shown[seeds.RECIPROCAL] / (17 * len(lines)),
+             100.0 * shown[seeds.RSQRT] / (17 * len(lines))))
+    return header(lines, "beat0 beat1 beat2 beat3 state_in cfg_tolerance state_out")
 
 
 # ray cases
@@ -631,6 +844,7 @@ def main():
         write("seed_vectors.hex", seed_vectors()),
         write("iteration_vectors.hex", iteration_vectors(requests)),
         write("request_cases.hex", request_cases(requests)),
+        write("seed_iteration_vectors.hex", seed_iteration_vectors()),
     ]
     for path in written:
         print("wrote %s" % os.path.relpath(path, ROOT))
