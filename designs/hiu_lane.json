@@ -52,7 +52,8 @@
       "+test=back_to_back",
       "+test=empty_windows",
       "+test=extra_beats",
-      "+test=reset"
+      "+test=reset",
+      "+test=seeds"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,7 @@ module hiu_lane_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_VECTORS = 2048;
+  localparam int MAX_VECTORS = 4096;
   localparam int OPEN_CYCLES = 7;
   localparam int STEPS = 96;
   localparam int CONTEXT_OFFSET = 48;
@@ -171,8 +171,9 @@ module hiu_lane_tb;
     end
   endtask
 
-  // Watchdog. The longest run takes about 38,000 cycles.
-  localparam int WATCHDOG_CYCLES = 60000;
+  // Watchdog, from the vector count. A vector takes 48 to 52 cycles in
+  // back_to_back and seeds, the runs that take every vector.
+  int watchdog_cycles;
 
   // Test controls, changed by the test thread at falling edges
   int dispatch_percent;       // chance that a window gets a dispatch
@@ -285,7 +286,7 @@ module hiu_lane_tb;
   // Everything clocked: reset, windows, beats, returns
   always @(posedge core_clk) begin
     cycle++;
-    if (cycle > WATCHDOG_CYCLES) begin
+    if (cycle > watchdog_cycles) begin
       fail("watchdog: the run did not finish");
       finish_run();
     end
@@ -521,10 +522,11 @@ module hiu_lane_tb;
       seed = 1;
     end
     if (!$value$plusargs("vectors=%s", vector_path)) begin
-      vector_path = "tests/cases/iteration_vectors.hex";
+      vector_path = (test_name == "seeds") ? "tests/cases/seed_iteration_vectors.hex" : "tests/cases/iteration_vectors.hex";
     end
     random_state = {32'h9E3779B9, seed} ^ 64'h2545F4914F6CDD1D;
     load_vectors();
+    watchdog_cycles = 20000 + 64 * vector_count;
     cfg_tolerance = vector_tolerance(0);
     first_group_end = 0;
     while (first_group_end + 1 < vector_count && vector_tolerance(first_group_end + 1) == cfg_tolerance) begin
@@ -539,6 +541,11 @@ module hiu_lane_tb;
     case (test_name)
       "back_to_back": begin
         // Every window loads a ray, so each context is reloaded while it runs
+        run_vectors(0, vector_count - 1);
+      end
+
+      "seeds": begin
+        // Iterations whose g and h are the seed inputs
         run_vectors(0, vector_count - 1);
       end
 
