@@ -46,6 +46,12 @@ brings the flow up to date first. Everything they write goes to
 ``build/verification/``. The command lines of the tools stand in
 ``tools/`` (see ``tools/README.rst``).
 
+The testbenches that sign-off runs are described in Testbenches. At the lane,
+the seed unit is judged there only through the returns of iterations whose g
+and h are the seed inputs, so a seed error that the refinements absorb goes
+unseen. The sign of a reciprocal seed input is never exercised, because g is a
+sum of squares.
+
 Equivalence
 -----------
 
