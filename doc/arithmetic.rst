@@ -263,14 +263,15 @@ Test vectors
 fixed random seeds, so the files are the same on every run. Every field is
 hexadecimal, and lines starting with ``//`` are comments.
 
-=========================  ==================================================================
-file                       line
-=========================  ==================================================================
-fma_vectors.hex            a b c negate_product negate_addend result
-seed_vectors.hex           kind (0 reciprocal, 1 rsqrt) input seed
-iteration_vectors.hex      dispatch beats 0 to 3 (128 bits each), state in, cfg_tolerance, state out
-request_cases.hex          request beats 0 and 1 (256 bits each), cfg_tolerance, hit record, iterations
-=========================  ==================================================================
+============================  ==================================================================
+file                          line
+============================  ==================================================================
+fma_vectors.hex               a b c negate_product negate_addend result
+seed_vectors.hex              kind (0 reciprocal, 1 rsqrt) input seed
+seed_iteration_vectors.hex    as iteration_vectors.hex, one iteration for each seed input
+iteration_vectors.hex         dispatch beats 0 to 3 (128 bits each), state in, cfg_tolerance, state out
+request_cases.hex             request beats 0 and 1 (256 bits each), cfg_tolerance, hit record, iterations
+============================  ==================================================================
 
 The FMA vectors take every combination of three special operands (zeros,
 subnormals, infinities, NaNs and 1.0) with all four negate settings, then add directed
