@@ -23,14 +23,14 @@ proc extract_routed {build block_name corners} {
 }
 
 # Misses on extracted wires
-# Setup below 0, hold below the margin, and slew, capacitance and fanout
-# over their limits.
+# Setup below 0, hold below the margin (ps, the libraries' unit), and slew,
+# capacitance and fanout over their limits.
 proc eco_misses {hold_margin} {
     set misses [dict create]
     dict set misses setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0]]
     dict set misses hold [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]]]
+        -endpoint_path_count 1 -slack_max $hold_margin]]
     dict set misses slew [sta::max_slew_violation_count]
     dict set misses capacitance [sta::max_capacitance_violation_count]
     dict set misses fanout [sta::max_fanout_violation_count]
@@ -128,4 +128,30 @@ proc eco_repair {build block_name hold_margin hold_cells top_layer threads} {
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement
+}
+
+# The stage: misses, a repair where there are any, and the final views
+# A block whose budgets need more than the SDC gives during repair names a
+# command in adjust, run after each read of the parasitics.
+proc eco_stage {build block_name corners hold_margin hold_cells top_layer threads {adjust {}}} {
+    write_routed_views $build $block_name
+    extract_routed $build $block_name $corners
+    uplevel #0 $adjust
+    set misses [eco_misses $hold_margin]
+    puts "misses before the ECO: $misses"
+
+    set report [open $build/reports/7_eco.misses.rpt w]
+    puts $report "before: $misses"
+    if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+        eco_repair $build $block_name $hold_margin $hold_cells $top_layer $threads
+        write_routed_views $build $block_name
+        extract_routed $build $block_name $corners
+        uplevel #0 $adjust
+        set misses [eco_misses $hold_margin]
+        puts "misses after the ECO: $misses"
+        puts $report "after: $misses"
+    } else {
+        puts $report "no ECO"
+    }
+    close $report
 }

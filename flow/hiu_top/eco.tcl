@@ -13,32 +13,10 @@ if {[info commands noise_repairs_off] ne ""} {
     noise_repairs_off
 }
 
-# Misses on extracted wires
-# Hold is judged to 2 ps, and the functional inputs to the input margin
-# on top of it, as in the route stage.
-set eco_hold_margin 2
-write_routed_views $build $block_name
-extract_routed $build $block_name {SS FF}
-widen_input_hold $input_hold_margin
-set misses [eco_misses $eco_hold_margin]
-puts "misses before the ECO: $misses"
-
-# Repair in place
-# Without misses the routed views stand as they are.
-set report [open $build/reports/7_eco.misses.rpt w]
-puts $report "before: $misses"
-if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
-    eco_repair $build $block_name $eco_hold_margin $hold_cells M7 6
-    write_routed_views $build $block_name
-    extract_routed $build $block_name {SS FF}
-    widen_input_hold $input_hold_margin
-    set misses [eco_misses $eco_hold_margin]
-    puts "misses after the ECO: $misses"
-    puts $report "after: $misses"
-} else {
-    puts $report "no ECO"
-}
-close $report
+# Misses and repair
+# Hold is judged to 2 ps, and the functional inputs to the input margin on
+# top of it, as in the route stage. Without misses the routed views stand.
+eco_stage $build $block_name {SS FF} 2 $hold_cells M7 6 [list widen_input_hold $input_hold_margin]
 
 # Extracted timing against the sign-off constraints
 read_sdc constraints/hiu_top.func.sdc
