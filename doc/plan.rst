@@ -1252,9 +1252,10 @@ and taps aside) nearest the requirements' 330,000, which is 12 x 25,000 for
 the lanes and 30,000 for the top at the planned size. Throughput scales with
 it.
 
-Both levels have been routed at full size from the frozen RTL (*RTL
-freeze*), and the counts below are placed instances after routing, with the
-clock trees and hold buffers, taps and fill aside.
+Both levels have been routed at full size from the frozen RTL, and the
+counts below are the cells of the routed databases that the ECO stage writes
+(``build/BLOCK/reports/7_eco.summary``), with clock trees, repair and hold
+buffers included, and taps and fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -1264,20 +1265,24 @@ clock trees and hold buffers, taps and fill aside.
      - Value
      - Run
    * - lane cells
-     - 22,248
-     - *Lane sign-off*
+     - 22,247
+     - *Closure*, lane ECO stage
    * - top cells, lanes aside
-     - 44,551
-     - *Top route: clock tree to GDS*, run 5
+     - 45,537
+     - *Closure*, top ECO stage
    * - 12 lanes and the top
-     - 311,527
+     - 312,501
      - sum of the two
    * - 10 lanes and the top
-     - 267,031
+     - 268,007
      - sum of the two
 
 Twelve lanes come nearest 330,000, so ``LANES`` is 12, its largest value. The
-lane is smaller than the planned 25,000 and the top larger than the planned
-30,000, and the total is 6% under the requirements' estimate. Each level is
-well within the roughly 110,000 synthesized cells that sign-off handles in one
-level (19,034 synthesized cells for the lane and 31,015 for the top).
+lane came out smaller than the planned 25,000 and the top larger than the
+planned 30,000, and the total is 5% under the requirements' estimate. No
+logic is added to make up the difference, so the block's planned size is now
+312,500 placed instances at ``LANES`` = 12 (22,250 a lane and 45,500 for the
+top), and the chip's floorplan and power budget should count from it. Each
+level is well within the roughly 110,000 synthesized cells that sign-off
+handles in one level (19,034 synthesized cells for the lane and 30,993 for
+the top).
