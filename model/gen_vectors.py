@@ -623,6 +623,43 @@ def cancellation_vectors(generator, count):
     return cases
 
 
+# TOLERANCE written while rays run. A ray in flight may take the old value for
+# its first k iterations and the new one from then on, so each case carries
+# the record for every k from 0 (new throughout) to 16 (old throughout).
+SWITCH_TOLERANCES = (TOLERANCES[3], TOLERANCES[1])
+SWITCH_CASES = 40
+SWITCH_POINTS = 17
+
+
+def switched_record(words, old, new, switch):
+    state = iteration.make_state(words[14], slots.START_T, slots.START_U)
+    done = 0
+    while True:
+        state = iteration.iterate(words, state, old if done < switch else new)
+        done += 1
+        if iteration.unpack_state(state)["status"] != iteration.RUNNING:
+            return state & ((1 << slots.RECORD_BITS) - 1)
+
+
+def tolerance_switch_cases(requests):
+    """Rays of five to ten iterations at the old tolerance whose records take
+    at least three values over the switch points."""
+    old, new = SWITCH_TOLERANCES
+    lines = []
+    for words, _ in requests:
+        records = [switched_record(words, old, new, switch) for switch in range(SWITCH_POINTS)]
+        count = iteration.unpack_state(records[-1])["count"]
+        if not 5 <= count <= 10 or len(set(records)) < 3:
+            continue
+        beat0, beat1 = slots.request_beats(words)
+        lines.append("%064x %064x %s %s %s" % (beat0, beat1, hex32(old), hex32(new),
+                                               " ".join("%032x" % record for record in records)))
+        if len(lines) == SWITCH_CASES:
+            break
+    print("tolerance_switch_cases: %d requests, %s to %s" % (len(lines), hex32(old), hex32(new)))
+    return header(lines, "beat0 beat1 old_tolerance new_tolerance hit_record for 0 to 16 iterations at the old tolerance")
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     requests = request_list()
@@ -631,6 +668,7 @@ def main():
         write("seed_vectors.hex", seed_vectors()),
         write("iteration_vectors.hex", iteration_vectors(requests)),
         write("request_cases.hex", request_cases(requests)),
+        write("tolerance_switch_cases.hex", tolerance_switch_cases(requests)),
     ]
     for path in written:
         print("wrote %s" % os.path.relpath(path, ROOT))
