@@ -87,6 +87,7 @@
       "+test=ring_reset_even",
       "+test=counters",
       "+test=enable",
+      "+test=tolerance_in_flight",
       "+test=workload"
     ]
   },

@@ -43,9 +43,16 @@ module hiu_top_tb;
   localparam int COUNTER_AGE = 1200;
   localparam int HISTORY = 4096;
 
-  // The specification gives no figure for a configuration crossing. The bench
-  // allows 50 ring cycles from the ring's response to the core acting on it.
-  localparam int CONFIG_RING_CYCLES = 50;
+  // A written configuration is in use in the core, and after a ring reset the
+  // core's configuration is back in the ring's registers, within 20 ring
+  // cycles. req_ready shows enable one core cycle later, from its register.
+  localparam int CONFIG_RING_CYCLES = 20;
+
+  // TOLERANCE written while rays run: beat 0, beat 1, old and new tolerance,
+  // then the records for 0 to 16 iterations at the old tolerance
+  localparam int MAX_SWITCH_CASES = 64;
+  localparam int SWITCH_POINTS = 17;
+  localparam int SWITCH_TOKENS = 4 + SWITCH_POINTS;
 
   // Clocks and ports
   real core_period_ns;
@@ -109,6 +116,7 @@ module hiu_top_tb;
   // Run state
   string test_name;
   string case_path;
+  string switch_path;
   int unsigned seed;
   logic [63:0] random_state;
   int error_count;
@@ -184,8 +192,50 @@ module hiu_top_tb;
     end
   endtask
 
+  // Cases of the tolerance written in flight
+  logic [255:0] switch_tokens [0:SWITCH_TOKENS * MAX_SWITCH_CASES - 1];
+  int switch_count;
+
+  function automatic logic [255:0] switch_beat(input int index, input int beat);
+    return switch_tokens[SWITCH_TOKENS * index + beat];
+  endfunction
+
+  function automatic logic [31:0] switch_tolerance(input int index, input bit after);
+    return switch_tokens[SWITCH_TOKENS * index + 2 + int'(after)][31:0];
+  endfunction
+
+  function automatic logic [127:0] switch_record(input int index, input int switch_point);
+    return switch_tokens[SWITCH_TOKENS * index + 4 + switch_point][127:0];
+  endfunction
+
+  task automatic load_switch_cases(input string path);
+    for (int index = 0; index < $size(switch_tokens); index++) begin
+      switch_tokens[index] = UNREAD;
+    end
+    $readmemh(path, switch_tokens);
+    switch_count = 0;
+    while (switch_count < MAX_SWITCH_CASES && switch_tokens[SWITCH_TOKENS * (switch_count + 1) - 1] !== UNREAD) begin
+      switch_count++;
+    end
+    if (switch_count == 0) begin
+      fail($sformatf("no switch cases read from %s", path));
+      finish_run();
+    end
+    for (int index = 0; index < switch_count; index++) begin
+      if (switch_tolerance(index, 1'b0) != switch_tolerance(0, 1'b0) || switch_tolerance(index, 1'b1) != switch_tolerance(0, 1'b1)) begin
+        fail($sformatf("switch case %0d: tolerances differ from those of case 0", index));
+      end
+      for (int point = 0; point < SWITCH_POINTS; point++) begin
+        if (switch_record(index, point)[31:0] != switch_beat(index, 1)[223:192]) begin
+          fail($sformatf("switch case %0d: record %0d does not agree with its request", index, point));
+        end
+      end
+    end
+  endtask
+
   // Reporting
   int requests_sent;
+  int beats_accepted;
   int records_total;
   int rays_dropped;
   int beats_dropped;
@@ -231,6 +281,7 @@ module hiu_top_tb;
     logic [255:0] data;
     logic         last;
     logic         completes;
+    logic         switched;
     logic [31:0]  ray;
     logic [15:0]  case_index;
     logic [15:0]  gap;
@@ -242,8 +293,11 @@ module hiu_top_tb;
   int gap_left;
   bit request_hold;
 
-  // Rays in the block, by ray ID
+  // Rays in the block, by ray ID. A ray that was in flight when TOLERANCE
+  // changed has its switch case instead of one record.
   logic [127:0] expected_record [int unsigned];
+  int switch_case [int unsigned];
+  int switch_iterations [int unsigned];
   int expected_copies [int unsigned];
   bit used_ray [int unsigned];
   int outstanding;
@@ -301,15 +355,49 @@ module hiu_top_tb;
     outstanding_iterations += int'(record[100:96]);
   endtask
 
+  // Before the new TOLERANCE is in use a ray may switch at any iteration. A
+  // request taken after that runs at the new value only.
+  bit tolerance_switched;
+  int switch_outcomes [3];
+
+  task automatic register_switch_ray(input logic [31:0] ray, input int index);
+    logic [127:0] record;
+    int most;
+    most = 0;
+    for (int point = 0; point < SWITCH_POINTS; point++) begin
+      record = switch_record(index, point);
+      if (int'(record[100:96]) > most) begin
+        most = int'(record[100:96]);
+      end
+    end
+    if (tolerance_switched) begin
+      most = int'(switch_record(index, 0)[100:96]);
+    end else begin
+      switch_case[ray] = index;
+    end
+    record = switch_record(index, 0);
+    record[31:0] = ray;
+    expected_record[ray] = record;
+    expected_copies[ray] = 1;
+    switch_iterations[ray] = most;
+    outstanding++;
+    outstanding_iterations += most;
+  endtask
+
   task automatic beat_taken(input beat_t beat);
+    logic [255:0] planned_first;
+    beats_accepted++;
+    planned_first = beat.switched ? switch_beat(int'(beat.case_index), 0) : case_beat(int'(beat.case_index), 0);
     if (!beat.last) begin
       intake_has_first = 1'b1;
       intake_first = beat.data;
       return;
     end
     if (intake_has_first) begin
-      if (!beat.completes || intake_first != case_beat(int'(beat.case_index), 0)) begin
+      if (!beat.completes || intake_first != planned_first) begin
         fail("bench: a request completed that the bench did not plan");
+      end else if (beat.switched) begin
+        register_switch_ray(beat.ray, int'(beat.case_index));
       end else begin
         register_ray(beat.ray, int'(beat.case_index));
       end
@@ -338,13 +426,38 @@ module hiu_top_tb;
       return;
     end
     wanted = expected_record[ray];
-    if (record !== wanted) begin
+    if (switch_case.exists(ray)) begin
+      int matched;
+      logic [127:0] allowed;
+      matched = -1;
+      for (int point = 0; point < SWITCH_POINTS; point++) begin
+        allowed = switch_record(switch_case[ray], point);
+        allowed[31:0] = ray;
+        if (matched < 0 && record === allowed) begin
+          matched = point;
+        end
+      end
+      if (matched < 0) begin
+        fail($sformatf("ray %h: record %h, which no switch point of TOLERANCE gives", ray, record));
+      end else begin
+        allowed = switch_record(switch_case[ray], SWITCH_POINTS - 1);
+        allowed[31:0] = ray;
+        switch_outcomes[matched == 0 ? 2 : (record === allowed ? 0 : 1)]++;
+      end
+      switch_case.delete(ray);
+      wanted = record;
+    end else if (record !== wanted) begin
       fail($sformatf("ray %h: record %h, expected %h (t %h/%h, u %h/%h, count %0d/%0d, status %0d/%0d)",
                      ray, record, wanted, record[63:32], wanted[63:32], record[95:64], wanted[95:64],
                      record[100:96], wanted[100:96], record[102:101], wanted[102:101]));
     end
     outstanding--;
-    outstanding_iterations -= int'(wanted[100:96]);
+    if (switch_iterations.exists(ray)) begin
+      outstanding_iterations -= switch_iterations[ray];
+      switch_iterations.delete(ray);
+    end else begin
+      outstanding_iterations -= int'(wanted[100:96]);
+    end
     expected_copies[ray]--;
     if (expected_copies[ray] == 0) begin
       expected_copies.delete(ray);
@@ -402,6 +515,8 @@ module hiu_top_tb;
         rays_dropped += outstanding;
         expected_record.delete();
         expected_copies.delete();
+        switch_case.delete();
+        switch_iterations.delete();
         outstanding = 0;
         outstanding_iterations = 0;
         intake_has_first = 1'b0;
@@ -468,10 +583,22 @@ module hiu_top_tb;
     logic [255:0] second;
     second = case_beat(case_index, 1);
     second[223:192] = ray;
-    beat_queue.push_back('{data: case_beat(case_index, 0), last: 1'b0, completes: 1'b0, ray: ray,
+    beat_queue.push_back('{data: case_beat(case_index, 0), last: 1'b0, completes: 1'b0, switched: 1'b0, ray: ray,
                            case_index: 16'(case_index), gap: 16'(gap)});
-    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b1, ray: ray,
+    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b1, switched: 1'b0, ray: ray,
                            case_index: 16'(case_index), gap: 16'(beat_gap)});
+  endtask
+
+  task automatic queue_switch_case(input int index, input int gap);
+    logic [255:0] second;
+    logic [31:0] ray;
+    ray = new_ray();
+    second = switch_beat(index, 1);
+    second[223:192] = ray;
+    beat_queue.push_back('{data: switch_beat(index, 0), last: 1'b0, completes: 1'b0, switched: 1'b1, ray: ray,
+                           case_index: 16'(index), gap: 16'(gap)});
+    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b1, switched: 1'b1, ray: ray,
+                           case_index: 16'(index), gap: 16'(random_range(0, 1))});
   endtask
 
   // Random cases of the active group with at most iteration_limit iterations,
@@ -519,6 +646,7 @@ module hiu_top_tb;
   int packet_number;
   int sent_at [int];
   logic [31:0] result_of [int];
+  int header_cycle_of [int];
   bit lost [int];
   int ring_latency;
 
@@ -577,6 +705,7 @@ module hiu_top_tb;
       sent_at.delete(head.number);
     end
     result_of[head.number] = data;
+    header_cycle_of[head.number] = header_cycle;
   endtask
 
   always @(posedge ring_clk) begin
@@ -673,7 +802,8 @@ module hiu_top_tb;
   // One packet through the ring, waiting for what comes out
   task automatic ring_transfer(input logic [31:0] header, input logic [31:0] data,
                                input logic [31:0] expect_header, input logic [31:0] expect_data,
-                               input bit check_data, output logic [31:0] result, output bit was_lost);
+                               input bit check_data, output logic [31:0] result, output bit was_lost,
+                               output int header_cycle);
     int number;
     int deadline;
     number = packet_number;
@@ -690,12 +820,15 @@ module hiu_top_tb;
       fail($sformatf("ring packet %0d (%h %h) never came out", number, header, data));
       result = 32'd0;
       was_lost = 1'b1;
+      header_cycle = ring_cycle;
       return;
     end
     result = result_of[number];
     was_lost = lost.exists(number);
+    header_cycle = header_cycle_of.exists(number) ? header_cycle_of[number] : ring_cycle;
     result_of.delete(number);
     lost.delete(number);
+    header_cycle_of.delete(number);
   endtask
 
   // Counter copies: never decreasing, never ahead of the core, at most COUNTER_AGE cycles old
@@ -748,8 +881,9 @@ module hiu_top_tb;
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     bit was_lost;
+    int header_cycle;
     ring_transfer(header_of(OP_READ, 0, address), random32(), header_of(OP_RESPONSE, 0, address), 32'd0, 1'b0,
-                  value, was_lost);
+                  value, was_lost, header_cycle);
     if (was_lost) begin
       fail($sformatf("read of register %h lost", address));
     end
@@ -758,10 +892,14 @@ module hiu_top_tb;
     end
   endtask
 
+  // Ring cycle at whose edge the last write's response header was seen on
+  // ring_out, one cycle after the node sent it
+  int write_response_cycle;
+
   task automatic ring_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
     bit was_lost;
     ring_transfer(header_of(OP_WRITE, 0, address), data, header_of(OP_RESPONSE, 0, address), 32'd0, 1'b0,
-                  value, was_lost);
+                  value, was_lost, write_response_cycle);
     if (was_lost) begin
       fail($sformatf("write of register %h lost", address));
     end
@@ -788,8 +926,10 @@ module hiu_top_tb;
     logic [31:0] value;
     bit was_lost;
     int hop_out;
+    int header_cycle;
     hop_out = (hop > 0 && (op == OP_WRITE || op == OP_READ)) ? hop - 1 : hop;
-    ring_transfer(header_of(op, hop, address), data, header_of(op, hop_out, address), data, 1'b1, value, was_lost);
+    ring_transfer(header_of(op, hop, address), data, header_of(op, hop_out, address), data, 1'b1, value, was_lost,
+                  header_cycle);
     if (was_lost) begin
       fail("a packet for another node was lost");
     end
@@ -820,6 +960,16 @@ module hiu_top_tb;
     end
   endtask
 
+  // Until the last write must be in use in the core: 20 ring cycles after its
+  // response left the node, then two core edges for the core's register and
+  // req_ready's
+  task automatic wait_config();
+    while (ring_cycle < write_response_cycle - 1 + CONFIG_RING_CYCLES) begin
+      @(negedge ring_clk);
+    end
+    wait_core(2);
+  endtask
+
   task automatic reset_core(input int length, input int requests_after);
     core_reset_request = 1'b1;
     wait_core(length);
@@ -832,11 +982,17 @@ module hiu_top_tb;
 
   // The design's own assertions are held off until both resets have acted.
   // From a random start (gate simulation) the lanes' registers hold any
-  // value until the top's lane reset registers have taken the reset.
+  // value until the top's lane reset registers have taken the reset. Both
+  // synchronizers hold their reset from the third edge of their clock, the
+  // ring's coming last. The simulator ignores the scope of $asserton, so both
+  // domains go on together then.
   task automatic power_up();
     $assertoff;
-    wait_ring(6);
+    while (ring_cycle < 3) begin
+      @(posedge ring_clk);
+    end
     $asserton;
+    wait_ring(4);
     ring_release_request = 1'b1;
     wait_ring(4);
     core_release_request = 1'b1;
@@ -850,7 +1006,7 @@ module hiu_top_tb;
       fail("bench: tolerance changed with rays in the block");
     end
     write_register(ADDRESS_TOLERANCE, tolerance, tolerance);
-    wait_ring(CONFIG_RING_CYCLES);
+    wait_config();
     select_group(tolerance);
   endtask
 
@@ -964,7 +1120,7 @@ module hiu_top_tb;
       write_register(ADDRESS_CONTROL, 32'h0000_0003, 32'd1);
     end
     write_register(ADDRESS_TOLERANCE, last, last);
-    wait_ring(CONFIG_RING_CYCLES);
+    wait_config();
     select_group(last);
   endtask
 
@@ -1018,12 +1174,12 @@ module hiu_top_tb;
     first_case = group[0];
     second = case_beat(first_case, 1);
     second[223:192] = new_ray();
-    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b0, ray: second[223:192],
+    beat_queue.push_back('{data: second, last: 1'b1, completes: 1'b0, switched: 1'b0, ray: second[223:192],
                            case_index: 16'(first_case), gap: 16'd0});
     queue_case(group[1], new_ray(), 0, 0);
 
     // A first beat where a second is expected replaces the first
-    beat_queue.push_back('{data: case_beat(group[2], 0), last: 1'b0, completes: 1'b0, ray: 32'd0,
+    beat_queue.push_back('{data: case_beat(group[2], 0), last: 1'b0, completes: 1'b0, switched: 1'b0, ray: 32'd0,
                            case_index: 16'(group[2]), gap: 16'd3});
     queue_case(group[3], new_ray(), 2, 2);
 
@@ -1151,7 +1307,6 @@ module hiu_top_tb;
     logic [31:0] tolerance;
     int beats_before;
     int records_before;
-    int deadline;
 
     write_configuration(odd, TOLERANCE_MAIN, TOLERANCE_OTHER);
     iteration_limit = 8;
@@ -1164,8 +1319,9 @@ module hiu_top_tb;
       begin
         logic [31:0] unused_value;
         bit unused_lost;
+        int unused_cycle;
         ring_transfer(header_of(OP_READ, 0, ADDRESS_ID), 32'd0, header_of(OP_RESPONSE, 0, ADDRESS_ID), ID_VALUE,
-                      1'b1, unused_value, unused_lost);
+                      1'b1, unused_value, unused_lost, unused_cycle);
       end
     join_none
     wait_ring(1);
@@ -1189,19 +1345,17 @@ module hiu_top_tb;
     join_none
     wait_ring(1);
     ring_release_request = 1'b1;
-    wait_ring(2 * ring_latency + 20);
+    wait_ring(2);
 
-    // The ring reloads the core's configuration
-    deadline = ring_cycle + CONFIG_RING_CYCLES;
-    do begin
-      ring_read(ADDRESS_CONTROL, control);
-      ring_read(ADDRESS_TOLERANCE, tolerance);
-      if (!(control == CONTROL_RESET && (tolerance == TOLERANCE_RESET || tolerance == TOLERANCE_OTHER))) begin
-        fail($sformatf("after the ring reset CONTROL reads %h and TOLERANCE %h", control, tolerance));
-      end
-    end while (tolerance != TOLERANCE_OTHER && ring_cycle < deadline);
-    if (tolerance != TOLERANCE_OTHER) begin
-      fail($sformatf("TOLERANCE reads %h after the ring reset, the core holds %h", tolerance, TOLERANCE_OTHER));
+    // The ring reloads the core's configuration within 20 ring cycles of the release
+    while (ring_cycle < ring_rise_cycle + CONFIG_RING_CYCLES) begin
+      @(negedge ring_clk);
+    end
+    ring_read(ADDRESS_CONTROL, control);
+    ring_read(ADDRESS_TOLERANCE, tolerance);
+    if (control != CONTROL_RESET || tolerance != TOLERANCE_OTHER) begin
+      fail($sformatf("%0d ring cycles after the ring reset CONTROL reads %h and TOLERANCE %h, the core holds %h and %h",
+                     CONFIG_RING_CYCLES, control, tolerance, CONTROL_RESET, TOLERANCE_OTHER));
     end
     pass_packet(OP_READ, 2, ADDRESS_CONTROL, 32'h600D_CAFE);
     expect_register(ADDRESS_ID, ID_VALUE);
@@ -1244,6 +1398,7 @@ module hiu_top_tb;
 
   task automatic test_enable();
     int sent_before;
+    int beats_before;
 
     set_tolerance(TOLERANCE_OTHER);
     iteration_limit = 8;
@@ -1252,10 +1407,9 @@ module hiu_top_tb;
     wait_core(600);
 
     // enable = 0: no new requests, the accepted rays all finish. req_ready
-    // also drops between requests, so the bench waits the crossing allowance
-    // and from then on requires it to stay 0.
+    // may still rise while the write crosses, and from then on must stay 0.
     write_register(ADDRESS_CONTROL, 32'd0, 32'd0);
-    wait_ring(CONFIG_RING_CYCLES);
+    wait_config();
     expect_not_ready = 1'b1;
     sent_before = requests_sent;
     drain_rays(8000);
@@ -1272,10 +1426,14 @@ module hiu_top_tb;
       fail("bench: no request waiting while disabled");
     end
 
-    // enable = 1 again
+    // enable = 1 again, with the block empty and requests waiting
     expect_not_ready = 1'b0;
+    beats_before = beats_accepted;
     write_register(ADDRESS_CONTROL, 32'd1, 32'd1);
-    wait_ready(CONFIG_RING_CYCLES * 12, "after CONTROL.enable was set again");
+    wait_config();
+    if (req_ready !== 1'b1 && beats_accepted == beats_before) begin
+      fail($sformatf("req_ready still 0 %0d ring cycles after CONTROL.enable was set again", CONFIG_RING_CYCLES));
+    end
     wait_core(500);
     feeding = 1'b0;
     drain(8000);
@@ -1297,6 +1455,42 @@ module hiu_top_tb;
       fail($sformatf("%0d accepted rays did not finish with enable at 0", outstanding));
       finish_run();
     end
+  endtask
+
+  // TOLERANCE written while rays run. Rays in flight may switch at any
+  // iteration, requests taken after the crossing must run at the new value,
+  // and some ray must show both values, or the run has checked nothing.
+  task automatic test_tolerance_in_flight();
+    logic [31:0] old_tolerance;
+    logic [31:0] new_tolerance;
+
+    old_tolerance = switch_tolerance(0, 1'b0);
+    new_tolerance = switch_tolerance(0, 1'b1);
+    set_tolerance(old_tolerance);
+    hit_ready_percent = 80;
+    for (int index = 0; index < switch_count; index++) begin
+      queue_switch_case(index, random_range(0, 6));
+    end
+
+    // Written once the first rays have run a few iterations
+    wait_core(500);
+    if (outstanding == 0) begin
+      fail("bench: no ray in flight when TOLERANCE was written");
+    end
+    write_register(ADDRESS_TOLERANCE, new_tolerance, new_tolerance);
+    wait_config();
+    tolerance_switched = 1'b1;
+    for (int index = 0; index < switch_count; index++) begin
+      queue_switch_case(index, random_range(0, 6));
+    end
+    drain(8000);
+    expect_register(ADDRESS_TOLERANCE, new_tolerance);
+    $display("switch outcomes: old tolerance throughout %0d, both %0d, new throughout %0d",
+             switch_outcomes[0], switch_outcomes[1], switch_outcomes[2]);
+    if (switch_outcomes[1] == 0) begin
+      fail("no ray in flight saw both tolerances");
+    end
+    check_counters_idle();
   endtask
 
   task automatic test_workload();
@@ -1380,6 +1574,13 @@ module hiu_top_tb;
     core_cycle = 0;
     ring_cycle = 0;
     requests_sent = 0;
+    beats_accepted = 0;
+    tolerance_switched = 1'b0;
+    for (int outcome = 0; outcome < 3; outcome++) begin
+      switch_outcomes[outcome] = 0;
+    end
+    switch_count = 0;
+    write_response_cycle = 0;
     records_total = 0;
     rays_dropped = 0;
     beats_dropped = 0;
@@ -1460,6 +1661,12 @@ module hiu_top_tb;
     end
     random_state = {32'h9E37_79B9, seed} ^ 64'h2545_F491_4F6C_DD1D;
     load_cases();
+    if (test_name == "tolerance_in_flight") begin
+      if (!$value$plusargs("switch_cases=%s", switch_path)) begin
+        switch_path = "tests/cases/tolerance_switch_cases.hex";
+      end
+      load_switch_cases(switch_path);
+    end
     iteration_limit = 16;
 
     power_up();
@@ -1476,6 +1683,7 @@ module hiu_top_tb;
       "counters": test_counters();
       "enable": test_enable();
       "workload": test_workload();
+      "tolerance_in_flight": test_tolerance_in_flight();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
