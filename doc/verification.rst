@@ -280,3 +280,20 @@ The bad input is the lane's SPEF with every capacitance twenty times over,
 written under ``build/`` by ``flat-timing-bad-input``, which passes only when
 the functional SS session fails. It does, with setup WNS -3,354.3 ps and hold
 WNS -325.5 ps.
+
+RTL assertions and the mutant check
+-----------------------------------
+
+The RTL carries its own assertions on the slot states, the dispatcher, the
+hit engine and the ring node. They are checked in every testbench run on the
+RTL, from the ring clock's third edge on (Testbenches, section Top-level runs).
+The sign-off command's mutant check simulates each mutated design as
+synthesis reads it, without these assertions, so a mutant that only an
+assertion catches survives there. This has no target of its own.
+
+One survivor of the top's default draw is of that kind: slot 224 of bank 1
+with its SENDING bit inverted. Planted by hand in a copy of the RTL, it fails
+the assertion ``enter_sending`` at 57 ns in the ``random`` and
+``backpressure`` runs. At the ports it changes only which slot a request
+takes, which the interface specification keeps out of sight (Gorlitz-HIU
+interface, section Request), so it stays on the pending list with its reason.
