@@ -48,6 +48,12 @@ module hiu_top_tb;
   // cycles. req_ready shows enable one core cycle later, from its register.
   localparam int CONFIG_RING_CYCLES = 20;
 
+  // A tolerance written with the block idle is given 50 ring cycles before
+  // the next requests. With 20 the later traffic of every run shifts, and two
+  // lane faults that the random and workload runs meet only by chance were
+  // no longer met.
+  localparam int SETTLE_RING_CYCLES = 50;
+
   // TOLERANCE written while rays run: beat 0, beat 1, old and new tolerance,
   // then the records for 0 to 16 iterations at the old tolerance
   localparam int MAX_SWITCH_CASES = 64;
@@ -1006,7 +1012,7 @@ module hiu_top_tb;
       fail("bench: tolerance changed with rays in the block");
     end
     write_register(ADDRESS_TOLERANCE, tolerance, tolerance);
-    wait_config();
+    wait_ring(SETTLE_RING_CYCLES);
     select_group(tolerance);
   endtask
 
@@ -1120,7 +1126,7 @@ module hiu_top_tb;
       write_register(ADDRESS_CONTROL, 32'h0000_0003, 32'd1);
     end
     write_register(ADDRESS_TOLERANCE, last, last);
-    wait_config();
+    wait_ring(SETTLE_RING_CYCLES);
     select_group(last);
   endtask
 
