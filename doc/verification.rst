@@ -295,5 +295,7 @@ One survivor of the top's default draw is of that kind: slot 224 of bank 1
 with its SENDING bit inverted. Planted by hand in a copy of the RTL, it fails
 the assertion ``enter_sending`` at 57 ns in the ``random`` and
 ``backpressure`` runs. At the ports it changes only which slot a request
-takes, which the interface specification keeps out of sight (Gorlitz-HIU
-interface, section Request), so it stays on the pending list with its reason.
+takes, and with it at most the order and timing of records. The interface
+specification keeps slot allocation out of sight and leaves the order free
+(Gorlitz-HIU interface, sections Request and Hit record), so the mutant stays
+on the pending list with its reason.
