@@ -49,8 +49,10 @@ where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``.
 
 ``make finish-lane`` and ``make finish-top`` build each level to GDS, with its
 final database, DEF, netlists (with and without supply pins) and SPEF under
-``build/LEVEL/final/``. The lane's LEF and Liberty are made from its routed
-database with propagated clocks and its extracted parasitics, and the top is
+``build/LEVEL/final/``. These come from the ECO stage after routing
+(``flow/LEVEL/eco.tcl``), which extracts the routed level and repairs any
+setup, hold, slew, capacitance or fanout miss in place before it writes them.
+The lane's LEF and Liberty are made from its final database with propagated clocks and its extracted parasitics, and the top is
 synthesized, placed and timed against them. The top's own abstract and
 Liberty have no make target yet.
 

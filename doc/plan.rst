@@ -1253,9 +1253,9 @@ the lanes and 30,000 for the top at the planned size. Throughput scales with
 it.
 
 Both levels have been routed at full size from the frozen RTL, and the
-counts below are the cells of the routed databases that the ECO stage writes
-(``build/BLOCK/reports/7_eco.summary``), with clock trees, repair and hold
-buffers included, and taps and fill aside.
+counts below are the placed cells that sign-off counts in the closure run
+(*Closure run*), with clock trees, repair and hold buffers included, and
+taps and fill aside.
 
 .. list-table::
    :header-rows: 1
@@ -1265,23 +1265,23 @@ buffers included, and taps and fill aside.
      - Value
      - Run
    * - lane cells
-     - 22,247
-     - *Closure*, lane ECO stage
+     - 22,248
+     - *Closure run*, lane sign-off
    * - top cells, lanes aside
-     - 45,537
-     - *Closure*, top ECO stage
+     - 45,573
+     - *Closure run*, top sign-off
    * - 12 lanes and the top
-     - 312,501
+     - 312,549
      - sum of the two
    * - 10 lanes and the top
-     - 268,007
+     - 268,053
      - sum of the two
 
 Twelve lanes come nearest 330,000, so ``LANES`` is 12, its largest value. The
 lane came out smaller than the planned 25,000 and the top larger than the
 planned 30,000, and the total is 5% under the requirements' estimate. No
 logic is added to make up the difference, so the block's planned size is now
-312,500 placed instances at ``LANES`` = 12 (22,250 a lane and 45,500 for the
+312,550 placed instances at ``LANES`` = 12 (22,250 a lane and 45,550 for the
 top), and the chip's floorplan and power budget should count from it. Each
 level is well within the roughly 110,000 synthesized cells that sign-off
 handles in one level (19,034 synthesized cells for the lane and 30,993 for

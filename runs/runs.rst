@@ -137,3 +137,33 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,756.2
      - ``top_grid.rst``
      - cf68fba
+   * - top closure (input hold margin 10 ps more, ECO stage)
+     - GDS
+     - +155.8
+     - 0
+     - +9.2
+     - 2
+     - 0
+     - 6,771.6
+     - ``top_closure.rst``
+     - 560f267
+   * - top overflow trials (six, placement or floorplan changed)
+     - GDS or global route
+     - +73.4 to +142.6
+     - 0
+     - +5.8 to +8.5
+     - 1 to 231
+     - 0
+     - not kept
+     - ``top_closure.rst``
+     - uncommitted
+   * - closure run (both levels, one commit)
+     - sign-off
+     - +155.8
+     - 0
+     - +9.2
+     - 2
+     - 0
+     - 6,771.6
+     - ``signoff_closure.rst``
+     - c158956

@@ -6,7 +6,7 @@ hiu_lane,excepted_endpoints,0
 hiu_lane,exceptions,2
 hiu_lane,hold_slack_ns,0.005828
 hiu_lane,period_ns,0.952
-hiu_lane,power_mw,12.6064
+hiu_lane,power_mw,12.6049
 hiu_lane,setup_slack_ns,0.041229
 hiu_lane,synth_cells,19034
 hiu_lane,timed_endpoints,21584
@@ -14,19 +14,19 @@ hiu_lane,wire_length_um,121633
 hiu_top,bench_iterations,576
 hiu_top,bench_lanes,12
 hiu_top,bench_window_cycles,2304
-hiu_top,bench_window_end_ns,4471.3
-hiu_top,bench_window_start_ns,2271.3
-hiu_top,cell_area_um2,6757.79
+hiu_top,bench_window_end_ns,4476.3
+hiu_top,bench_window_start_ns,2276.3
+hiu_top,cell_area_um2,6773.21
 hiu_top,core_area_um2,119215
 hiu_top,die_area_um2,141210
 hiu_top,excepted_endpoints,554
 hiu_top,exceptions,20
-hiu_top,hold_slack_ns,0.00045
+hiu_top,hold_slack_ns,0.009163
 hiu_top,lane_iteration_interval,48
 hiu_top,max_delays_ns,0.952
 hiu_top,period_ns,0.952
-hiu_top,power_mw,221.237
-hiu_top,setup_slack_ns,0.17392
+hiu_top,power_mw,221.34
+hiu_top,setup_slack_ns,0.157794
 hiu_top,synth_cells,30993
 hiu_top,timed_endpoints,46864
-hiu_top,wire_length_um,930347
+hiu_top,wire_length_um,931215
