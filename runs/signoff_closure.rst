@@ -120,7 +120,9 @@ Further DRC draws
 -----------------
 
 The deck checks a draw of windows in each run, so the same layouts were
-checked again with ``--only drc --seed N``, each run in its own folder. The
+checked again with ``--only drc --seed N``, each run in its own folder, on a
+build of the same flow whose final DEFs equal the closure run's (the top's
+GDS differs from it only in the dates that GDS records carry). The
 lane took eight further draws (seeds 1 to 8) beside the closure run's own.
 Mapping each checked window to its cell of the lane's 8 x 8 grid by the
 centre of its cell shapes, the nine draws together cover all 64 windows. The

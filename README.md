@@ -19,45 +19,51 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS. The lane's whole run of `signoff/hiu_lane.toml`
-(*lane sign-off*) ran at commit bb3484f, and the top's whole run of
-`signoff/hiu_top.toml` (*top sign-off*) at commit a2118b5 on the same build,
-with the lane's run standing beside it ([runs/signoff_lane.rst](runs/signoff_lane.rst),
-[runs/signoff_top.rst](runs/signoff_top.rst)). *Flat timing* and the project's
-other checks are `make project-checks` on a clean checkout of a2118b5. One item
-stays open: flat timing of the whole hierarchy, on the flow's own extraction,
-misses hold at FF by 0.4 ps on one request-port input, where the top's sign-off
-reads +0.45 ps (`signoff/pending`). The project's own checks are described in
+Both levels give SIGNOFF PASS in one run of `make signoff` on a clean checkout
+of commit c158956 (*closure run*, [runs/signoff_closure.rst](runs/signoff_closure.rst)):
+the lane's whole run of `signoff/hiu_lane.toml`, then the top's whole run of
+`signoff/hiu_top.toml` beside it, both with `--record`, and the project's own
+checks (flat timing, scan shift, four-state, equivalence, floorplan, fanout and
+stage balance), which all pass. Every figure below comes from that run unless
+the row names another. The project's own checks are described in
 [doc/verification.rst](doc/verification.rst).
 
-| Target (specification) | Limit | Measured | Run | State |
+| Target (specification) | Limit | Measured | Source in the closure run | State |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 ps | setup slack: lane +41.2 ps, top +173.9 ps, flat +30.8 ps | lane sign-off; top sign-off; flat timing | closed |
-| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.8 ps; top +0.45 ps; flat -0.4 ps on one request-port input, +16.1 ps across the lane boundary | lane sign-off; top sign-off; flat timing | open in flat timing |
+| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 ps | setup slack: lane +41.2 ps, top +157.8 ps, flat +30.8 ps | lane and top sign-off; flat timing | closed |
+| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.8 ps; top +9.2 ps; flat +6.1 ps (inside a lane), +16.2 ps across the lane boundary | lane and top sign-off; flat timing | closed |
 | Slew, capacitance, fanout limits | Liberty's and the SDC's | clean at both levels | lane and top sign-off | closed |
 | Ring clock 200 MHz, asynchronous | 5 ns | timed in both modes, every crossing listed with its scheme | top sign-off | closed |
 | Scan shift 100 MHz | 10 ns | shift mode timed at both levels; every chain shifts at both levels | lane and top sign-off; `make scan-shift-lane scan-shift-top` | closed |
 | Port budgets: requests 380 ps in, hits 430 ps out, ring 2.5 ns | locked | sdc and constrained checks pass | top sign-off | closed |
 | Throughput, window_cycles x lanes / iterations | at most 48 | 48.0 (576 iterations in 2,304 cycles, 12 lanes) | top sign-off, bench run workload | closed |
-| Outline near 2:1, long side east-west | near 2:1 | 520.398 x 271.35 um, 1.92:1 | [runs/rtl_freeze.rst](runs/rtl_freeze.rst) | closed |
-| Utilization at RTL freeze | lanes 68%, top 62% | lane 68.1% and top 62.0% after scan insertion | runs/rtl_freeze.rst | closed |
-| Channels between lanes | at most 12 um | 8.028 um | `make check-floorplan-top` | closed |
+| Outline near 2:1, long side east-west, fixed at RTL freeze | lane 5,460-5,470 um2, top 141,100-141,300 um2 | lane 72.036 x 75.87 um (5,465.4 um2), top 520.398 x 271.35 um (141,210 um2, 1.92:1) | goals check of both runs | closed |
+| Utilization at RTL freeze | lanes 68%, top 62% | lane 68.1% and top 62.0% after scan insertion | scan stage of the closure build ([runs/rtl_freeze.rst](runs/rtl_freeze.rst) derives them) | closed |
+| Channels between lanes | at most 12 um | 8.03 um | `make check-floorplan-top` | closed |
 | Keep-out 40 x 40 um north-east, no cells or signal routing | none inside | none inside | `make check-floorplan-top`; route stage | closed |
 | Edges: links west, ring north | as stated | as stated | `make check-floorplan-top` | closed |
-| Layers: lanes M1-M6, top M1-M7, M8-M9 power | as stated | as stated | routing check of both sign-off runs | closed |
-| Static IR drop, 3% per rail (1.0% lane, 2.0% top) | 1.0% / 2.0% | lane 0.39%; top 1.15% VDD, 0.97% VSS at 221.2 mW | lane and top sign-off ([runs/top_grid.rst](runs/top_grid.rst)) | closed |
-| DRC, LVS | kit's rules | no judged marker; LVS traced | lane and top sign-off | closed |
-| SLVT share | at most 35% | lane 1.5%, top 0.2% | the flow's reports | closed |
+| Layers: lanes M1-M6, top M1-M7, M8-M9 power | as stated | as stated | routing check of both runs | closed |
+| Static IR drop, 3% per rail (1.0% lane, 2.0% top) | 1.0% / 2.0% | lane 0.39%; top 1.15% VDD, 0.97% VSS at 221.3 mW | lane and top sign-off | closed |
+| DRC, LVS | kit's rules | no judged marker; LVS traced | lane and top sign-off, and further draws (below) | closed on the windows drawn |
+| SLVT share | at most 35% | lane 1.4%, top 0.2% | ECO stage reports of the closure build | closed |
 | FMA stage balance, worst routed paths | within 95 ps | spread 38.7 ps (FMA 0), 48.9 ps (FMA 1) | `make report-stage-balance-routed-lane` | closed |
 | Lane register fanout after placement | at most 24 sinks | 23 | `make report-fanout-lane` | closed |
-| Lane cells (planned 25,000; limit 50,000) | 50,000 | 19,034 synthesized, 22,248 placed | lane sign-off; runs/rtl_freeze.rst | closed |
-| Top cells (planned 30,000; limit 60,000) | 60,000 | 30,993 synthesized, 45,308 placed | top sign-off; route stage | closed |
-| Placed instances, LANES = 12 | about 330,000 | 12 x 22,248 + 45,308 = 312,284 | runs/rtl_freeze.rst; route stage | LANES at its largest value |
+| Coverage, lines and branches | at least 90% | lane 100% and 100%; top 99.3% and 98.8% | lane and top sign-off | closed |
+| Lane cells (planned 25,000; limit 50,000) | 50,000 | 19,034 synthesized, 22,248 placed | lane sign-off | closed |
+| Top cells (planned 30,000; limit 60,000) | 60,000 | 30,993 synthesized, 45,573 placed | top sign-off | closed |
+| Placed instances, LANES = 12 | about 330,000 | 12 x 22,248 + 45,573 = 312,549, the planned size in [doc/plan.rst](doc/plan.rst) | size check of both runs | LANES at its largest value |
+| Global routing of the top | no overflow | 2 tracks over the derated capacity on 2 edges at SRAM edges; detailed routing clean | route stage | open ([runs/top_closure.rst](runs/top_closure.rst)) |
 
-Global routing of the top ends 2 tracks over the derated capacity on 2 edges
-at the spine's west edge, and detailed routing is clean. The DRC deck runs on
-a sample of windows (297 of the top's 1,484). Figures that rest on the SRAM's
-typical-only Liberty or on the project's behavioural SRAM model are estimates.
+Open and listed: the top's global routing ends 2 tracks over on 2 edges
+(above), after six trials that moved the overflow but did not remove it. The
+DRC deck checks a draw of windows in each run. Further draws on the same
+layouts (`--only drc --seed N`) have checked all 64 of the lane's windows
+(nine draws) and a second draw of 297 of the top's 1,484 windows, with no
+judged marker. A third draw at the top was not completed. `signoff/pending` lists the
+bench's limits and the mutants that no run can reach, each with its reason,
+and the top's reachable survivor in a lane's alignment shifter, which has no
+aimed test yet. Figures that rest on the SRAM's typical-only Liberty or on the
+project's behavioural SRAM model are estimates.
 
 RTL freeze: the RTL of commit 817c18c, unchanged since. From then on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -70,13 +76,23 @@ The test command, which CI runs from a clean checkout:
 
 It checks the program table against the model, runs the sign-off command's lock,
 design, bench, coverage and mutant checks on both levels, takes both levels
-through the flow as far as it goes at full size, runs the early sign-off on each
-placed layout, and runs the project's own floorplan, scan, fanout and stage-balance
-checks. It took about 85 minutes on this 15-core machine, most of it the sign-off
-command's mutant and layout checks. `make signoff` rebuilds every level to GDS and runs
-the whole sign-off.
+through the flow at full size to GDS, runs the early sign-off on each placed
+layout and the layout checks on each routed one, and runs the project's own
+checks. The targets run four at a time at pinned thread counts, so the function
+checks overlap the lane's layout and the lane's layout checks the top's. A
+complete `.ci/run` of commit c158956 on a clean clone passed in 68 minutes
+(4,086 s), while a whole sign-off run and further DRC draws loaded the machine
+(load average 10 to 16). The top was built to GDS 14 minutes in, and the
+function checks had ended by 25 minutes. The rest was the top's layout checks
+(54 minutes, most of it the routing check's densest tiles, which it ran again
+in smaller parts). The same targets one after another took 51 minutes in the
+CI of commit 9b441c2 on a quieter machine, so the shorter time on a quiet
+machine is expected but not yet measured.
+`make signoff` rebuilds every level to GDS and runs the whole sign-off
+of both levels with `--record` beside the project's checks.
 Other targets: `make vectors` (the model's test vectors), `make synth-lane`,
-`place-lane`, `finish-lane`, `views-lane`, `place-top`, `finish-top`.
+`place-lane`, `route-lane`, `eco-lane`, `finish-lane`, `views-lane`, `place-top`,
+`route-top`, `eco-top`, `finish-top`.
 
 The project needs the machine's `signoff` command (version 1.6d), OpenROAD, Yosys,
 Verilator, KLayout and Python 3, and the four flow tools that
