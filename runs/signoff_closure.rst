@@ -127,8 +127,9 @@ lane took eight further draws (seeds 1 to 8) beside the closure run's own.
 Mapping each checked window to its cell of the lane's 8 x 8 grid by the
 centre of its cell shapes, the nine draws together cover all 64 windows. The
 top took one further draw of 297 windows (seed 2) beside the closure run's
-own. A third draw (seed 3) was stopped after 20 windows to free the cores for
-the closure run, so the second further draw at the top is not done. No draw
+own. A third draw (seed 3) was started three times and stopped each time, to
+free the cores for the closure run and then for the CI runs, so the second
+further draw at the top is not done. No draw
 found a judged marker.
 
 .. list-table::
