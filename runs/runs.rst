@@ -157,6 +157,16 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - not kept
      - ``top_closure.rst``
      - uncommitted
+   * - top overflow trials, second round (eight, adjustments, straps, placement)
+     - GDS or global route
+     - +82.4 to +156.1
+     - 0
+     - +6.8 to +9.2
+     - 1 to 1,373
+     - 0 or 144
+     - not kept
+     - ``top_closure.rst``
+     - uncommitted
    * - closure run (both levels, one commit)
      - sign-off
      - +155.8

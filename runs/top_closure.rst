@@ -150,3 +150,98 @@ the hold threshold raised from 2 to 9 ps in a scratch copy of
 resized and 11 moved, 912 nets routed again in 11 s, the router's 42
 violations of its first pass down to 0, one endpoint left at 8.9 ps, and
 setup unchanged at +30.8 ps. That database was thrown away.
+
+Global-route overflow, second round
+-----------------------------------
+
+We read the global routes of the c158956 layout again, from its clock-tree
+database with the route stage's settings, and counted the demand of every
+horizontal router cell edge by layer from the routing guides. The two edges
+over the derated capacity, and the nine after the repair on global routes,
+all lie around the channel between bank 0's first and second coefficient
+SRAMs (x 117.7 to 133.4 um) and at its two mouths into the north and south
+strips. Tracing the nets through those edges back through their buffers
+names the traffic:
+
+* bank 0's dispatcher builds each beat from the five SRAMs' read data in and
+  south of that channel, and sends it to the data registers of all six
+  lanes. For the three north lanes every bit climbs the channel and turns
+  east or west in the top rows of the north strip, next to the lanes' M5
+  pins;
+* bank 0's return arbiter gathers the six lanes' return links in the same
+  place (185 and 141 of its cells in the 16 um bins at x 112 to 144 um of the
+  north strip, 151 in the channel), and its output runs west to the state
+  SRAM;
+* the lane configuration registers, whose copies run the length of the north
+  strip to lanes 6, 8 and 10.
+
+The strips carry this on M2, M4 and M6, and across the SRAMs only M6 is left
+for east-west wires. There the request beats take most of it: 834 nets cross
+the first coefficient SRAM of bank 0 on M6 and 614 cross the state SRAM of
+bank 1, where M6 reads 8 of its 8 tracks in most router rows. In the north
+strip between x 100 and 190 um, M4 averages 5 to 7.5 of its 9 tracks and M6
+5 to 6 of 8 in every row. So the horizontal capacity of the spine is nearly
+used up at the west end of bank 0, and the overflow is the last one or two
+tracks of it, which moves with every small change. Detailed routing has
+closed it in every layout that the router finished.
+
+Eight more trials, each a full top layout from the c158956 databases, tested
+the causes that this reading left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edges over, first route / after repair
+     - Top setup, ECO stage
+     - Top hold, ECO stage
+   * - c158956 as closed
+     - 2 / 9
+     - +155.8 ps
+     - +9.2 ps
+   * - M4 adjustment 0.25 to 0.15 (M4 reaches only the SRAMs' pins)
+     - 2 / 9
+     - +156.1 ps
+     - +9.2 ps
+   * - as above, M2 0.20
+     - 1 / 4
+     - +138.3 ps
+     - +9.2 ps
+   * - as above, M2 and M3 0.20
+     - 1 / 3
+     - +145.1 ps
+     - +7.5 ps
+   * - M4 0.15, M6 straps 0.288 to 0.160 um wide (5% more M6 tracks)
+     - 7 / 28
+     - 144 router violations left
+     - 
+   * - soft placement blockages over the channel mouths
+     - placement unchanged
+     - 
+     - 
+   * - M4 0.15, M2 0.20, each return arbiter held in the channel east of its
+       bank's state SRAM
+     - 1,373 / 1,494
+     - +82.4 ps after the repair on global routes
+     - 
+   * - M4 0.15, M2 and M3 0.20, 2 sites of padding on dispatcher cells
+     - 4 / 5
+     - +105.2 ps
+     - +6.8 ps
+   * - M4 0.15, M2 and M3 0.20, placement density 0.6
+     - 5 / 6
+     - +141.5 ps
+     - +8.2 ps
+
+Lower adjustments on the pin layers came nearest, with one edge over at the
+first route and three after the repair, for 10 to 18 ps of setup, and the
+placement changes only moved the overflow or made it worse. The thinner M6
+straps freed tracks where they are not short and left the router with
+violations at the strap vias. The placer ignores soft blockages, and holding
+a return arbiter in one channel crowded it at once. No change that the
+outline allows removed the overflow, so the layout of c158956 stays and the
+overflow stays listed in ``signoff/pending`` (``top-route-overflow``). The
+cause is the spine's height: 117.5 um between the lane rows, fixed at RTL
+freeze, of which the SRAMs take 84 um with M6 alone above them. A taller
+spine, or a floorplan that takes part of the east-west traffic off the west
+end of bank 0, needs a new outline.
