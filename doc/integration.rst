@@ -1,237 +1,708 @@
 Integration notes
 =================
 
-Gorlitz-HIU is delivered as one hardened top, ``hiu_top``, that contains
-``LANES`` copies of the hardened lane tile, ``hiu_lane``. The chip sees only
-the top. The lane's views are delivered as well, because the top's netlist
-instantiates it and flat timing needs it. The ports and their behaviour are
-specified in *Gorlitz-HIU interface*, and the design in
-*Gorlitz-HIU specification*.
+Gorlitz-HIU is delivered as one hardened top, ``hiu_top``, that contains twelve
+copies of the hardened lane tile ``hiu_lane`` and ten SRAM macros
+(``fakeram_256x128``). The chip places and connects the top only. The lane's
+views are delivered as well, because the top's netlist instantiates the lane
+and flat timing needs it. The ports and their behaviour are specified in
+*Gorlitz-HIU interface*, and the design in *Gorlitz-HIU specification*.
 
-Views
------
+Every figure on this page comes from the closure run of commit c158956
+(*Closure run*), which built both levels from a clean checkout and gave SIGNOFF
+PASS at both, or from a report of that build, and each figure names its
+report. "Lane sign-off" and "top sign-off" below mean the sign-off runs of the
+two levels within the closure run. Figures that rest on the SRAM's
+typical-only Liberty or on our behavioural SRAM model are estimates, and are
+marked so here (see `Estimates`_).
 
-Each level's views are built by make into its own folder under ``build/``,
-where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``.
+Outline and pins
+----------------
+
+The top is 520.398 by 271.35 um (141,210 um²) with its long side east-west,
+and the lane tile is 72.036 by 75.87 um. Both outlines have been fixed since
+RTL freeze. The lanes stand in two rows of six, north and south of a spine
+that holds the ten SRAMs and the top's logic. The north row is placed upright
+(N) and the south row flipped (FS), so every lane's pin edge faces the spine.
+The top routes signals on M2 to M7 and the lanes on M2 to M6, and M8 and M9
+carry power only.
+
+The top's pins below were read from its final DEF in the closure build
+(``build/hiu_top/final/hiu_top.def``). Spans run along the edge, in um from
+the die's south-west corner, and every signal pin is 0.4 um deep from the die
+edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 26 22
+   :widths: 44 12 22 22
 
-   * - View
-     - File
-     - Made by
-     - Notes
-   * - layout
-     - ``build/LEVEL/final/LEVEL.gds``
-     - ``make gds-lane``, ``make gds-top``
-     - merged with the kit's cells, and at the top with the lane's GDS
-   * - netlist
-     - ``build/LEVEL/final/LEVEL.v``, and ``LEVEL.pwr.v`` with supplies
-     - ``make route-lane``, ``make route-top``
-     - final routed netlist
-   * - parasitics
-     - ``build/LEVEL/final/LEVEL.spef``
-     - ``make route-lane``, ``make route-top``
-     - one extraction, with the kit's single rule set
-   * - abstract
-     - ``build/LEVEL/views/LEVEL.lef``
-     - ``make views-lane``
-     - pins, supply pins and blockages
-   * - timing model
-     - ``build/LEVEL/views/LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``make views-lane``
-     - one Liberty per corner, each from a session of its own
-   * - constraints
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
+   * - Ports of ``hiu_top``
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``hit_data[127:0]``, ``hit_ready``, ``hit_valid``
+     - west
+     - M4 and M6 alternately
+     - y 110.316 to 135.120
+   * - ``core_clk``, ``core_rst_n``
+     - west
+     - M6, M4
+     - y 135.504, 135.660
+   * - ``req_valid``, ``req_last``, ``req_ready``, ``req_data[255:0]``
+     - west
+     - M4 and M6 alternately
+     - y 136.044 to 185.580
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[31:0]``,
+       ``ring_out_valid``, ``ring_out_data[31:0]``
+     - north
+     - M7
+     - x 8.016 to 42.320
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M7
+     - x 116.048 to 123.728
+   * - ``scan_en``
+     - south
+     - M7
+     - x 260.176
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - south
+     - M7
+     - x 356.240 to 363.920
+   * - ``VDD``, 71 straps
+     - whole die
+     - M9
+     - x 8.68 to 512.68
+   * - ``VSS``, 72 straps
+     - whole die
+     - M9
+     - x 5.08 to 516.28
+
+The supply straps run north-south from y 1.071 to 270.279 um. Each is 1.6 um
+wide, and the straps of each rail stand 7.2 um apart, VDD and VSS alternating.
+Their spans are given by strap centre.
+
+The lane's pins were read from its LEF (``build/hiu_lane/views/hiu_lane.lef``)
+and are given in the lane's own frame, in which every signal pin is on the
+south edge. The LEF obstructs M1 to M6 over the whole tile and leaves M7 free,
+which is the only layer on which the top crosses the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports of ``hiu_lane``
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``disp_valid``, ``disp_data[127:0]``, ``disp_open[1:0]``
+     - south
+     - M5
+     - x 1.212 to 26.172
+   * - ``cfg_tolerance[31:0]``
+     - south
+     - M5
+     - x 26.364 to 32.316
+   * - ``core_clk``, ``core_rst_n``
+     - south
+     - M5
+     - x 36.012, 36.204
+   * - ``ret_data[127:0]``, ``ret_valid``
+     - south
+     - M5
+     - x 36.444 to 67.164
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south
+     - M5
+     - x 67.404 to 69.324
+   * - ``VDD``, ``VSS``, 14 straps each
+     - whole tile
+     - M6
+     - y 1.449 to 72.321
+
+Keep-out
+--------
+
+The north-east corner of the top, x 480.398 to 520.398 um and y 231.35 to
+271.35 um, is a keep-out of 40 by 40 um for the chip's droop detector and
+process monitor. The chip may place those cells there and route their signals
+on M1 to M7. The block has a placement blockage, routing blockages on M1 to
+M7 and no rows in the corner. We read the final DEF of the closure build with
+a short script of our own and found no instance of the block placed in the
+corner and no wire of any of its nets, signal or supply, on M1 to M7 crossing
+it. The floorplan check of the same build (``make check-floorplan-top``)
+reports 0 instances, 0 rows and 0 wires inside on its placed layout.
+
+Only the block's M8 and M9 supply straps pass over the corner. The chip's
+detector can take its supply from them through its own vias from M7. The
+chip's own wiring in the corner should stay on M1 to M7, because M8 and M9
+there hold the block's straps. The straps below were read from the
+SPECIALNETS of the same DEF, and each is 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Rail
+     - Layer
+     - Straps over the keep-out, by centre (um)
+   * - ``VDD``
+     - M8, east-west
+     - y 239.08, 246.28, 253.48, 260.68, 267.88, and y 231.88 partly inside at
+       the south side
+   * - ``VSS``
+     - M8, east-west
+     - y 235.48, 242.68, 249.88, 257.08, 264.28
+   * - ``VDD``
+     - M9, north-south
+     - x 483.88, 491.08, 498.28, 505.48, 512.68
+   * - ``VSS``
+     - M9, north-south
+     - x 487.48, 494.68, 501.88, 509.08, 516.28, and x 480.28 partly inside at
+       the west side
+
+The M8 straps end at x 513.48 (VDD) and 517.08 um (VSS), short of the east
+edge. Two of the bump pads of the feed-point model (next section) lie over
+the keep-out, a VSS pad at (485.2, 260.7) um and a VDD pad at (510.2,
+260.7) um.
+
+Supplies and static drop
+------------------------
+
+The top's supply pins are its M9 straps of ``VDD`` and ``VSS``, and the chip
+connects its bumps to them. A lane's supply pins are its M6 straps, on which
+the top's M7 straps land. The chip never connects to a lane directly.
+
+The top's static drop is computed from feed points that stand for the chip's
+bumps. They are written by ``scripts/feed_points.py`` (``make feed-points``)
+into ``power.sources`` of the top's sign-off configuration
+(``signoff/hiu_top.toml``), from the floorplan's M9 straps. Each bump is a
+16 um square pad, the bumps of each rail stand 50 um apart in both
+directions, and VDD and VSS bumps alternate every 25 um along x, centred on
+the die. On this outline that makes 21 columns of six pads, 66 VDD and 60 VSS
+pads, with the first column at x 10.199 um and the rows at y 10.675 um and
+every 50 um above. Each pad lands on the two M9 straps of its rail under it
+and gets four feed points on each, 4 um apart along the strap. That gives
+528 VDD and 480 VSS points, at which the supply is ideal. The chip's
+bumps must be at least as dense over the block and land on the same straps,
+or the top's drop figure does not apply. The drop in the chip's grid above
+M9, in its bumps and in the package is not part of these figures. How this
+model replaced a single point per bump is recorded in *Top grid*.
+
+The specification allows a static drop of 3% on each rail, of the kit's
+nominal 0.7 V. It is shared out as 2.0% at the top, from the feed points to
+the top's cells and the lanes' M6 pins, and 1.0% in a lane, from its M6 pins
+to its cells, and each level is judged on its own share. The lane's drop is
+computed with the supply ideal on its 14 M6 pin shapes of each rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 22 20
+
+   * - Level (report)
+     - Share
+     - VDD
+     - VSS
+     - Worst place
+   * - lane (lane sign-off, ir)
+     - 1.0%
+     - 0.37% (2.58 mV)
+     - 0.39% (2.75 mV)
+     - east side of the tile
+   * - top (top sign-off, ir), estimate
+     - 2.0%
+     - 1.15% (8.07 mV)
+     - 0.97% (6.81 mV)
+     - over ``g_lane[7]`` (VDD), ``g_lane[10]`` (VSS)
+   * - both levels added
+     - 3.0%
+     - 1.52%
+     - 1.37%
      -
-     - one file per mode
 
-``make finish-lane`` and ``make finish-top`` build each level to GDS, with its
-final database, DEF, netlists (with and without supply pins) and SPEF under
-``build/LEVEL/final/``. These come from the ECO stage after routing
-(``flow/LEVEL/eco.tcl``), which extracts the routed level and repairs any
-setup, hold, slew, capacitance or fanout miss in place before it writes them.
-The lane's LEF and Liberty are made from its final database with propagated clocks and its extracted parasitics, and the top is
-synthesized, placed and timed against them. The top's own abstract and
-Liberty have no make target yet.
-
-The corners are those of the kit: SS (0.63 V, 100 C), TT and FF. Setup is
-checked at SS and hold at SS and FF, with 5% OCV. The SRAM macro's Liberty
-exists only at the typical corner, so it is used at every corner (see
-`Estimates`_).
+The top's drop is an estimate because it is computed at the top's power of
+221.3 mW, which includes the SRAMs' estimated power (see `Power at the
+workload`_).
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 18 46
+   :widths: 14 30 16 12 28
 
    * - Clock
+     - Pin
      - Functional
      - Shift
-     - Pin
+     - Registers
    * - ``core_clk``
+     - west edge, M6, y 135.504 um
      - 952 ps (1.05 GHz)
      - 10 ns
-     - west edge, middle of the spine
+     - 9,747 in the top, 5,309 in each lane
    * - ``ring_clk``
+     - north edge, M7, x 8.016 um
      - 5 ns (200 MHz)
      - 10 ns
-     - north edge, west end
+     - 225 in the top
 
-The two clocks are asynchronous. Every crossing between them is inside the
-block, through synchronizers, and the chip needs no constraint between them.
-In shift mode both run at 10 ns with ``scan_en`` at 1.
+The two clocks are asynchronous in functional mode. Every crossing between
+them is inside the block, through synchronizers, and the chip needs no
+constraint between them. In shift mode the tester drives both pins from one
+10 ns clock in phase, and the shift constraints time the two together.
 
-Ports
------
-
-Budgets count from the mean clock arrival at the port registers. The chip must
-meet the outside part. Every port is assumed to be driven by a
-``BUFx4_ASAP7_75t_L`` and loaded with 4 fF. The same assumption is used for
-the lane's ports inside the top.
+The insertion delays below are from the top's clock-tree report of the
+closure build (``build/hiu_top/reports/7_eco.clock_tree.rpt``, which
+``scripts/report_clock_tree.tcl`` writes at the ECO stage). They count from
+the clock pin, with 5% OCV, and each register's figure is the midpoint of its
+early and late arrival. The lane rows give, for each of the twelve lanes, the
+lane's clock pin plus the lane's own insertion delay from its Liberty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 42 18 18 22
+   :widths: 40 10 12 12 12 14
+
+   * - Sinks
+     - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Spread (ps)
+   * - ``core_clk``, top registers
+     - SS
+     - 415.0
+     - 438.3
+     - 481.6
+     - 66.7
+   * - ``core_clk``, top registers
+     - FF
+     - 255.0
+     - 263.7
+     - 282.1
+     - 27.1
+   * - ``core_clk``, lane registers, per lane
+     - SS
+     - 425.6
+     -
+     - 434.3
+     - 8.7
+   * - ``core_clk``, lane registers, per lane
+     - FF
+     - 262.3
+     -
+     - 269.8
+     - 7.5
+   * - ``ring_clk``, top registers
+     - SS
+     - 144.2
+     - 146.9
+     - 148.6
+     - 4.4
+   * - ``ring_clk``, top registers
+     - FF
+     - 84.1
+     - 86.0
+     - 87.2
+     - 3.1
+
+The registers on the two sides of a lane boundary differ by at most 25.2 ps
+(``g_lane[7]`` at SS, against a limit of 30 ps) in the same report. The
+SRAMs' clock pins are not registers and are left out of the table. They are
+the latest pins of the ``core_clk`` tree, at up to 512.1 ps at SS with the
+late derate (``7_eco.latency_SS.rpt`` of the top). The top's skew reports of
+the same stage (``7_eco.skew_SS.rpt`` and ``_FF.rpt``) give 248.0 and
+155.6 ps for ``core_clk`` and 42.7 and 38.1 ps for ``ring_clk``, with the
+30 ps uncertainty included. Their ``core_clk`` figure is taken between a top
+register and a lane's clock pin, without the lane's own insertion delay behind
+that pin, which the table above counts.
+
+Inside a lane, the lane's own reports
+(``build/hiu_lane/reports/7_eco.latency_SS.rpt`` and ``_FF.rpt``) give 157.2 to 196.2 ps at SS and 90.9 to 117.2 ps at FF from
+the lane's clock pin. These are the earliest arrival with the early derate
+and the latest with the late one, and their spread includes the 10% between
+the derates. The lane's mean arrival at its registers is 174.4 ps at SS and
+103.5 ps at FF (lane sign-off, clocks). The project's clock-tree report is
+run on the top only.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
 
    * - Ports
+     - Clock
      - Input delay
      - Output delay
      - Minimum
    * - ``req_valid``, ``req_last``, ``req_data``
+     - core_clk
      - 380 ps
      -
      - 0
    * - ``req_ready``
+     - core_clk
      -
      - 430 ps
      - 0
    * - ``hit_valid``, ``hit_data``
+     - core_clk
      -
      - 430 ps
      - 0
    * - ``hit_ready``
+     - core_clk
      - 380 ps
      -
      - 0
    * - ``ring_in_valid``, ``ring_in_data``
+     - ring_clk
      - 2.5 ns
      -
      - 0
    * - ``ring_out_valid``, ``ring_out_data``
+     - ring_clk
      -
      - 2.5 ns
      - 0
+   * - ``scan_in[15:1]``, ``scan_out`` (functional mode)
+     - core_clk
+     - 380 ps
+     - 430 ps
+     - 0
+   * - ``scan_in[0]`` (functional mode)
+     - ring_clk
+     - 380 ps
+     -
+     - 0
    * - ``scan_in``, ``scan_out`` (shift mode)
+     - core_clk
      - 5 ns
      - 5 ns
      - 0
 
-Every functional port has a register at the pin except ``req_valid``,
-``req_last`` and ``hit_ready``, which act through a few gates at the edge at
-which they arrive, within their 380 ps budget. The clocks, the raw resets and
-the scan ports have no pin register. ``core_rst_n`` and ``ring_rst_n`` are
-asynchronous and synchronized inside.
+The budgets count from the mean clock arrival at the block's port registers,
+not from the clock pin. In each timing session the constraints take the mean
+of the registers' midpoint arrivals and use the register nearest to it as the
+reference pin of every input and output delay (``at_mean_arrival`` of the
+sign-off command's SDC helper). In the top sign-off that mean is 438.3 ps at
+SS, 327.5 ps at TT and 264.7 ps at FF for ``core_clk``, over 667 port
+registers within 23.8 ps of it at SS, and 146.5, 108.5 and 86.6 ps for
+``ring_clk``, over 66 port registers within 2.1 ps. A chip whose own registers
+are balanced to that mean therefore has 380 ps from its launch edge to a
+request pin and 430 ps from a hit pin to its capture edge. The minimum
+delays of 0 mean that the chip's inputs must not change before that mean
+edge, and that the block holds its outputs only up to it, so the chip's
+capture must need no hold time beyond it.
 
-Reset
------
+The constraints (``constraints/hiu_top.func.sdc`` and ``.shift.sdc``) assume
+a ``BUFx4_ASAP7_75t_L`` driving every input and a load of 4 fF on every
+output, a setup uncertainty of 30 ps and a hold uncertainty of 10 ps on both
+clocks, and 5% OCV. ``scan_en`` is held at 0 in functional mode. The raw
+resets have no budget. Each is bounded to one core period (952 ps) into the
+first stage of its synchronizer, with no hold check, because the pin may
+change at any time.
 
-Each clock domain has its own reset, and a reset of one leaves the other
-running. A core reset drops every ray in the block without a hit record and
-keeps ``req_ready`` low until the core has received the configuration from the
-ring. A ring reset leaves the rays and the core's configuration alone, and the
-ring's registers take the core's values again after it. The full behaviour is
-in *Gorlitz-HIU interface*, section "Resets".
+In the top sign-off the worst setup path of the whole top starts at
+``hit_ready`` (+157.8 ps at SS), the worst output path ends at ``req_ready``
+(+243.0 ps at SS), and the worst output hold is +43.9 ps at FF
+(``hit_data[47]``). No path of the top, those from inputs included, holds by
+less than +9.2 ps at FF. Every functional port has a register at the pin
+except ``req_valid``, ``req_last`` and ``hit_ready``, which act through a few
+gates at the edge at which they arrive.
 
-Floorplan
----------
+The lane's own constraints give each lane port 460 ps on either side of the
+boundary, counted from the lane's mean arrival, with a minimum input delay of
+-6 ps for the 30 ps of skew allowed across the boundary. They matter only to
+a team that times the lane views inside the top.
 
-The block is a near-2:1 rectangle with its long side east-west, 520.398 by
-271.35 um (aspect ratio 1.92), fixed at RTL freeze. The lane tile is 72.036 by
-75.87 um.
+Resets
+------
 
-The north-east corner holds a keep-out of 40 by 40 um for the chip's droop
-detector and process monitor. It contains no cells of the block, and the block
-routes no signal through it on M1 to M7. Only the block's M8 and M9 power
-straps cross it, so the chip can place its detector there and take power from
-them.
+Each domain has its own active-low reset, ``core_rst_n`` and ``ring_rst_n``,
+which the chip may assert and release at any time. Each passes through a
+two-stage synchronizer and acts two to three cycles of its own clock after
+the pin changes. A reset of one domain leaves the other running. No port
+takes a transfer while the logic behind it is in reset.
+
+While the core is in reset every ray in the block is dropped without a hit
+record, every slot is freed, ``req_ready`` and ``hit_valid`` are 0, the lanes
+are held in reset, and ``ITERATIONS`` and ``RETIRED`` restart from 0. After
+its release the core asks the ring node for its configuration and keeps
+``req_ready`` at 0 until that has arrived. The lanes of each bank leave reset
+one after another, eight cycles apart. The ring keeps running throughout, and
+its registers keep their values.
+
+While the ring is in reset the ring node drops any packet inside it and
+``ring_out_valid`` is 0, and the core keeps its configuration and its
+traffic. After its release ``CONTROL`` and ``TOLERANCE`` are reloaded from the
+core's configuration within 20 ``ring_clk`` cycles, the two counters read 0
+until the core's next sample arrives, and a packet whose header arrives in
+the first cycle in which the node sees the reset released, or later, is
+served.
+
+The full behaviour is in *Gorlitz-HIU interface*, section "Resets". The top
+bench's runs ``core_reset_odd``, ``core_reset_even``, ``ring_reset_odd`` and
+``ring_reset_even`` reset one domain alone and passed in the top sign-off.
+
+Configuration registers
+-----------------------
+
+The registers are read and written over the configuration ring, as packets
+described in *Gorlitz-HIU interface*, section "Configuration ring". Every
+register is 32 bits wide.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 10 16 14 14 46
 
-   * - Pins
-     - Edge
-     - Layer
-   * - request link, above the middle of the spine
-     - west
-     - M4 and M6
-   * - ``core_clk``, ``core_rst_n``, at the middle of the spine
-     - west
-     - M6, M4
-   * - hit link, below the middle of the spine
-     - west
-     - M4 and M6
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``, at the
-       west end
-     - north
-     - M7
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - M7
-   * - ``VDD``, ``VSS``
-     - over the block
-     - M9 straps, 1.6 um wide, one of each rail every 7.2 um
-
-The block routes signals on M2 to M7, and M8 and M9 carry its power only.
-
-Power
------
-
-The supply pins are the block's M9 straps of ``VDD`` and ``VSS``. The chip
-connects its bumps to them. The block's own static IR check assumes 16 um
-square bump pads, the bumps of each rail 50 um apart in both directions, and
-VDD and VSS alternating every 25 um along x, centred on the block. Each pad
-feeds the M9 straps of its rail under it. The chip's bumps should be at least
-that dense over the block, or the block's drop figure does not apply.
-
-The requirements allow a static drop of 3% on each rail. It is shared out as
-2.0% in the top, from the feed points to the top's cells and the lanes' M6
-pins, and 1.0% inside a lane, from its M6 pins to its cells. Each level is
-judged on its own share. The drop in the chip's grid above the M9 straps is
-not part of these figures. Each SRAM is counted as 2.5 mW.
+   * - Address
+     - Register
+     - Access
+     - Reset value
+     - Contents
+   * - 0x00
+     - ``ID``
+     - read
+     - ``0x48495501``
+     - Block identifier.
+   * - 0x01
+     - ``CONTROL``
+     - read, write
+     - ``0x00000001``
+     - Bit 0 ``enable``, new requests are taken. Other bits read 0.
+   * - 0x02
+     - ``TOLERANCE``
+     - read, write
+     - ``0x38800000``
+     - Convergence tolerance on ``|du|``, binary32 (2^-14).
+   * - 0x03
+     - ``ITERATIONS``
+     - read
+     - 0
+     - Iterations returned by all lanes since the core's reset, modulo 2^32.
+   * - 0x04
+     - ``RETIRED``
+     - read
+     - 0
+     - Hit records taken since the core's reset, modulo 2^32.
+   * - 0x05
+     - ``LANES``
+     - read
+     - 12
+     - Number of lane tiles.
 
 Scan
 ----
 
-The top has 16 scan chains, with ``scan_in[15:0]`` and ``scan_out[15:0]`` on
-the south edge and one ``scan_en`` for both clock domains. Each lane has four
-chains of its own, which the top's chains pass through. Shift runs at 100 MHz
-on both clocks. Chain 0 starts with the ring node's flops and a lockup latch
-on ``ring_clk``, and every chain ends in ``core_clk`` flops. Every flop is on
-a chain except the first stages of the synchronizers. Clock gates open while
-``scan_en`` is 1.
+The top has 16 scan chains with one ``scan_en`` for both clock domains, and
+each lane has four chains of its own, which the top's chains pass through.
+Every flop of the block is a scan flop except the eight first stages of the
+synchronizers, and the clock gates are open while ``scan_en`` is 1. The final
+DEF carries no SCANCHAINS section, so the chains below were read from the
+trace that the scan-shift check of the closure run made of the final
+netlists (``build/verification/scan_top/chains.txt``, by
+``scripts/scan_shift.py``). The same check shifted a pattern through every
+chain of both levels in simulation. A chain is inverting when its output is
+the complement of what entered it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 28 12 16
+
+   * - Chains
+     - Lane chains passed through
+     - Top flops after them
+     - Length
+     - Inverting
+   * - 0
+     - chain 0 of lanes 0, 2 and 4
+     - 401, after 221 ring flops and the lockup latch ahead of the lanes
+     - 4,603
+     - yes
+   * - 1, 2
+     - chains 1 and 2 of lanes 0, 2 and 4
+     - 622
+     - 4,603
+     - yes
+   * - 3
+     - chain 3 of lanes 0, 2 and 4
+     - 622
+     - 4,606
+     - no
+   * - 4 to 6
+     - chains 0 to 2 of lanes 1, 3 and 5
+     - 622
+     - 4,603
+     - yes
+   * - 7
+     - chain 3 of lanes 1, 3 and 5
+     - 623
+     - 4,607
+     - yes
+   * - 8 to 10
+     - chains 0 to 2 of lanes 6, 8 and 10
+     - 622
+     - 4,603
+     - yes
+   * - 11
+     - chain 3 of lanes 6, 8 and 10
+     - 622
+     - 4,606
+     - no
+   * - 12 to 14
+     - chains 0 to 2 of lanes 7, 9 and 11
+     - 622
+     - 4,603
+     - yes
+   * - 15
+     - chain 3 of lanes 7, 9 and 11
+     - 623
+     - 4,607
+     - yes
+
+A lane's chains 0 to 2 hold 1,327 flops each and invert, and its chain 3
+holds 1,328 and does not. The block has 73,662 scan flops, and a full load
+takes 4,607 shift cycles, 46.1 us at 100 MHz.
+
+Chain 0 starts with the ring node's 221 ``ring_clk`` flops. They are followed
+by the lockup latch ``scan_lockup_ring`` (``DLLx1_ASAP7_75t_L`` on
+``ring_clk``, open while ``ring_clk`` is low) and then by lane 0's first
+chain on ``core_clk``. The latch passes the ring node's last bit half a
+period after it was launched, which makes that step safe whatever the skew
+between the two trees.
+
+Shift is timed at 100 MHz on both clocks, with the chain ends given half the
+period (5 ns) on each side, and it closed in both sign-offs. The top's worst
+shift paths are +442.1 ps for setup at SS and +9.2 ps for hold at FF.
+``scan_en`` itself is held by case analysis in both modes, at 0 in the
+functional constraints and at 1 in the shift constraints. No path from it is
+timed in sign-off, and it has no budget. We timed it once in a session of our own on the closure
+build's sign-off database and extraction, with 10 ns clocks, a zero input
+delay on ``scan_en`` at the pin and no case analysis. This session is not
+part of any check. At SS, ``scan_en`` reached the top's scan flops at up to
+613.0 ps, while the flop on the worst hold path was reached at 158.5 ps
+with its clock at 444.3 ps. At FF the figures were 416.7, 90.0 and 269.6 ps.
+A change of ``scan_en`` at a rising clock edge would therefore land on both
+sides of that edge. The tester should change it near a falling edge of the
+10 ns shift clock, which leaves more than 4 ns on either side. The lanes'
+internal ``scan_en`` trees were not timed in that session.
+
+Power at the workload
+---------------------
+
+Power is the sign-off's figure at TT in functional mode, with activity from
+the bench run named below, taken from a simulation without cell delays (so
+glitch power is left out) and averaged over the whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 18 18
+
+   * - Level
+     - Power
+     - Bench run
+     - Length
+     - Energy
+   * - lane
+     - 12.6 mW
+     - ``back_to_back`` of the lane bench
+     - 35,828.6 ns
+     - 451.6 nJ
+   * - top, estimate
+     - 221.3 mW
+     - ``workload`` of the top bench
+     - 5,981.3 ns
+     - 1,323.9 nJ
+
+The top's workload keeps all twelve lanes at their full rate. In its
+measured window of 2,304 core cycles, from 2,276.3 ns, the lanes returned 576
+iterations, which is 48.0 cycles per iteration per lane. The top's figure
+splits as follows, from the instance table of the top sign-off's power run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the top's 221.3 mW
+     - Power
+   * - Twelve lanes, each at the 12.6 mW of the lane's own run
+     - 151.3 mW
+   * - Ten SRAMs, estimate
+     - 54.7 mW
+   * - The top's own cells, of which 4.3 mW in the clock network
+     - 15.4 mW
+
+The SRAMs' figure is the 29.7 mW that their typical Liberty gives at the
+workload's activity and the 2.5 mW a macro of the sign-off configuration
+(``power.macro_mw``) together. Note that the lanes count with the activity
+of the lane bench, not with that of the top's workload.
 
 Estimates
 ---------
 
-The SRAMs are the kit's ``fakeram_256x128``. Its Liberty is typical-only and
-is used at every corner with its arcs derated by 10% each way, and its power
-figure of 2.5 mW per macro is the requirements' number, not a characterized
-one. The kit's simulation model ORs writes into the stored word, so the block
-is simulated with the project's own behavioural model of the macro. Timing at
-the SRAM pins, the SRAM input hold buffers, and the IR drop rest on these, and
-are estimates.
+The SRAMs are the kit's ``fakeram_256x128``. Its Liberty exists at the
+typical corner only and is used at every corner with its arcs derated by 10%
+each way. The kit's simulation model ORs writes into the stored word, so the
+block is simulated with our own behavioural model of the macro
+(``tb/models/fakeram_256x128.sv``). The kit ships no layout for the macro, so
+each SRAM streams into the top's GDS as an empty cell of that name at its
+place, and DRC and LVS take it as a black box. The chip must supply the
+macro's layout.
 
-Status
-------
+These figures rest on the SRAM's Liberty or model and are estimates:
 
-Both levels are routed to GDS from a clean checkout by make. The lane tile
-gives SIGNOFF PASS in the sign-off command (*Lane sign-off*). The top's whole
-run is recorded in *Top sign-off* with its open items, and the block is not
-signed off until the top passes too. Port budgets,
-the keep-out, pin edges and layers, the grid and the scan ports above are the
-specification that the views must meet.
+* the timing of every path that touches an SRAM pin, including the hold
+  buffers at the SRAM inputs and the SRAMs' clock pin arrival,
+* the SRAMs' power (54.7 mW), with the top's power (221.3 mW) and the top's
+  static drop (1.15% and 0.97%) that include it,
+* the workload's activity and the power of the top's own cells computed from
+  it, because the bench ran with the behavioural model,
+* the function of the block in simulation wherever data passes through an
+  SRAM, including the throughput figure of 48.0 cycles per iteration and the
+  scan shift of the top.
+
+None of the lane's own figures is an estimate, because the lane contains no
+SRAM.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each level under
+``build/handoff/LEVEL/``, where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``:
+
+* the GDS, merged with the kit's cells and, at the top, with the lane's GDS
+  and each SRAM as an empty cell,
+* the LEF abstract, with pins, supply pins and obstructions,
+* the final netlist, plain and with supply pins,
+* Liberty at SS, TT and FF, each from a timing run of its own at that corner,
+  from constraints without driving cells, so that the chip's own drivers
+  apply at the ports,
+* SPEF for each extraction corner,
+* self-contained SDC for the functional and the shift mode,
+* the stage-balance and fanout reports,
+* a manifest that gives, for each file, the commit, the script and the corner
+  that made it.
+
+The kit has a single set of RC rules, and the SPEF of every corner carries the
+same parasitics (162.0 pF of wire capacitance at every corner in the top
+sign-off, 19.6 pF in the lane's).
+
+Open items and what was not read
+---------------------------------
+
+Two items of the closure run stay open (*Closure run*). The top's global
+routing ends 2 tracks over its derated capacity on two edges, although
+detailed routing finished with no router violation. The DRC deck checks a
+draw of windows in each run. Its draws together have covered all 64 of the
+lane's windows, while at the top two draws of 297 of the 1,484 windows each
+have been checked. No draw found a judged marker.
+
+The lane has no clock-tree report of the top's kind, and its insertion
+spread is given from its latency reports only. The sign-off does not time
+``scan_en``, and its figures above come from one session of our own, at the
+top's own flops only. No worst slack per port group was read beyond the
+worst paths named in `Port budgets`_. The hand-off target is new, and none of
+its outputs was read for this page.
