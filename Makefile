@@ -130,6 +130,9 @@ image-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
+# Hand-off views of both levels
+include flow/handoff.mk
+
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
 .PHONY: check-floorplan-bad-input
@@ -303,7 +306,7 @@ layout-top: $(BUILD)/hiu_top/final/hiu_top.gds
 PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-floorplan-top check-top-floorplan-bad-input \
                   report-fanout-lane report-fanout-routed-lane \
-                  report-stage-balance-routed-lane \
+                  report-stage-balance-routed-lane check-abstract-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
