@@ -11,50 +11,73 @@ specified in *Gorlitz-HIU interface*, and the design in
 Views
 -----
 
-Each level's views are built by make into its own folder under ``build/``,
-where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``.
+``make handoff`` collects both levels' views in ``build/handoff/LEVEL/``,
+where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``, and lists every file in
+``build/handoff/MANIFEST.csv`` with its size, SHA-256, the commit it was
+built from (marked ``-dirty`` where the checkout had changes), the script that
+made it and its corner or mode. It starts from the routed levels, so from an
+empty ``build/`` it first runs ``make finish-lane finish-top``. On a finished
+build it takes about three minutes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 26 22
+   :widths: 18 34 24 24
 
    * - View
-     - File
+     - File in ``build/handoff/LEVEL/``
      - Made by
      - Notes
    * - layout
-     - ``build/LEVEL/final/LEVEL.gds``
-     - ``make gds-lane``, ``make gds-top``
+     - ``LEVEL.gds``
+     - ``flow/LEVEL/gds.py``
      - merged with the kit's cells, and at the top with the lane's GDS
    * - netlist
-     - ``build/LEVEL/final/LEVEL.v``, and ``LEVEL.pwr.v`` with supplies
-     - ``make route-lane``, ``make route-top``
+     - ``LEVEL.v``, and ``LEVEL.pwr.v`` with supply pins for LVS
+     - ``flow/LEVEL/eco.tcl``
      - final routed netlist
    * - parasitics
-     - ``build/LEVEL/final/LEVEL.spef``
-     - ``make route-lane``, ``make route-top``
-     - one extraction, with the kit's single rule set
+     - ``LEVEL.spef``
+     - ``flow/LEVEL/eco.tcl``
+     - one extraction, since the kit has a single rule set, for every corner
    * - abstract
-     - ``build/LEVEL/views/LEVEL.lef``
-     - ``make views-lane``
-     - pins, supply pins and blockages
+     - ``LEVEL.lef``
+     - ``flow/LEVEL/views.tcl``
+     - pins, M6 (lane) or M9 (top) supply pins, and blockages
    * - timing model
-     - ``build/LEVEL/views/LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``make views-lane``
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``flow/LEVEL/views.tcl``
      - one Liberty per corner, each from a session of its own
    * - constraints
-     - ``constraints/LEVEL.func.sdc``, ``constraints/LEVEL.shift.sdc``
-     -
-     - one file per mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``scripts/handoff_sdc.tcl``
+     - one file per mode, self-contained
+   * - lane reports
+     - ``hiu_lane.stage_balance.rpt``, ``hiu_lane.fanout.rpt``
+     - ``scripts/report_stage_balance.tcl``, ``scripts/report_fanout.tcl``
+     - FMA stage balance of the routed lane, register fanout after placement
 
-``make finish-lane`` and ``make finish-top`` build each level to GDS, with its
-final database, DEF, netlists (with and without supply pins) and SPEF under
-``build/LEVEL/final/``. These come from the ECO stage after routing
-(``flow/LEVEL/eco.tcl``), which extracts the routed level and repairs any
-setup, hold, slew, capacitance or fanout miss in place before it writes them.
-The lane's LEF and Liberty are made from its final database with propagated clocks and its extracted parasitics, and the top is
-synthesized, placed and timed against them. The top's own abstract and
-Liberty have no make target yet.
+The views come from the ECO stage after routing (``flow/LEVEL/eco.tcl``),
+which extracts the routed level and repairs any setup, hold, slew,
+capacitance or fanout miss in place before it writes ``build/LEVEL/final/``.
+Each timing model is written with only its own corner loaded and from the
+functional constraints without ``set_driving_cell``, because the driver would
+be counted into every arc. Its delays carry no derate, so the chip's own
+derate applies to them as to any cell. The top's models read the lane models
+of the same corner. The lane is modelled with propagated clocks, so its
+Liberty gives the insertion delay that the top's tree balances against.
+
+The top's abstract blocks M1 to M7 over the whole block except the keep-out,
+which it leaves open on those layers, and M8 and M9 everywhere. The lane's
+blocks M1 to M6 over the whole tile. ``scripts/check_abstract.py`` holds the
+top's abstract to the keep-out, the M9 supply pins and the pin edges of
+`Floorplan`_ before it is copied.
+
+The constraints in ``build/handoff`` are the project's SDC as the timer
+resolved them on the routed level. The port budgets count from the register
+nearest the mean clock arrival, which the project's SDC finds at run time,
+and the copy names that register as ``-reference_pin``. It was chosen with
+SS and FF loaded together. The copy sources no file and gives the same slacks
+as the project's SDC when it is read back.
 
 The corners are those of the kit: SS (0.63 V, 100 C), TT and FF. Setup is
 checked at SS and hold at SS and FF, with 5% OCV. The SRAM macro's Liberty

@@ -1,0 +1,421 @@
+Hand-off views
+==============
+
+``make handoff THREADS=4`` was run on commit a7f23b6, on the routed build of
+commit 6d42933. That build holds both levels from ``make finish-lane
+finish-top``, and every stage checksum in it matched its inputs, so no layout
+stage ran again. The flow's files are the same at 6d42933 as at c158956, the
+commit of *Closure run*. The final databases had the SHA-256 prefixes
+``6a0252701ccf0c52`` (``hiu_lane.odb``) and ``6ff2a35478428dd4``
+(``hiu_top.odb``), and ``build/handoff/MANIFEST.csv`` gives those of every
+hand-off file.
+
+With the top's views, the resolved constraints, the lane reports and the
+flat runs all still to be made, the target took 2 min 37 s (5 min 17 s of
+processor time). Called again with nothing to do it took 23 s, which is the
+checksums of the large databases and the manifest.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff/``
+     - Bytes
+     - Corner or mode
+   * - ``hiu_lane/hiu_lane.gds``
+     - 32,168,560
+     -
+   * - ``hiu_lane/hiu_lane.lef``
+     - 47,144
+     - SS
+   * - ``hiu_lane/hiu_lane.v``, ``hiu_lane.pwr.v``
+     - 5,008,076 and 6,873,206
+     -
+   * - ``hiu_lane/hiu_lane.spef``
+     - 23,262,589
+     - every corner
+   * - ``hiu_lane/hiu_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 775,860, 781,002 and 811,561
+     - SS, TT, FF
+   * - ``hiu_lane/hiu_lane.func.sdc``, ``hiu_lane.shift.sdc``
+     - 151,817 and 151,827
+     - func, shift
+   * - ``hiu_lane/hiu_lane.stage_balance.rpt``
+     - 1,872
+     - SS, func
+   * - ``hiu_lane/hiu_lane.fanout.rpt``
+     - 480,385
+     -
+   * - ``hiu_top/hiu_top.gds``
+     - 210,253,574
+     -
+   * - ``hiu_top/hiu_top.lef``
+     - 82,240
+     - SS
+   * - ``hiu_top/hiu_top.v``, ``hiu_top.pwr.v``
+     - 61,756,346 and 96,619,046
+     -
+   * - ``hiu_top/hiu_top.spef``
+     - 110,499,973
+     - every corner
+   * - ``hiu_top/hiu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 1,303,403, 1,300,012 and 1,305,786
+     - SS, TT, FF
+   * - ``hiu_top/hiu_top.func.sdc``, ``hiu_top.shift.sdc``
+     - 272,457 and 272,363
+     - func, shift
+   * - ``model_vs_flat.csv``, ``MANIFEST.csv``
+     - 3,515 and 3,852
+     - SS, FF
+
+The kit has one set of extraction rules, and sign-off's corners read the same
+rules at SS, TT and FF, so each level has one SPEF.
+
+Abstract and constraints
+------------------------
+
+The top's abstract is written with every used layer blocked over the whole
+block. The blockages on M1 to M7 (and the cuts between them) are then cut
+around the 40 um keep-out, after the script has found no cell, supply shape
+or signal wire below M8 there. ``scripts/check_abstract.py`` passed it::
+
+  PASS build/hiu_top/views/hiu_top.lef: keep-out free on M1 to M7, VDD and VSS on M9, 492 signal pins on their edges
+
+The same check failed the abstract as the layout tool writes it, before the
+cut (seven blockages from M1 to M7 in the keep-out), and
+``make check-abstract-bad-input`` fails it on
+``tests/cases/check_abstract/keepout_obstruction.lef``::
+
+  FAIL obstruction on M3 at (0.0, 0.0, 520.398, 271.35) lies in the keep-out
+  FAIL VSS has shapes on M8, not on M9 alone
+
+The guard before the cut stopped with "the keep-out holds 30585 shapes below
+M8" when it was run once by hand with a 60 um square in place of 40 um.
+
+Each resolved SDC was read back on its routed level in a session of its own,
+and gave the same worst slacks at SS and FF as the project's SDC, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Endpoints
+   * - lane, func
+     - 30.77
+     - 14.46
+     - 246.79
+     - 6.13
+     - 10,792
+   * - lane, shift
+     - 4,780.33
+     - 14.46
+     - 4,873.17
+     - 6.13
+     - 10,792
+   * - top, func
+     - 155.79
+     - 27.72
+     - 321.56
+     - 9.20
+     - 23,562
+   * - top, shift
+     - 440.80
+     - 27.72
+     - 647.78
+     - 9.20
+     - 23,562
+
+These are the ECO stage's own figures with the lanes as models, not flat
+timing, and the same as in *Top closure*.
+
+Timing models against flat timing
+---------------------------------
+
+We compared each model's boundary arcs with flat timing of the top, in which
+every lane is its routed netlist with its own SPEF
+(``scripts/flat_boundary.tcl``). Both sides use the models' constraints, the
+functional SDC without ``set_driving_cell``. The lane's model is judged in
+place, on lanes 0 and 11: for an input we take the latest (setup) or earliest
+(hold) time at which the top's driver of the lane pin may switch, and for an
+output the arrival at the top pin that it reaches, once with the lane as its
+model and once flat. The difference between the two is the model's error,
+added here to the model's own constraint or clock-to-output arc from the lane
+clock pin. The top's model is read from its Liberty at zero slew and at the
+pin's own capacitance plus the 4 fF load. Its flat side is the required time
+at an input, less the uncertainty that the model leaves to the chip, or the
+arrival time at an output. The pins compared are those in
+``scripts/boundary_arcs.tcl`` (17 of each lane, 19 of the top's ports), each
+rising and falling. Each figure is in ps, at the pin and edge with the
+largest difference in its group at that corner, which
+``build/handoff/model_vs_flat.csv`` names together with the mean difference.
+
+Lane model (``hiu_lane_SS.lib`` and ``hiu_lane_FF.lib``) against the flat top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS model
+     - SS flat
+     - SS difference
+     - FF model
+     - FF flat
+     - FF difference
+   * - dispatch
+     - hold
+     - 77.0
+     - 76.4
+     - -0.6
+     - 58.4
+     - 58.1
+     - -0.2
+   * - dispatch
+     - setup
+     - -25.5
+     - -25.0
+     - +0.5
+     - -28.8
+     - -28.6
+     - +0.2
+   * - configuration
+     - hold
+     - 67.6
+     - 66.9
+     - -0.6
+     - 50.0
+     - 49.7
+     - -0.2
+   * - configuration
+     - setup
+     - -12.6
+     - -12.1
+     - +0.5
+     - -18.4
+     - -18.2
+     - +0.2
+   * - dispatch credit
+     - clock to output (early)
+     - 293.9
+     - 293.2
+     - -0.7
+     - 168.0
+     - 167.2
+     - -0.8
+   * - dispatch credit
+     - clock to output (late)
+     - 335.5
+     - 334.5
+     - -1.0
+     - 193.5
+     - 192.5
+     - -1.0
+   * - return
+     - clock to output (early)
+     - 266.1
+     - 264.9
+     - -1.1
+     - 153.4
+     - 152.4
+     - -1.0
+   * - return
+     - clock to output (late)
+     - 311.4
+     - 309.7
+     - -1.6
+     - 178.0
+     - 176.7
+     - -1.2
+
+Top model (``hiu_top_SS.lib`` and ``hiu_top_FF.lib``) against the flat top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS model
+     - SS flat
+     - SS difference
+     - FF model
+     - FF flat
+     - FF difference
+   * - request
+     - hold
+     - 255.3
+     - 255.3
+     - +0.0
+     - 194.0
+     - 194.0
+     - +0.0
+   * - request
+     - setup
+     - -129.4
+     - -129.6
+     - -0.2
+     - -82.9
+     - -83.0
+     - -0.1
+   * - hit ready
+     - hold
+     - 313.7
+     - 313.7
+     - +0.0
+     - 201.0
+     - 201.0
+     - +0.0
+   * - hit ready
+     - setup
+     - -69.2
+     - -69.2
+     - -0.0
+     - -58.6
+     - -58.6
+     - +0.0
+   * - ring in
+     - hold
+     - 64.5
+     - 64.5
+     - +0.0
+     - 41.5
+     - 41.5
+     - +0.0
+   * - ring in
+     - setup
+     - -24.1
+     - -24.1
+     - +0.0
+     - -19.2
+     - -19.2
+     - +0.0
+   * - request ready
+     - clock to output (early)
+     - 613.7
+     - 614.2
+     - +0.6
+     - 356.2
+     - 356.3
+     - +0.1
+   * - request ready
+     - clock to output (late)
+     - 702.3
+     - 701.6
+     - -0.7
+     - 405.7
+     - 405.1
+     - -0.6
+   * - hit
+     - clock to output (early)
+     - 546.5
+     - 547.0
+     - +0.5
+     - 316.8
+     - 317.1
+     - +0.3
+   * - hit
+     - clock to output (late)
+     - 625.3
+     - 624.6
+     - -0.7
+     - 369.3
+     - 368.8
+     - -0.5
+   * - ring out
+     - clock to output (early)
+     - 278.3
+     - 278.5
+     - +0.2
+     - 160.6
+     - 160.7
+     - +0.1
+   * - ring out
+     - clock to output (late)
+     - 317.6
+     - 317.8
+     - +0.2
+     - 179.7
+     - 179.7
+     - +0.0
+
+Every difference is within 1.6 ps. At the lane inputs the models ask up to
+0.5 ps less setup and 0.6 ps more hold than flat timing does. At the lane
+outputs they are up to 1.6 ps late on the late edge, which is safe for setup
+at the top, and up to 1.1 ps late on the early edge, which is that much
+optimistic for hold at the top's capture registers. The top's own hold
+margin at FF (9.2 ps) covers it, and the flat check of *Closure run* met hold
+at +6.1 ps. The top's models are within 0.7 ps of flat timing everywhere.
+
+The model's delays carry no derate. Read raw, the top's clock-to-output
+arcs came out 5% short of flat (ring_out_data, for example, 268.4 ps
+against 327.7 ps late at SS), until the comparison put the constraints' own
+5% on them, as the chip's timer does on any cell. The figures above include
+it. A chip that times the block without a derate must add it.
+
+Lane reports
+------------
+
+Stage balance of the routed lane at SS, worst path into each FMA stage, in
+ps (``hiu_lane.stage_balance.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - FMA
+     - Stage 1
+     - Stage 2
+     - Stage 3
+     - Stage 4
+     - Spread
+   * - ``g_fma[0]``
+     - 856.1
+     - 843.3
+     - 856.4
+     - 817.7
+     - 38.7
+   * - ``g_fma[1]``
+     - 831.4
+     - 836.0
+     - 842.3
+     - 793.4
+     - 48.9
+
+Both spreads are within 10% of the period (95.2 ps). The report script holds
+them to 95.0 ps, a little tighter.
+
+Register fanout of the placed lane (``hiu_lane.fanout.rpt``)::
+
+  PASS fanout: 0 of 5309 registers above 24 sinks, the most 23 (u_operand_file.g_fma[0].g_port[0].u_read_port.g_line[14].g_built.select_q[0]$_DFF_P_)
+
+Of the 86 registers above 20 sinks, 36 drive 23, 20 drive 22 and 30 drive 21.
+They are the operand file's read-line selects (55), the FMAs'
+``stage1_shift_amount`` copies (19), the return unit's ``select_q`` (11) and
+one ``u_step_counter.table_step_q`` bit. The report lists each of them.
+
+Open
+----
+
+- The top's model keeps no path exception with ``-through`` or ``-to`` (the
+  writer warns of it in each corner). The raw resets and the crossings'
+  bounds are therefore modelled as plain inputs. ``core_rst_n``, for one,
+  gets a hold constraint of about 413 ps at SS that the project's SDC drops.
+  The chip must take the resets' exceptions from the resolved SDC.
+- The resolved SDC fixes each port budget's reference register as the timer
+  chose it with SS and FF loaded together. Sign-off chooses it in each
+  corner's own session, so a chip run may differ from sign-off by the spread
+  between those registers. The copies were not run through sign-off's own
+  constraint checks.
+- The reset and scan ports, and the lane's constant pins
+  (``cfg_tolerance[31]``, ``ret_data[127:112]``) and the top's
+  (``hit_data[127:103]``), were not compared. The lane's model was compared
+  on two of the twelve lanes.
+- The top's abstract blocks all of M8 and M9, its own straps included, and
+  its supply pins lie under the M9 blockage. The netlist with supply pins
+  was not run through LVS here.
+- The SRAM model is typical only, so the top's models are estimates at the
+  SRAM pins.

@@ -90,6 +90,10 @@ CI of commit 9b441c2 on a quieter machine, so the shorter time on a quiet
 machine is expected but not yet measured.
 `make signoff` rebuilds every level to GDS and runs the whole sign-off
 of both levels with `--record` beside the project's checks.
+`make handoff` collects both levels' GDS, abstracts, netlists, per-corner
+Liberty, SPEF, self-contained SDC and the lane's stage-balance and fanout
+reports in `build/handoff/`, with a manifest
+([doc/integration.rst](doc/integration.rst), [runs/handoff.rst](runs/handoff.rst)).
 Other targets: `make vectors` (the model's test vectors), `make synth-lane`,
 `place-lane`, `route-lane`, `eco-lane`, `finish-lane`, `views-lane`, `place-top`,
 `route-top`, `eco-top`, `finish-top`.
