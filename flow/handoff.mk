@@ -169,24 +169,16 @@ $(HANDOFF)/model_vs_flat.csv: $(hiu_top_VIEW_DIR)/boundary_model_SS.tsv $(hiu_to
 # corner or mode. The SPEF comes from the kit's single extraction rule set
 # and stands for every corner.
 HANDOFF_ROWS := \
-    hiu_lane/hiu_lane.gds:flow/hiu_lane/gds.py:- \
-    hiu_lane/hiu_lane.lef:flow/hiu_lane/views.tcl:SS \
-    hiu_lane/hiu_lane.v:flow/hiu_lane/eco.tcl:- \
-    hiu_lane/hiu_lane.pwr.v:flow/hiu_lane/eco.tcl:- \
-    hiu_lane/hiu_lane.spef:flow/hiu_lane/eco.tcl:SS,TT,FF \
-    $(foreach corner,$(HANDOFF_CORNERS),hiu_lane/hiu_lane_$(corner).lib:flow/hiu_lane/views.tcl:$(corner)) \
-    hiu_lane/hiu_lane.func.sdc:scripts/handoff_sdc.tcl:func \
-    hiu_lane/hiu_lane.shift.sdc:scripts/handoff_sdc.tcl:shift \
+    $(foreach level,hiu_lane hiu_top, \
+        $(level)/$(level).gds:flow/$(level)/gds.py:- \
+        $(level)/$(level).lef:flow/$(level)/views.tcl:SS \
+        $(level)/$(level).v:flow/$(level)/eco.tcl:- \
+        $(level)/$(level).pwr.v:flow/$(level)/eco.tcl:- \
+        $(level)/$(level).spef:flow/$(level)/eco.tcl:SS,TT,FF \
+        $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib:flow/$(level)/views.tcl:$(corner)) \
+        $(foreach mode,func shift,$(level)/$(level).$(mode).sdc:scripts/handoff_sdc.tcl:$(mode))) \
     hiu_lane/hiu_lane.stage_balance.rpt:scripts/report_stage_balance.tcl:SS,func \
     hiu_lane/hiu_lane.fanout.rpt:scripts/report_fanout.tcl:- \
-    hiu_top/hiu_top.gds:flow/hiu_top/gds.py:- \
-    hiu_top/hiu_top.lef:flow/hiu_top/views.tcl:SS \
-    hiu_top/hiu_top.v:flow/hiu_top/eco.tcl:- \
-    hiu_top/hiu_top.pwr.v:flow/hiu_top/eco.tcl:- \
-    hiu_top/hiu_top.spef:flow/hiu_top/eco.tcl:SS,TT,FF \
-    $(foreach corner,$(HANDOFF_CORNERS),hiu_top/hiu_top_$(corner).lib:flow/hiu_top/views.tcl:$(corner)) \
-    hiu_top/hiu_top.func.sdc:scripts/handoff_sdc.tcl:func \
-    hiu_top/hiu_top.shift.sdc:scripts/handoff_sdc.tcl:shift \
     model_vs_flat.csv:scripts/model_vs_flat.py:SS,FF
 
 HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(HANDOFF)/$(firstword $(subst :, ,$(row))))
