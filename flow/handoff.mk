@@ -1,8 +1,4 @@
-# Hand-off views of both levels, included by the Makefile after the top's
-# rules. The views land in build/handoff/LEVEL/, with build/handoff/
-# MANIFEST.csv naming the commit, the script and the corner or mode of each
-# file, and the sums and logs behind them in build/LEVEL/handoff/.
-# doc/integration.rst describes the views.
+# Hand-off views of both levels in build/handoff/, included by the Makefile
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
@@ -93,7 +89,7 @@ $(BUILD)/$(1)/handoff/$(1).$(2).written.log: export HANDOFF_SDC_OUT = $(BUILD)/$
 $(BUILD)/$(1)/handoff/$(1).$(2).written.log: $(BUILD)/$(1)/handoff/sdc.$(2).sums
 	$$(call run_layout,scripts/handoff_sdc.tcl,$$@.new)
 	@if grep -n -E '^\s*source\b|/opt/signoff|mean_arrival|clock_arrival' $(BUILD)/$(1)/handoff/$(1).$(2).sdc; \
-	then echo "the resolved $(1) $(2) constraints still call the sign-off helper" >&2; exit 1; fi
+	then echo "the resolved $(1) $(2) constraints still need the sign-off command's procedures" >&2; exit 1; fi
 	@mv $$@.new $$@
 
 $(HANDOFF)/$(1)/$(1).$(2).sdc: export HANDOFF_LEVEL = $(1)
@@ -165,9 +161,8 @@ $(HANDOFF)/model_vs_flat.csv: $(hiu_top_VIEW_DIR)/boundary_model_SS.tsv $(hiu_to
 	    --top-model $(wordlist 5,6,$^) --sdc $(hiu_top_VIEW_DIR)/hiu_top_SS.sdc --out $@
 
 # Manifest
-# One row a file: size, SHA-256, commit, the script that made it, and its
-# corner or mode. The SPEF comes from the kit's single extraction rule set
-# and stands for every corner.
+# The SPEF comes from the kit's single extraction rule set and stands for
+# every corner. Sums and logs stay in build/LEVEL/handoff/.
 HANDOFF_ROWS := \
     $(foreach level,hiu_lane hiu_top, \
         $(level)/$(level).gds:flow/$(level)/gds.py:- \
