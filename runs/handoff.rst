@@ -134,6 +134,12 @@ and gave the same worst slacks at SS and FF as the project's SDC, in ps:
 These are the ECO stage's own figures with the lanes as models, not flat
 timing, and the same as in *Top closure*.
 
+Both guards were seen to fail once by hand. With the lane's resolved copy
+changed to a setup uncertainty of 20 ps, the read-back gave 40.77 ps and
+256.79 ps of setup slack and make stopped ("the resolved hiu_lane func
+constraints time differently"). The search for a ``source`` line or the
+sign-off procedures finds both in the project's own SDC.
+
 Timing models against flat timing
 ---------------------------------
 
