@@ -424,4 +424,5 @@ Open
   its supply pins lie under the M9 blockage. The netlist with supply pins
   was not run through LVS here.
 - The SRAM model is typical only, so the top's models are estimates at the
-  SRAM pins.
+  SRAM pins. The kit has no layout of the SRAM, which stays an empty cell in
+  the top's GDS.
