@@ -670,25 +670,81 @@ SRAM.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level under
-``build/handoff/LEVEL/``, where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``:
+``make handoff`` collects both levels' views in ``build/handoff/LEVEL/``,
+where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``, and lists every file in
+``build/handoff/MANIFEST.csv`` with its size, SHA-256, the commit it was
+built from (marked ``-dirty`` where the checkout had changes), the script that
+made it and its corner or mode. It starts from the routed levels, so from an
+empty ``build/`` it first runs ``make finish-lane finish-top``. On a finished
+build it takes about three minutes.
 
-* the GDS, merged with the kit's cells and, at the top, with the lane's GDS
-  and each SRAM as an empty cell,
-* the LEF abstract, with pins, supply pins and obstructions,
-* the final netlist, plain and with supply pins,
-* Liberty at SS, TT and FF, each from a timing run of its own at that corner,
-  from constraints without driving cells, so that the chip's own drivers
-  apply at the ports,
-* SPEF for each extraction corner,
-* self-contained SDC for the functional and the shift mode,
-* the stage-balance and fanout reports,
-* a manifest that gives, for each file, the commit, the script and the corner
-  that made it.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
 
-The kit has a single set of RC rules, and the SPEF of every corner carries the
-same parasitics (162.0 pF of wire capacitance at every corner in the top
-sign-off, 19.6 pF in the lane's).
+   * - View
+     - File in ``build/handoff/LEVEL/``
+     - Made by
+     - Notes
+   * - layout
+     - ``LEVEL.gds``
+     - ``flow/LEVEL/gds.py``
+     - merged with the kit's cells, and at the top with the lane's GDS
+   * - netlist
+     - ``LEVEL.v``, and ``LEVEL.pwr.v`` with supply pins for LVS
+     - ``flow/LEVEL/eco.tcl``
+     - final routed netlist
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``flow/LEVEL/eco.tcl``
+     - one extraction, since the kit has a single rule set, for every corner
+   * - abstract
+     - ``LEVEL.lef``
+     - ``flow/LEVEL/views.tcl``
+     - pins, M6 (lane) or M9 (top) supply pins, and blockages
+   * - timing model
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``flow/LEVEL/views.tcl``
+     - one Liberty per corner, each from a session of its own
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``scripts/handoff_sdc.tcl``
+     - one file per mode, self-contained
+   * - lane reports
+     - ``hiu_lane.stage_balance.rpt``, ``hiu_lane.fanout.rpt``
+     - ``scripts/report_stage_balance.tcl``, ``scripts/report_fanout.tcl``
+     - FMA stage balance of the routed lane, register fanout after placement
+
+The views come from the ECO stage after routing (``flow/LEVEL/eco.tcl``),
+which extracts the routed level and repairs any setup, hold, slew,
+capacitance or fanout miss in place before it writes ``build/LEVEL/final/``.
+Each timing model is written with only its own corner loaded and from the
+functional constraints without ``set_driving_cell``, because the driver would
+be counted into every arc. Its delays carry no derate, so the chip's own
+derate applies to them as to any cell. The top's models read the lane models
+of the same corner. The lane is modelled with propagated clocks, so its
+Liberty gives the insertion delay that the top's tree balances against.
+
+The top's abstract blocks M1 to M7 over the whole block except the keep-out,
+which it leaves open on those layers, and M8 and M9 everywhere. The lane's
+blocks M1 to M6 over the whole tile. ``scripts/check_abstract.py`` holds the
+top's abstract to the keep-out, the M9 supply pins and the pin edges of
+`Outline and pins`_ before it is copied.
+
+The constraints in ``build/handoff`` are the project's SDC as the timer
+resolved them on the routed level. The port budgets count from the register
+nearest the mean clock arrival, which the project's SDC finds at run time,
+and the copy names that register as ``-reference_pin``. It was chosen with
+SS and FF loaded together. The copy sources no file and gives the same slacks
+as the project's SDC when it is read back.
+
+The corners are those of the kit: SS (0.63 V, 100 C), TT and FF. Setup is
+checked at SS and hold at SS and FF, with 5% OCV. The SRAM macro's Liberty
+exists only at the typical corner, so it is used at every corner (see
+`Estimates`_).
+
+The comparison of each level's slow and fast model with flat timing at its
+boundary is recorded in the run record *Hand-off views*, with the differences per arc.
 
 Open items and what was not read
 ---------------------------------
@@ -704,5 +760,11 @@ The lane has no clock-tree report of the top's kind, and its insertion
 spread is given from its latency reports only. The sign-off does not time
 ``scan_en``, and its figures above come from one session of our own, at the
 top's own flops only. No worst slack per port group was read beyond the
-worst paths named in `Port budgets`_. The hand-off target is new, and none of
-its outputs was read for this page.
+worst paths named in `Port budgets`_.
+
+The top's timing model leaves out the constraints that the project's SDC
+sets with ``-through`` or ``-to`` on resets and crossings, because the model
+writer drops them (``core_rst_n``, for example, gets a hold check of about
+413 ps that the SDC removes). Take those exceptions from the self-contained
+SDC. Its reference registers for the port budgets were chosen with SS and FF
+loaded together, while the sign-off chooses them per corner.
