@@ -337,6 +337,14 @@ signoff:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target finish-lane finish-top
 	$(MAKE) -j 2 --output-sync=target signoff-runs project-checks
 
+SIGNOFF_FLAGS ?= --record
 signoff-runs: finish-lane finish-top
-	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Release: the same runs at the release bars, where an open item of the
+# sign-off command fails, then the hand-off views
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) handoff
