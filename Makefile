@@ -299,6 +299,9 @@ early-top: $(BUILD)/hiu_top/4_place.odb
 layout-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
 	$(call signoff_run,hiu_lane,--only $(LAYOUT_CHECKS),layout)
 
+# The top's layout checks end the CI run, most of them in the routing check's
+# tiles, with little else left beside them, so they get twice the cores.
+layout-top: SIGNOFF_JOBS = 8
 layout-top: $(BUILD)/hiu_top/final/hiu_top.gds
 	$(call signoff_run,hiu_top,--only $(LAYOUT_CHECKS),layout)
 
