@@ -284,10 +284,15 @@ tmax or with the closest point outside [0, 1], segments with a zero xy
 derivative, exactly tangent segments (h = 0) and segments with infinite,
 NaN and subnormal fields. A few cases are repeated with a tolerance of 0,
 infinity and a negative value. The generator prints the mix of outcomes,
-which is 438 requests, 151 hit, 273 missed and 14 capped, with every
+which is 474 requests, 187 hit, 273 missed and 14 capped, with every
 iteration count from 1 to 16. Thirty of them aim at single bits of a lane:
 hits with tmax a few ulps either side of their final t, segments with
-infinite z words, and tolerances equal to a ray's last ``|du|`` and one ulp below. The iteration vectors are every
+infinite z words, and tolerances equal to a ray's last ``|du|`` and one ulp below.
+Another 36 aim at FMA 0's alignment shifter. They hit in one iteration, and in
+row 40 their Cy^2 lies on a rounding tie or just below one, so that a 1 in bit 5
+of the aligned addend (a zero q, shifted 127 places) rounds q up and changes t.
+The generator checks each of them with that fault planted in the model's FMA 0.
+The iteration vectors are every
 iteration of the first 150 requests, each ray in a random slot and bank,
 and 80 more with u at 0, -0, 1.0, just above 1.0, negative or NaN, odd t
 values and counts up to 15.

@@ -7,8 +7,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fp32 import (HALF, MAGNITUDE, POSITIVE_INFINITY, QUIET_NAN, exponent_of, fma, from_float, hex32, is_nan,
-                  to_float, to_fraction)
+from fractions import Fraction
+
+from fp32 import (FRACTION_MASK, HALF, MAGNITUDE, POSITIVE_INFINITY, POSITIVE_ZERO, QUIET_NAN, exponent_of, flush, fma,
+                  fraction_of, from_float, hex32, is_nan, pack, sign_of, to_float, to_fraction)
 import iteration
 import program
 import seeds
@@ -561,6 +563,7 @@ def request_list():
         tolerance = (0x00000000, 0x7F800000, 0x80000000 | TOLERANCES[0])[number % 3]
         requests.append((words[:14] + [0x30000 + number, words[15]], tolerance))
     requests += targeted_requests(requests)
+    requests += shifter_requests()
     return requests
 
 
@@ -638,6 +641,90 @@ def targeted_requests(requests):
         raise RuntimeError("no hit at 1e-6 ends one step after its tolerance is lowered")
     for number, tolerance in enumerate((magnitude, magnitude - 1)):
         cases.append((words[:14] + [TOLERANCE_RAYS + number, words[15]], tolerance))
+    return cases
+
+
+# FMA0's alignment shifter. From a shift of 64 places on, bit 5 of the
+# aligned addend comes through the last level's upper input, which is fill
+# (0 in an addition) for every shift of 69 or more. A multiply-only row has a
+# zero addend and so a saturated shift of 127. In row 40 (q += Cy^2, FMA0) q
+# is 0, and a 1 in that bit adds 32 units of the product's last place, which
+# only shows when the square lies at a rounding tie or just below one.
+#
+# The segment runs straight across the ray in x, with P0 = (-1, Y, Z),
+# P1 = (0, 0, Z), P2 = (0, 0, Z) and P3 = (1, Y, Z). At u = 0.5 every sum is
+# exact, so Cx = 0, Dy = 0 and f = 0, du is 0 and the ray hits after its
+# first iteration, whatever the lane and context. Cy = Y/4 has the
+# significand n. For n = 2048 m with m odd below 5793, n^2 lies exactly on a
+# tie that rounds down to even; for n = 2k with k^2 = 2^20 - 7 (mod 2^21) it
+# lies 28 units below a tie. Either way q comes out one ulp high under the
+# fault. The radius, a little above |Cy|, leaves h small, and Z is the power
+# of two just above s, so t' = Z - s keeps the change of s.
+SHIFTER_RAYS = 0x90000
+SHIFTER_CASES = 36
+SHIFTER_ROW = 40
+
+
+def shifter_fault(a, b, c, negate_product=0, negate_addend=0):
+    """FMA0 with bit 5 of the aligned addend stuck at 1 for shifts of 64 and more."""
+    result = fma(a, b, c, negate_product, negate_addend)
+    a, b, c = (flush(value & 0xFFFFFFFF) for value in (a, b, c))
+    if any(exponent_of(value) == 0xFF for value in (a, b, c)) or exponent_of(a) == 0 or exponent_of(b) == 0:
+        return result
+
+    # the shifter's amount and fill, as the exponent stage gives them
+    difference = (exponent_of(a) + exponent_of(b) - exponent_of(c) - 100) & 0x3FF
+    if exponent_of(c) != 0 and difference >> 9:
+        return result
+    shift = 127 if exponent_of(c) == 0 or difference >> 7 else difference & 0x7F
+    product_sign = sign_of(a) ^ sign_of(b) ^ (negate_product & 1)
+    subtract = product_sign ^ sign_of(c) ^ (negate_addend & 1)
+    addend = (1 << 23) | fraction_of(c) if exponent_of(c) else 0
+    if shift < 64 or (((addend >> (shift - 45)) & 1) ^ subtract if shift <= 68 else subtract):
+        return result
+
+    unit = Fraction(2) ** (exponent_of(a) + exponent_of(b) - 300)
+    total = (to_fraction(a) * to_fraction(b) * (-1) ** negate_product + to_fraction(c) * (-1) ** negate_addend
+             + (-1) ** product_sign * 32 * unit)
+    scale = min(exponent_of(a) + exponent_of(b) - 300, exponent_of(c) - 150 if exponent_of(c) else 0)
+    integer = abs(total) / Fraction(2) ** scale
+    return pack(int(total < 0), int(integer), scale) if total else POSITIVE_ZERO
+
+
+def tie_below_roots():
+    """Odd k with k^2 = 2^20 - 7 (mod 2^21) and 2k a 24-bit significand
+    whose triple still fits in 25 bits."""
+    roots = [1, 3, 5, 7]
+    for bits in range(3, 22):
+        roots = sorted({root + step for root in roots for step in (0, 1 << (bits - 1))
+                        if ((root + step) ** 2 - (2 ** 20 - 7)) % (1 << bits) == 0})
+    return sorted(k for root in roots for k in range(root, 5592406, 1 << 21) if k >= 1 << 22)
+
+
+def shifter_requests():
+    generator = random.Random(20248)
+    significands = [2 * k for k in tie_below_roots()]
+    while len(significands) < SHIFTER_CASES:
+        m = 2 * generator.randrange(2049, 2896) + 1
+        if 2048 * m not in significands:
+            significands.append(2048 * m)
+    cases = []
+    for number, significand in enumerate(significands):
+        y = word(generator.getrandbits(1), 127 + generator.randrange(-2, 2), significand & FRACTION_MASK)
+        radius = from_float(abs(to_float(y)) / 4 * (1 + 2.0 ** -generator.choice((4, 6, 9))))
+        root = math.sqrt(to_float(radius) ** 2 - (to_float(y) / 4) ** 2)
+        depth = power(math.ceil(math.log2(root)))
+        words = [from_float(-1.0), y, depth, 0, 0, depth, 0, 0, depth, from_float(1.0), y, depth, radius, radius,
+                 SHIFTER_RAYS + number, from_float(100.0)]
+        state = iteration.make_state(words[14], slots.START_T, slots.START_U)
+        trace = []
+        good = iteration.iterate(words, state, TOLERANCES[3], trace=trace)
+        bad = iteration.iterate(words, state, TOLERANCES[3], units=(shifter_fault, fma))
+        row = next(entry for entry in trace if entry[0] == SHIFTER_ROW)
+        if (iteration.unpack_state(good)["status"] != iteration.HIT or good == bad
+                or shifter_fault(*row[2:7]) == row[7]):
+            raise RuntimeError("shifter case %d does not show the fault in one iteration" % number)
+        cases.append((words, TOLERANCES[3]))
     return cases
 
 

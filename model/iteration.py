@@ -83,15 +83,17 @@ def status_of(captured, tmax, tolerance, count_new):
     return RUNNING
 
 
-def run_program(coefficients, u, t, rows=None, trace=None):
+def run_program(coefficients, u, t, rows=None, trace=None, units=None):
     """Run the 96 rows for one context and return the compare unit's captures.
 
     coefficients holds operand words 0..13. Words read before they are written
     in this iteration, coefficient words read after row 75, and result
     registers or seeds read in the wrong cycle raise ScheduleError, so the
-    model only runs a program that the lane can run.
+    model only runs a program that the lane can run. units can give another
+    function for FMA0 and FMA1, such as one with a planted fault.
     """
     rows = program.ROWS if rows is None else rows
+    units = (fma, fma) if units is None else units
     words = [word & 0xFFFFFFFF for word in coefficients] + [None] * 18
     seed_register = None
     issued = {}
@@ -127,7 +129,7 @@ def run_program(coefficients, u, t, rows=None, trace=None):
             a = read(op["src_a"])
             b = read(op["src_b"])
             c = read(op["src_c"])
-            value = fma(a, b, c, op["negate_product"], op["negate_addend"])
+            value = units[unit](a, b, c, op["negate_product"], op["negate_addend"])
             new_issue[unit] = (value, op["dst"])
             if trace is not None:
                 trace.append((step, unit, a, b, c, op["negate_product"], op["negate_addend"], value, row["value"]))
@@ -171,7 +173,7 @@ def run_program(coefficients, u, t, rows=None, trace=None):
     return captured
 
 
-def iterate(coefficients, state, tolerance, trace=None):
+def iterate(coefficients, state, tolerance, trace=None, units=None):
     """Return the state word after one iteration.
 
     coefficients holds the 16 words of dispatch beats 0..3: operand words
@@ -179,7 +181,7 @@ def iterate(coefficients, state, tolerance, trace=None):
     """
     fields = unpack_state(state)
     tmax = coefficients[15]
-    captured = run_program(coefficients[:14], fields["u"], fields["t"], trace=trace)
+    captured = run_program(coefficients[:14], fields["u"], fields["t"], trace=trace, units=units)
     count_new = (fields["count"] + 1) & 31
     status = status_of(captured, tmax, tolerance, count_new)
     return make_state(fields["ray"], captured["t"], captured["u"], count_new, status,
