@@ -31,6 +31,10 @@ module hiu_top_tb;
   localparam logic [31:0] TOLERANCE_MAIN = 32'h3586_37BD;
   localparam logic [31:0] TOLERANCE_OTHER = 32'h38D1_B717;
 
+  // The cases aimed at FMA0's alignment shifter have model ray IDs 0x9xxxx.
+  // They are kept out of the random picks and sent only as one burst.
+  localparam logic [15:0] SHIFTER_RAYS = 16'h0009;
+
   // Rays the block holds, and how long req_ready must stay 0 once it is full
   localparam int BLOCK_RAYS = 512;
   localparam int FULL_CYCLES = 600;
@@ -149,6 +153,7 @@ module hiu_top_tb;
   logic [255:0] case_tokens [0:CASE_TOKENS * MAX_CASES - 1];
   int case_count;
   int group [$];
+  int shifter_cases [$];
 
   function automatic logic [255:0] case_beat(input int index, input int beat);
     return case_tokens[CASE_TOKENS * index + beat];
@@ -160,6 +165,10 @@ module hiu_top_tb;
 
   function automatic logic [127:0] case_record(input int index);
     return case_tokens[CASE_TOKENS * index + 3][127:0];
+  endfunction
+
+  function automatic bit shifter_case(input int index);
+    return case_beat(index, 1)[223:208] == SHIFTER_RAYS;
   endfunction
 
   task automatic load_cases();
@@ -181,6 +190,9 @@ module hiu_top_tb;
       if (record[31:0] != case_beat(index, 1)[223:192] || record[100:96] != case_tokens[CASE_TOKENS * index + 4][4:0]) begin
         fail($sformatf("case %0d: record %h does not agree with its request", index, record));
       end
+      if (shifter_case(index)) begin
+        shifter_cases.push_back(index);
+      end
     end
   endtask
 
@@ -188,7 +200,7 @@ module hiu_top_tb;
   task automatic select_group(input logic [31:0] tolerance);
     group.delete();
     for (int index = 0; index < case_count; index++) begin
-      if (case_tolerance(index) == tolerance) begin
+      if (case_tolerance(index) == tolerance && !shifter_case(index)) begin
         group.push_back(index);
       end
     end
@@ -1198,6 +1210,21 @@ module hiu_top_tb;
     // hit_ready toggling, with gaps inside requests
     hit_ready_percent = 50;
     queue_requests(24, 3, 3);
+    drain(4000);
+
+    // The shifter cases back to back into the idle block. They arrive faster
+    // than the windows open, and a bank grants one ray in every window, so
+    // every lane context takes one of them.
+    if (shifter_cases.size() < 2 * lanes) begin
+      fail($sformatf("%0d shifter cases in the file, fewer than the %0d contexts", shifter_cases.size(), 2 * lanes));
+    end
+    hit_ready_percent = 100;
+    foreach (shifter_cases[index]) begin
+      if (case_tolerance(shifter_cases[index]) != TOLERANCE_MAIN) begin
+        fail($sformatf("shifter case %0d is not at the main tolerance", shifter_cases[index]));
+      end
+      queue_case(shifter_cases[index], new_ray(), 0, 0);
+    end
     drain(4000);
     check_counters_idle();
   endtask
