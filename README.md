@@ -62,8 +62,9 @@ layouts (`--only drc --seed N`) have checked all 64 of the lane's windows
 judged marker. A third draw at the top was not completed. `signoff/pending` lists the
 bench's limits and the mutants that no run can reach, each with its reason.
 The top's reachable survivor in a lane's alignment shifter now has aimed cases
-in the directed run, which fail on it when it is planted by hand. Figures that rest on the SRAM's typical-only Liberty or on the
-project's behavioural SRAM model are estimates.
+in the directed run, which fail on it when it is planted by hand. Figures that
+rest on the SRAM's typical-only Liberty or on the project's behavioural SRAM
+model are estimates.
 
 RTL freeze: the RTL of commit 817c18c, unchanged since. From then on an RTL
 change needs a reason from a report, a review or a failing test.
