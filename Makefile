@@ -340,14 +340,19 @@ signoff:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target finish-lane finish-top
 	$(MAKE) -j 2 --output-sync=target signoff-runs project-checks
 
-SIGNOFF_FLAGS ?= --record
 signoff-runs: finish-lane finish-top
-	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --record
 
-# Release: the same runs at the release bars, where an open item of the
-# sign-off command fails, then the hand-off views
-.PHONY: release
+# Release: make signoff, then both levels' whole runs again at the release
+# bars, where an open item of the sign-off command fails, each in a folder of
+# its own, and the hand-off views. A release run compares its figures with
+# the record that make signoff has just written, and cannot write one itself.
+.PHONY: release release-runs
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
-	$(MAKE) handoff
+	$(MAKE) signoff
+	$(MAKE) -j 2 --output-sync=target release-runs handoff
+
+release-runs: finish-lane finish-top
+	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_lane.release
+	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_top.release
