@@ -12,7 +12,9 @@ Every figure on this page comes from the closure run of commit c158956
 (*Closure run*), which built both levels from a clean checkout and gave SIGNOFF
 PASS at both, or from a report of that build, and each figure names its
 report. "Lane sign-off" and "top sign-off" below mean the sign-off runs of the
-two levels within the closure run. Figures that rest on the SRAM's
+two levels within the closure run. The release run of commit e2617a7
+(*Release 1.0*) rebuilt both levels from a clean checkout with the same final
+DEFs and gave the same figures. Figures that rest on the SRAM's
 typical-only Liberty or on our behavioural SRAM model are estimates, and are
 marked so here (see `Estimates`_).
 
@@ -753,8 +755,9 @@ Two items of the closure run stay open (*Closure run*). The top's global
 routing ends 2 tracks over its derated capacity on two edges, although
 detailed routing finished with no router violation. The DRC deck checks a
 draw of windows in each run. Its draws together have covered all 64 of the
-lane's windows, while at the top two draws of 297 of the 1,484 windows each
-have been checked. No draw found a judged marker.
+lane's windows, while at the top three draws of 297 of the 1,484 windows each
+have been checked, about 513 windows together. No draw found a judged
+marker.
 
 The lane has no clock-tree report of the top's kind, and its insertion
 spread is given from its latency reports only. The sign-off does not time

@@ -426,3 +426,11 @@ Open
 - The SRAM model is typical only, so the top's models are estimates at the
   SRAM pins. The kit has no layout of the SRAM, which stays an empty cell in
   the top's GDS.
+
+From a clean checkout
+---------------------
+
+The release run (*Release 1.0*) ran ``make handoff`` from a clean checkout of
+e2617a7 after ``make signoff``. It took under two minutes and gave the same
+23 files, each with the SHA-256 above but for the top's GDS, whose GDS dates
+differ.

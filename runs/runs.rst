@@ -177,3 +177,13 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,771.6
      - ``signoff_closure.rst``
      - c158956
+   * - release 1.0 (make release, both levels, one commit)
+     - sign-off
+     - +155.8
+     - 0
+     - +9.2
+     - 2
+     - 0
+     - 6,771.6
+     - ``release.rst``
+     - e2617a7

@@ -126,11 +126,12 @@ GDS differs from it only in the dates that GDS records carry). The
 lane took eight further draws (seeds 1 to 8) beside the closure run's own.
 Mapping each checked window to its cell of the lane's 8 x 8 grid by the
 centre of its cell shapes, the nine draws together cover all 64 windows. The
-top took one further draw of 297 windows (seed 2) beside the closure run's
-own. A third draw (seed 3) was started three times and stopped each time, to
-free the cores for the closure run and then for the CI runs, so the second
-further draw at the top is not done. No draw
-found a judged marker.
+top took two further draws of 297 windows (seeds 2 and 3) beside the closure
+run's own, seed 3 in 3,633 s on five cores. Mapped the same way onto a grid of
+53 x 28 cells over the die, the three draws fall on 289, 287 and 289 cells,
+and on 513 of the 1,484 together. The mapping puts a few windows of each draw
+on a cell that another of its windows already holds, so the count is close
+but not exact. No draw found a judged marker.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +151,10 @@ found a judged marker.
    * - top
      - seed 2
      - 297 of 1,484
+     - 0
+   * - top
+     - seed 3
+     - 297 of 1,484, about 513 of 1,484 with the two above
      - 0
 
 What was not covered

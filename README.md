@@ -19,16 +19,23 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Both levels give SIGNOFF PASS in one run of `make signoff` on a clean checkout
-of commit c158956 (*closure run*, [runs/signoff_closure.rst](runs/signoff_closure.rst)):
-the lane's whole run of `signoff/hiu_lane.toml`, then the top's whole run of
-`signoff/hiu_top.toml` beside it, both with `--record`, and the project's own
-checks (flat timing, scan shift, four-state, equivalence, floorplan, fanout and
-stage balance), which all pass. Every figure below comes from that run unless
-the row names another. The project's own checks are described in
+The block is signed off at the specification's targets: both levels give
+SIGNOFF PASS in one run of
+`make signoff` on a clean checkout of commit e2617a7, release 1.0 (*release
+run*, [runs/release.rst](runs/release.rst)), with the lane's whole run of
+`signoff/hiu_lane.toml`, then the top's whole run of `signoff/hiu_top.toml`,
+both with `--record`, and the project's own checks beside them (flat timing,
+scan shift, four-state, equivalence, floorplan, abstract, fanout and stage
+balance), which all pass. The release runs of both levels at the release bars
+followed in the same `make release` (below). Every figure below comes from
+that run unless the row names another, and each equals the closure run of
+c158956 ([runs/signoff_closure.rst](runs/signoff_closure.rst)) but for the
+top's mutant score. One item of the closure work is still open, the top's
+global-route overflow in the last row, which is no limit of the sign-off and
+stays listed in `signoff/pending`. The project's own checks are described in
 [doc/verification.rst](doc/verification.rst).
 
-| Target (specification) | Limit | Measured | Source in the closure run | State |
+| Target (specification) | Limit | Measured | Source in the release run | State |
 |---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 ps | setup slack: lane +41.2 ps, top +157.8 ps, flat +30.8 ps | lane and top sign-off; flat timing | closed |
 | Hold at FF, uncertainty 10 ps | 0 ps | lane +5.8 ps; top +9.2 ps; flat +6.1 ps (inside a lane), +16.2 ps across the lane boundary | lane and top sign-off; flat timing | closed |
@@ -38,33 +45,36 @@ the row names another. The project's own checks are described in
 | Port budgets: requests 380 ps in, hits 430 ps out, ring 2.5 ns | locked | sdc and constrained checks pass | top sign-off | closed |
 | Throughput, window_cycles x lanes / iterations | at most 48 | 48.0 (576 iterations in 2,304 cycles, 12 lanes) | top sign-off, bench run workload | closed |
 | Outline near 2:1, long side east-west, fixed at RTL freeze | lane 5,460-5,470 um2, top 141,100-141,300 um2 | lane 72.036 x 75.87 um (5,465.4 um2), top 520.398 x 271.35 um (141,210 um2, 1.92:1) | goals check of both runs | closed |
-| Utilization at RTL freeze | lanes 68%, top 62% | lane 68.1% and top 62.0% after scan insertion | scan stage of the closure build ([runs/rtl_freeze.rst](runs/rtl_freeze.rst) derives them) | closed |
+| Utilization at RTL freeze | lanes 68%, top 62% | lane 68.1% and top 62.0% after scan insertion | scan stage of the closure build, whose layouts the release rebuilt unchanged ([runs/rtl_freeze.rst](runs/rtl_freeze.rst) derives them) | closed |
 | Channels between lanes | at most 12 um | 8.03 um | `make check-floorplan-top` | closed |
 | Keep-out 40 x 40 um north-east, no cells or signal routing | none inside | none inside | `make check-floorplan-top`; route stage | closed |
 | Edges: links west, ring north | as stated | as stated | `make check-floorplan-top` | closed |
 | Layers: lanes M1-M6, top M1-M7, M8-M9 power | as stated | as stated | routing check of both runs | closed |
 | Static IR drop, 3% per rail (1.0% lane, 2.0% top) | 1.0% / 2.0% | lane 0.39%; top 1.15% VDD, 0.97% VSS at 221.3 mW | lane and top sign-off | closed |
 | DRC, LVS | kit's rules | no judged marker; LVS traced | lane and top sign-off, and further draws (below) | closed on the windows drawn |
-| SLVT share | at most 35% | lane 1.4%, top 0.2% | ECO stage reports of the closure build | closed |
+| Mutants caught, all and control logic | at least 85% and 70% | lane 100% and 90%; top 90% (27 of 30) and 90% (18 of 20) | lane and top sign-off | closed, survivors listed |
+| SLVT share | at most 35% | lane 1.4%, top 0.2% | ECO stage reports of the closure build, whose layouts the release rebuilt unchanged | closed |
 | FMA stage balance, worst routed paths | within 95 ps | spread 38.7 ps (FMA 0), 48.9 ps (FMA 1) | `make report-stage-balance-routed-lane` | closed |
 | Lane register fanout after placement | at most 24 sinks | 23 | `make report-fanout-lane` | closed |
 | Coverage, lines and branches | at least 90% | lane 100% and 100%; top 99.3% and 98.8% | lane and top sign-off | closed |
 | Lane cells (planned 25,000; limit 50,000) | 50,000 | 19,034 synthesized, 22,248 placed | lane sign-off | closed |
 | Top cells (planned 30,000; limit 60,000) | 60,000 | 30,993 synthesized, 45,573 placed | top sign-off | closed |
 | Placed instances, LANES = 12 | about 330,000 | 12 x 22,248 + 45,573 = 312,549, the planned size in [doc/plan.rst](doc/plan.rst) | size check of both runs | LANES at its largest value |
-| Global routing of the top | no overflow | 2 tracks over the derated capacity on 2 edges at SRAM edges; detailed routing clean | route stage | open ([runs/top_closure.rst](runs/top_closure.rst)) |
+| Global routing of the top | no overflow | 2 tracks over the derated capacity on 2 edges, in bank 0's west channel; detailed routing clean | route stage | open, listed as `top-route-overflow` ([runs/top_closure.rst](runs/top_closure.rst)) |
 
-Open and listed: the top's global routing ends 2 tracks over on 2 edges
-(above), after six trials that moved the overflow but did not remove it. The
-DRC deck checks a draw of windows in each run. Further draws on the same
-layouts (`--only drc --seed N`) have checked all 64 of the lane's windows
-(nine draws) and a second draw of 297 of the top's 1,484 windows, with no
-judged marker. A third draw at the top was not completed. `signoff/pending` lists the
-bench's limits and the mutants that no run can reach, each with its reason.
-The top's reachable survivor in a lane's alignment shifter now has aimed cases
-in the directed run, which fail on it when it is planted by hand. Figures that
-rest on the SRAM's typical-only Liberty or on the project's behavioural SRAM
-model are estimates.
+Open and listed: the top's global routing ends 2 tracks over its derated
+capacity on 2 edges (above). Fourteen trials over two rounds moved the
+overflow but did not remove it. The cause is the spine's east-west capacity at
+the west end of bank 0, where the dispatcher, the return arbiter and the
+request beats meet and only M6 crosses the SRAMs, and a taller spine needs a
+new outline. The overflow is not a limit of the sign-off command, so the
+verdicts stand with it. The DRC deck checks a draw of windows in each run.
+Further draws on the same layouts (`--only drc --seed N`) have checked all 64
+of the lane's windows (nine draws) and, with seeds 2 and 3, about 513 of the
+top's 1,484 windows (three draws), with no judged marker. `signoff/pending`
+lists the bench's limits, the bench's run time and the mutants that no run
+can reach, each with its reason. Figures that rest on the SRAM's typical-only
+Liberty or on the project's behavioural SRAM model are estimates.
 
 RTL freeze: the RTL of commit 817c18c, unchanged since. From then on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -80,17 +90,21 @@ design, bench, coverage and mutant checks on both levels, takes both levels
 through the flow at full size to GDS, runs the early sign-off on each placed
 layout and the layout checks on each routed one, and runs the project's own
 checks. The targets run four at a time at pinned thread counts, so the function
-checks overlap the lane's layout and the lane's layout checks the top's. A
-complete `.ci/run` of commit c158956 on a clean clone passed in 68 minutes
-(4,086 s), while a whole sign-off run and further DRC draws loaded the machine
-(load average 10 to 16). The top was built to GDS 14 minutes in, and the
-function checks had ended by 25 minutes. The rest was the top's layout checks
-(54 minutes, most of it the routing check's densest tiles, which it ran again
-in smaller parts). The same targets one after another took 51 minutes in the
-CI of commit 9b441c2 on a quieter machine, so the shorter time on a quiet
-machine is expected but not yet measured.
+checks overlap the lane's layout and the lane's layout checks the top's, and
+the top's layout checks, which end the run, take eight cores. Measured CI
+times: the landing CI of commit 9b441c2, with the targets one after another,
+passed in 3,043 s; that of 6d42933, four at a time and with more bench runs
+and the ECO stage, in 3,397 s (57 minutes); and a complete `.ci/run` of
+commit e2617a7 on a clean clone in 3,956 s (66 minutes), while the release
+runs shared the machine. Running the targets side by side has not shortened
+CI measurably, and the aim of 30 minutes is not met, because the top's mutant
+check (36 minutes) and its routing check (61 minutes in the release's whole
+run) each take longer on their own.
 `make signoff` rebuilds every level to GDS and runs the whole sign-off
-of both levels with `--record` beside the project's checks.
+of both levels with `--record` beside the project's checks. `make release`
+runs `make signoff`, then both levels' whole sign-off again at the release
+bars, each in its own folder (`build/signoff/NAME.release`), and `make
+handoff`.
 `make handoff` collects both levels' GDS, abstracts, netlists, per-corner
 Liberty, SPEF, self-contained SDC and the lane's stage-balance and fanout
 reports in `build/handoff/`, with a manifest
@@ -105,6 +119,28 @@ Verilator, KLayout and Python 3, and the four flow tools that
 one runs. The flow reads the ASAP7 platform of OpenROAD-flow-scripts from
 `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` holds every result and is never
 committed.
+
+## Release 1.0
+
+Release 1.0 is commit e2617a7, built and signed off from a clean checkout by
+`make release SIGNOFF_JOBS=10 THREADS=8 CI_JOBS=3` in 8,899 s
+([runs/release.rst](runs/release.rst)):
+
+| Run | Verdict |
+|---|---|
+| `make signoff`: lane, whole run with `--record` | SIGNOFF PASS, 27 passed |
+| `make signoff`: top, whole run with `--record` | SIGNOFF PASS, 29 passed |
+| `make signoff`: the project's checks | all pass, and each fails its bad input |
+| lane, whole run with `--release` | SIGNOFF PASS, 28 passed |
+| top, whole run with `--release` | SIGNOFF PASS, 30 passed |
+| `make handoff` from the clean checkout | 23 files at commit e2617a7, every check on the way passed |
+
+The hand-off views are the GDS, LEF abstract, netlist and netlist with supply
+pins, Liberty at SS, TT and FF, SPEF and self-contained SDC of each level,
+with the lane's stage-balance and fanout reports, all under `build/handoff/`
+and listed with commit, script and corner in `build/handoff/MANIFEST.csv`.
+[doc/integration.rst](doc/integration.rst) is written for the chip team. The
+open items above stay listed in `signoff/pending`.
 
 ## Layout of the repository
 
