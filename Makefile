@@ -133,6 +133,9 @@ include flow/hiu_top/rules.mk
 # Hand-off views of both levels
 include flow/handoff.mk
 
+# Release 1.1: the ECO on the 1.0 top
+include eco/control_reset/rules.mk
+
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
 .PHONY: check-floorplan-bad-input
@@ -273,7 +276,7 @@ vectors:
 # The top's feed points for the IR check, from its floorplan's M9 straps
 .PHONY: feed-points
 feed-points: $(BUILD)/hiu_top/2_floorplan.odb
-	python3 scripts/feed_points.py $(BUILD)/hiu_top/2_floorplan.def signoff/hiu_top.toml
+	python3 scripts/feed_points.py $(BUILD)/hiu_top/2_floorplan.def signoff/hiu_top.common.toml
 
 # Sign-off command
 # $(call signoff_run,LEVEL,OPTIONS,RUN): each run gets its own folder, since

@@ -1,5 +1,5 @@
-# hiu_top: the top with its twelve hardened lanes and ten SRAMs
-include = "signoff/hiu_top.limits.toml"
+# hiu_top: the top with its twelve hardened lanes and ten SRAMs, release 1.0
+include = ["signoff/hiu_top.limits.toml", "signoff/hiu_top.common.toml"]
 design = "designs/hiu_top.json"
 patience = 4
 
@@ -8,1140 +8,3 @@ patience = 4
 synth = "build/hiu_top/synth/hiu_top.v"
 def = "build/hiu_top/final/hiu_top.def"
 gds = "build/hiu_top/final/hiu_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hiu_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hiu_top.shift.sdc"]
-
-# Lane views from the lane's routed database, one corner a session
-[[macro]]
-name = "hiu_lane"
-lef = "build/hiu_lane/views/hiu_lane.lef"
-gds = "build/hiu_lane/final/hiu_lane.gds"
-lib = { slow = "build/hiu_lane/views/hiu_lane_SS.lib", typical = "build/hiu_lane/views/hiu_lane_TT.lib", fast = "build/hiu_lane/views/hiu_lane_FF.lib" }
-
-# The kit's SRAM has a typical Liberty only and no layout
-[[macro]]
-name = "fakeram_256x128"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, "g_lane[0].u_lane/scan_in[0]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and the ring's lockup latch are put in by the layout flow after synthesis; the latch rewires lane 0's first chain input, which the lane reads only while scan_en is 1"
-
-# Crossings between core_clk and ring_clk, and the raw resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-to = ["u_reset_control.u_reset_sync.sync_first_q"]
-reason = "the core reset pin, synchronized by two flops before any other logic sees it"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_node.u_reset_sync.sync_first_q"]
-reason = "the ring reset pin, synchronized by two flops before any other logic sees it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_config.config_ask_q", "u_core_config.offer_acknowledge_q", "u_core_config.snapshot_request_q", "u_ring_node.offer_request_q", "u_ring_node.restore_pending_q", "u_ring_node.snapshot_acknowledge_q"]
-reason = "the request and acknowledge levels of the configuration and counter handshakes, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_config.snapshot_q"]
-to = ["u_ring_node.control_q", "u_ring_node.registers_q"]
-reason = "the counter and configuration sample, held unchanged from before its request rises until the acknowledge returns; the ring takes it only on its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.offer_data_q"]
-to = ["u_core_config.config_q"]
-reason = "the configuration word, held unchanged from before its request rises until the acknowledge returns; the core takes it only on its synchronized request"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_ring"]
-to = ["g_lane[*].u_lane.scan_in"]
-reason = "the scan path from the ring node's flops into lane 0's chain through a lockup latch; the lane reads scan_in only while scan_en is 1, in shift mode, where both clocks are the tester's"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_ring"]
-reason = "lockup latch on ring_clk between the ring node's flops and the lane chains of scan chain 0, open while ring_clk is low"
-
-[[allow]]
-what = "constant_output"
-names = [
-    "hit_data[103]", "hit_data[104]", "hit_data[105]", "hit_data[106]", "hit_data[107]",
-    "hit_data[108]", "hit_data[109]", "hit_data[110]", "hit_data[111]", "hit_data[112]",
-    "hit_data[113]", "hit_data[114]", "hit_data[115]", "hit_data[116]", "hit_data[117]",
-    "hit_data[118]", "hit_data[119]", "hit_data[120]", "hit_data[121]", "hit_data[122]",
-    "hit_data[123]", "hit_data[124]", "hit_data[125]", "hit_data[126]", "hit_data[127]",
-]
-reason = "bits 127:103 of a hit record are zero, as Gorlitz-HIU interface, section Hit record, states"
-
-# Scan chain ends in functional mode carry the link budgets
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.430]
-
-# Shift mode: chain ends at half the shift period, the other ports at their
-# functional budgets
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "req_*"
-modes = ["shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.430]
-
-[[timing.port]]
-name = "hit_*"
-modes = ["shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.430]
-
-[[timing.port]]
-name = "ring_*"
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-
-# Drivers and loads at every port
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# Feed points for the chip's bumps: 16 um pads, each rail's 50 um apart in
-# both directions, VDD and VSS alternating every 25 um along x
-[power]
-# feed points begin: generated by scripts/feed_points.py, do not edit
-sources.VDD = [
-    ["M9", 15.880, 4.675],
-    ["M9", 15.880, 8.675],
-    ["M9", 15.880, 12.675],
-    ["M9", 15.880, 16.675],
-    ["M9", 8.680, 4.675],
-    ["M9", 8.680, 8.675],
-    ["M9", 8.680, 12.675],
-    ["M9", 8.680, 16.675],
-    ["M9", 15.880, 54.675],
-    ["M9", 15.880, 58.675],
-    ["M9", 15.880, 62.675],
-    ["M9", 15.880, 66.675],
-    ["M9", 8.680, 54.675],
-    ["M9", 8.680, 58.675],
-    ["M9", 8.680, 62.675],
-    ["M9", 8.680, 66.675],
-    ["M9", 15.880, 104.675],
-    ["M9", 15.880, 108.675],
-    ["M9", 15.880, 112.675],
-    ["M9", 15.880, 116.675],
-    ["M9", 8.680, 104.675],
-    ["M9", 8.680, 108.675],
-    ["M9", 8.680, 112.675],
-    ["M9", 8.680, 116.675],
-    ["M9", 15.880, 154.675],
-    ["M9", 15.880, 158.675],
-    ["M9", 15.880, 162.675],
-    ["M9", 15.880, 166.675],
-    ["M9", 8.680, 154.675],
-    ["M9", 8.680, 158.675],
-    ["M9", 8.680, 162.675],
-    ["M9", 8.680, 166.675],
-    ["M9", 15.880, 204.675],
-    ["M9", 15.880, 208.675],
-    ["M9", 15.880, 212.675],
-    ["M9", 15.880, 216.675],
-    ["M9", 8.680, 204.675],
-    ["M9", 8.680, 208.675],
-    ["M9", 8.680, 212.675],
-    ["M9", 8.680, 216.675],
-    ["M9", 15.880, 254.675],
-    ["M9", 15.880, 258.675],
-    ["M9", 15.880, 262.675],
-    ["M9", 15.880, 266.675],
-    ["M9", 8.680, 254.675],
-    ["M9", 8.680, 258.675],
-    ["M9", 8.680, 262.675],
-    ["M9", 8.680, 266.675],
-    ["M9", 66.280, 4.675],
-    ["M9", 66.280, 8.675],
-    ["M9", 66.280, 12.675],
-    ["M9", 66.280, 16.675],
-    ["M9", 59.080, 4.675],
-    ["M9", 59.080, 8.675],
-    ["M9", 59.080, 12.675],
-    ["M9", 59.080, 16.675],
-    ["M9", 66.280, 54.675],
-    ["M9", 66.280, 58.675],
-    ["M9", 66.280, 62.675],
-    ["M9", 66.280, 66.675],
-    ["M9", 59.080, 54.675],
-    ["M9", 59.080, 58.675],
-    ["M9", 59.080, 62.675],
-    ["M9", 59.080, 66.675],
-    ["M9", 66.280, 104.675],
-    ["M9", 66.280, 108.675],
-    ["M9", 66.280, 112.675],
-    ["M9", 66.280, 116.675],
-    ["M9", 59.080, 104.675],
-    ["M9", 59.080, 108.675],
-    ["M9", 59.080, 112.675],
-    ["M9", 59.080, 116.675],
-    ["M9", 66.280, 154.675],
-    ["M9", 66.280, 158.675],
-    ["M9", 66.280, 162.675],
-    ["M9", 66.280, 166.675],
-    ["M9", 59.080, 154.675],
-    ["M9", 59.080, 158.675],
-    ["M9", 59.080, 162.675],
-    ["M9", 59.080, 166.675],
-    ["M9", 66.280, 204.675],
-    ["M9", 66.280, 208.675],
-    ["M9", 66.280, 212.675],
-    ["M9", 66.280, 216.675],
-    ["M9", 59.080, 204.675],
-    ["M9", 59.080, 208.675],
-    ["M9", 59.080, 212.675],
-    ["M9", 59.080, 216.675],
-    ["M9", 66.280, 254.675],
-    ["M9", 66.280, 258.675],
-    ["M9", 66.280, 262.675],
-    ["M9", 66.280, 266.675],
-    ["M9", 59.080, 254.675],
-    ["M9", 59.080, 258.675],
-    ["M9", 59.080, 262.675],
-    ["M9", 59.080, 266.675],
-    ["M9", 116.680, 4.675],
-    ["M9", 116.680, 8.675],
-    ["M9", 116.680, 12.675],
-    ["M9", 116.680, 16.675],
-    ["M9", 109.480, 4.675],
-    ["M9", 109.480, 8.675],
-    ["M9", 109.480, 12.675],
-    ["M9", 109.480, 16.675],
-    ["M9", 116.680, 54.675],
-    ["M9", 116.680, 58.675],
-    ["M9", 116.680, 62.675],
-    ["M9", 116.680, 66.675],
-    ["M9", 109.480, 54.675],
-    ["M9", 109.480, 58.675],
-    ["M9", 109.480, 62.675],
-    ["M9", 109.480, 66.675],
-    ["M9", 116.680, 104.675],
-    ["M9", 116.680, 108.675],
-    ["M9", 116.680, 112.675],
-    ["M9", 116.680, 116.675],
-    ["M9", 109.480, 104.675],
-    ["M9", 109.480, 108.675],
-    ["M9", 109.480, 112.675],
-    ["M9", 109.480, 116.675],
-    ["M9", 116.680, 154.675],
-    ["M9", 116.680, 158.675],
-    ["M9", 116.680, 162.675],
-    ["M9", 116.680, 166.675],
-    ["M9", 109.480, 154.675],
-    ["M9", 109.480, 158.675],
-    ["M9", 109.480, 162.675],
-    ["M9", 109.480, 166.675],
-    ["M9", 116.680, 204.675],
-    ["M9", 116.680, 208.675],
-    ["M9", 116.680, 212.675],
-    ["M9", 116.680, 216.675],
-    ["M9", 109.480, 204.675],
-    ["M9", 109.480, 208.675],
-    ["M9", 109.480, 212.675],
-    ["M9", 109.480, 216.675],
-    ["M9", 116.680, 254.675],
-    ["M9", 116.680, 258.675],
-    ["M9", 116.680, 262.675],
-    ["M9", 116.680, 266.675],
-    ["M9", 109.480, 254.675],
-    ["M9", 109.480, 258.675],
-    ["M9", 109.480, 262.675],
-    ["M9", 109.480, 266.675],
-    ["M9", 167.080, 4.675],
-    ["M9", 167.080, 8.675],
-    ["M9", 167.080, 12.675],
-    ["M9", 167.080, 16.675],
-    ["M9", 159.880, 4.675],
-    ["M9", 159.880, 8.675],
-    ["M9", 159.880, 12.675],
-    ["M9", 159.880, 16.675],
-    ["M9", 167.080, 54.675],
-    ["M9", 167.080, 58.675],
-    ["M9", 167.080, 62.675],
-    ["M9", 167.080, 66.675],
-    ["M9", 159.880, 54.675],
-    ["M9", 159.880, 58.675],
-    ["M9", 159.880, 62.675],
-    ["M9", 159.880, 66.675],
-    ["M9", 167.080, 104.675],
-    ["M9", 167.080, 108.675],
-    ["M9", 167.080, 112.675],
-    ["M9", 167.080, 116.675],
-    ["M9", 159.880, 104.675],
-    ["M9", 159.880, 108.675],
-    ["M9", 159.880, 112.675],
-    ["M9", 159.880, 116.675],
-    ["M9", 167.080, 154.675],
-    ["M9", 167.080, 158.675],
-    ["M9", 167.080, 162.675],
-    ["M9", 167.080, 166.675],
-    ["M9", 159.880, 154.675],
-    ["M9", 159.880, 158.675],
-    ["M9", 159.880, 162.675],
-    ["M9", 159.880, 166.675],
-    ["M9", 167.080, 204.675],
-    ["M9", 167.080, 208.675],
-    ["M9", 167.080, 212.675],
-    ["M9", 167.080, 216.675],
-    ["M9", 159.880, 204.675],
-    ["M9", 159.880, 208.675],
-    ["M9", 159.880, 212.675],
-    ["M9", 159.880, 216.675],
-    ["M9", 167.080, 254.675],
-    ["M9", 167.080, 258.675],
-    ["M9", 167.080, 262.675],
-    ["M9", 167.080, 266.675],
-    ["M9", 159.880, 254.675],
-    ["M9", 159.880, 258.675],
-    ["M9", 159.880, 262.675],
-    ["M9", 159.880, 266.675],
-    ["M9", 210.280, 4.675],
-    ["M9", 210.280, 8.675],
-    ["M9", 210.280, 12.675],
-    ["M9", 210.280, 16.675],
-    ["M9", 203.080, 4.675],
-    ["M9", 203.080, 8.675],
-    ["M9", 203.080, 12.675],
-    ["M9", 203.080, 16.675],
-    ["M9", 210.280, 54.675],
-    ["M9", 210.280, 58.675],
-    ["M9", 210.280, 62.675],
-    ["M9", 210.280, 66.675],
-    ["M9", 203.080, 54.675],
-    ["M9", 203.080, 58.675],
-    ["M9", 203.080, 62.675],
-    ["M9", 203.080, 66.675],
-    ["M9", 210.280, 104.675],
-    ["M9", 210.280, 108.675],
-    ["M9", 210.280, 112.675],
-    ["M9", 210.280, 116.675],
-    ["M9", 203.080, 104.675],
-    ["M9", 203.080, 108.675],
-    ["M9", 203.080, 112.675],
-    ["M9", 203.080, 116.675],
-    ["M9", 210.280, 154.675],
-    ["M9", 210.280, 158.675],
-    ["M9", 210.280, 162.675],
-    ["M9", 210.280, 166.675],
-    ["M9", 203.080, 154.675],
-    ["M9", 203.080, 158.675],
-    ["M9", 203.080, 162.675],
-    ["M9", 203.080, 166.675],
-    ["M9", 210.280, 204.675],
-    ["M9", 210.280, 208.675],
-    ["M9", 210.280, 212.675],
-    ["M9", 210.280, 216.675],
-    ["M9", 203.080, 204.675],
-    ["M9", 203.080, 208.675],
-    ["M9", 203.080, 212.675],
-    ["M9", 203.080, 216.675],
-    ["M9", 210.280, 254.675],
-    ["M9", 210.280, 258.675],
-    ["M9", 210.280, 262.675],
-    ["M9", 210.280, 266.675],
-    ["M9", 203.080, 254.675],
-    ["M9", 203.080, 258.675],
-    ["M9", 203.080, 262.675],
-    ["M9", 203.080, 266.675],
-    ["M9", 260.680, 4.675],
-    ["M9", 260.680, 8.675],
-    ["M9", 260.680, 12.675],
-    ["M9", 260.680, 16.675],
-    ["M9", 253.480, 4.675],
-    ["M9", 253.480, 8.675],
-    ["M9", 253.480, 12.675],
-    ["M9", 253.480, 16.675],
-    ["M9", 260.680, 54.675],
-    ["M9", 260.680, 58.675],
-    ["M9", 260.680, 62.675],
-    ["M9", 260.680, 66.675],
-    ["M9", 253.480, 54.675],
-    ["M9", 253.480, 58.675],
-    ["M9", 253.480, 62.675],
-    ["M9", 253.480, 66.675],
-    ["M9", 260.680, 104.675],
-    ["M9", 260.680, 108.675],
-    ["M9", 260.680, 112.675],
-    ["M9", 260.680, 116.675],
-    ["M9", 253.480, 104.675],
-    ["M9", 253.480, 108.675],
-    ["M9", 253.480, 112.675],
-    ["M9", 253.480, 116.675],
-    ["M9", 260.680, 154.675],
-    ["M9", 260.680, 158.675],
-    ["M9", 260.680, 162.675],
-    ["M9", 260.680, 166.675],
-    ["M9", 253.480, 154.675],
-    ["M9", 253.480, 158.675],
-    ["M9", 253.480, 162.675],
-    ["M9", 253.480, 166.675],
-    ["M9", 260.680, 204.675],
-    ["M9", 260.680, 208.675],
-    ["M9", 260.680, 212.675],
-    ["M9", 260.680, 216.675],
-    ["M9", 253.480, 204.675],
-    ["M9", 253.480, 208.675],
-    ["M9", 253.480, 212.675],
-    ["M9", 253.480, 216.675],
-    ["M9", 260.680, 254.675],
-    ["M9", 260.680, 258.675],
-    ["M9", 260.680, 262.675],
-    ["M9", 260.680, 266.675],
-    ["M9", 253.480, 254.675],
-    ["M9", 253.480, 258.675],
-    ["M9", 253.480, 262.675],
-    ["M9", 253.480, 266.675],
-    ["M9", 311.080, 4.675],
-    ["M9", 311.080, 8.675],
-    ["M9", 311.080, 12.675],
-    ["M9", 311.080, 16.675],
-    ["M9", 303.880, 4.675],
-    ["M9", 303.880, 8.675],
-    ["M9", 303.880, 12.675],
-    ["M9", 303.880, 16.675],
-    ["M9", 311.080, 54.675],
-    ["M9", 311.080, 58.675],
-    ["M9", 311.080, 62.675],
-    ["M9", 311.080, 66.675],
-    ["M9", 303.880, 54.675],
-    ["M9", 303.880, 58.675],
-    ["M9", 303.880, 62.675],
-    ["M9", 303.880, 66.675],
-    ["M9", 311.080, 104.675],
-    ["M9", 311.080, 108.675],
-    ["M9", 311.080, 112.675],
-    ["M9", 311.080, 116.675],
-    ["M9", 303.880, 104.675],
-    ["M9", 303.880, 108.675],
-    ["M9", 303.880, 112.675],
-    ["M9", 303.880, 116.675],
-    ["M9", 311.080, 154.675],
-    ["M9", 311.080, 158.675],
-    ["M9", 311.080, 162.675],
-    ["M9", 311.080, 166.675],
-    ["M9", 303.880, 154.675],
-    ["M9", 303.880, 158.675],
-    ["M9", 303.880, 162.675],
-    ["M9", 303.880, 166.675],
-    ["M9", 311.080, 204.675],
-    ["M9", 311.080, 208.675],
-    ["M9", 311.080, 212.675],
-    ["M9", 311.080, 216.675],
-    ["M9", 303.880, 204.675],
-    ["M9", 303.880, 208.675],
-    ["M9", 303.880, 212.675],
-    ["M9", 303.880, 216.675],
-    ["M9", 311.080, 254.675],
-    ["M9", 311.080, 258.675],
-    ["M9", 311.080, 262.675],
-    ["M9", 311.080, 266.675],
-    ["M9", 303.880, 254.675],
-    ["M9", 303.880, 258.675],
-    ["M9", 303.880, 262.675],
-    ["M9", 303.880, 266.675],
-    ["M9", 361.480, 4.675],
-    ["M9", 361.480, 8.675],
-    ["M9", 361.480, 12.675],
-    ["M9", 361.480, 16.675],
-    ["M9", 354.280, 4.675],
-    ["M9", 354.280, 8.675],
-    ["M9", 354.280, 12.675],
-    ["M9", 354.280, 16.675],
-    ["M9", 361.480, 54.675],
-    ["M9", 361.480, 58.675],
-    ["M9", 361.480, 62.675],
-    ["M9", 361.480, 66.675],
-    ["M9", 354.280, 54.675],
-    ["M9", 354.280, 58.675],
-    ["M9", 354.280, 62.675],
-    ["M9", 354.280, 66.675],
-    ["M9", 361.480, 104.675],
-    ["M9", 361.480, 108.675],
-    ["M9", 361.480, 112.675],
-    ["M9", 361.480, 116.675],
-    ["M9", 354.280, 104.675],
-    ["M9", 354.280, 108.675],
-    ["M9", 354.280, 112.675],
-    ["M9", 354.280, 116.675],
-    ["M9", 361.480, 154.675],
-    ["M9", 361.480, 158.675],
-    ["M9", 361.480, 162.675],
-    ["M9", 361.480, 166.675],
-    ["M9", 354.280, 154.675],
-    ["M9", 354.280, 158.675],
-    ["M9", 354.280, 162.675],
-    ["M9", 354.280, 166.675],
-    ["M9", 361.480, 204.675],
-    ["M9", 361.480, 208.675],
-    ["M9", 361.480, 212.675],
-    ["M9", 361.480, 216.675],
-    ["M9", 354.280, 204.675],
-    ["M9", 354.280, 208.675],
-    ["M9", 354.280, 212.675],
-    ["M9", 354.280, 216.675],
-    ["M9", 361.480, 254.675],
-    ["M9", 361.480, 258.675],
-    ["M9", 361.480, 262.675],
-    ["M9", 361.480, 266.675],
-    ["M9", 354.280, 254.675],
-    ["M9", 354.280, 258.675],
-    ["M9", 354.280, 262.675],
-    ["M9", 354.280, 266.675],
-    ["M9", 411.880, 4.675],
-    ["M9", 411.880, 8.675],
-    ["M9", 411.880, 12.675],
-    ["M9", 411.880, 16.675],
-    ["M9", 404.680, 4.675],
-    ["M9", 404.680, 8.675],
-    ["M9", 404.680, 12.675],
-    ["M9", 404.680, 16.675],
-    ["M9", 411.880, 54.675],
-    ["M9", 411.880, 58.675],
-    ["M9", 411.880, 62.675],
-    ["M9", 411.880, 66.675],
-    ["M9", 404.680, 54.675],
-    ["M9", 404.680, 58.675],
-    ["M9", 404.680, 62.675],
-    ["M9", 404.680, 66.675],
-    ["M9", 411.880, 104.675],
-    ["M9", 411.880, 108.675],
-    ["M9", 411.880, 112.675],
-    ["M9", 411.880, 116.675],
-    ["M9", 404.680, 104.675],
-    ["M9", 404.680, 108.675],
-    ["M9", 404.680, 112.675],
-    ["M9", 404.680, 116.675],
-    ["M9", 411.880, 154.675],
-    ["M9", 411.880, 158.675],
-    ["M9", 411.880, 162.675],
-    ["M9", 411.880, 166.675],
-    ["M9", 404.680, 154.675],
-    ["M9", 404.680, 158.675],
-    ["M9", 404.680, 162.675],
-    ["M9", 404.680, 166.675],
-    ["M9", 411.880, 204.675],
-    ["M9", 411.880, 208.675],
-    ["M9", 411.880, 212.675],
-    ["M9", 411.880, 216.675],
-    ["M9", 404.680, 204.675],
-    ["M9", 404.680, 208.675],
-    ["M9", 404.680, 212.675],
-    ["M9", 404.680, 216.675],
-    ["M9", 411.880, 254.675],
-    ["M9", 411.880, 258.675],
-    ["M9", 411.880, 262.675],
-    ["M9", 411.880, 266.675],
-    ["M9", 404.680, 254.675],
-    ["M9", 404.680, 258.675],
-    ["M9", 404.680, 262.675],
-    ["M9", 404.680, 266.675],
-    ["M9", 462.280, 4.675],
-    ["M9", 462.280, 8.675],
-    ["M9", 462.280, 12.675],
-    ["M9", 462.280, 16.675],
-    ["M9", 455.080, 4.675],
-    ["M9", 455.080, 8.675],
-    ["M9", 455.080, 12.675],
-    ["M9", 455.080, 16.675],
-    ["M9", 462.280, 54.675],
-    ["M9", 462.280, 58.675],
-    ["M9", 462.280, 62.675],
-    ["M9", 462.280, 66.675],
-    ["M9", 455.080, 54.675],
-    ["M9", 455.080, 58.675],
-    ["M9", 455.080, 62.675],
-    ["M9", 455.080, 66.675],
-    ["M9", 462.280, 104.675],
-    ["M9", 462.280, 108.675],
-    ["M9", 462.280, 112.675],
-    ["M9", 462.280, 116.675],
-    ["M9", 455.080, 104.675],
-    ["M9", 455.080, 108.675],
-    ["M9", 455.080, 112.675],
-    ["M9", 455.080, 116.675],
-    ["M9", 462.280, 154.675],
-    ["M9", 462.280, 158.675],
-    ["M9", 462.280, 162.675],
-    ["M9", 462.280, 166.675],
-    ["M9", 455.080, 154.675],
-    ["M9", 455.080, 158.675],
-    ["M9", 455.080, 162.675],
-    ["M9", 455.080, 166.675],
-    ["M9", 462.280, 204.675],
-    ["M9", 462.280, 208.675],
-    ["M9", 462.280, 212.675],
-    ["M9", 462.280, 216.675],
-    ["M9", 455.080, 204.675],
-    ["M9", 455.080, 208.675],
-    ["M9", 455.080, 212.675],
-    ["M9", 455.080, 216.675],
-    ["M9", 462.280, 254.675],
-    ["M9", 462.280, 258.675],
-    ["M9", 462.280, 262.675],
-    ["M9", 462.280, 266.675],
-    ["M9", 455.080, 254.675],
-    ["M9", 455.080, 258.675],
-    ["M9", 455.080, 262.675],
-    ["M9", 455.080, 266.675],
-    ["M9", 512.680, 4.675],
-    ["M9", 512.680, 8.675],
-    ["M9", 512.680, 12.675],
-    ["M9", 512.680, 16.675],
-    ["M9", 505.480, 4.675],
-    ["M9", 505.480, 8.675],
-    ["M9", 505.480, 12.675],
-    ["M9", 505.480, 16.675],
-    ["M9", 512.680, 54.675],
-    ["M9", 512.680, 58.675],
-    ["M9", 512.680, 62.675],
-    ["M9", 512.680, 66.675],
-    ["M9", 505.480, 54.675],
-    ["M9", 505.480, 58.675],
-    ["M9", 505.480, 62.675],
-    ["M9", 505.480, 66.675],
-    ["M9", 512.680, 104.675],
-    ["M9", 512.680, 108.675],
-    ["M9", 512.680, 112.675],
-    ["M9", 512.680, 116.675],
-    ["M9", 505.480, 104.675],
-    ["M9", 505.480, 108.675],
-    ["M9", 505.480, 112.675],
-    ["M9", 505.480, 116.675],
-    ["M9", 512.680, 154.675],
-    ["M9", 512.680, 158.675],
-    ["M9", 512.680, 162.675],
-    ["M9", 512.680, 166.675],
-    ["M9", 505.480, 154.675],
-    ["M9", 505.480, 158.675],
-    ["M9", 505.480, 162.675],
-    ["M9", 505.480, 166.675],
-    ["M9", 512.680, 204.675],
-    ["M9", 512.680, 208.675],
-    ["M9", 512.680, 212.675],
-    ["M9", 512.680, 216.675],
-    ["M9", 505.480, 204.675],
-    ["M9", 505.480, 208.675],
-    ["M9", 505.480, 212.675],
-    ["M9", 505.480, 216.675],
-    ["M9", 512.680, 254.675],
-    ["M9", 512.680, 258.675],
-    ["M9", 512.680, 262.675],
-    ["M9", 512.680, 266.675],
-    ["M9", 505.480, 254.675],
-    ["M9", 505.480, 258.675],
-    ["M9", 505.480, 262.675],
-    ["M9", 505.480, 266.675],
-]
-sources.VSS = [
-    ["M9", 41.080, 4.675],
-    ["M9", 41.080, 8.675],
-    ["M9", 41.080, 12.675],
-    ["M9", 41.080, 16.675],
-    ["M9", 33.880, 4.675],
-    ["M9", 33.880, 8.675],
-    ["M9", 33.880, 12.675],
-    ["M9", 33.880, 16.675],
-    ["M9", 41.080, 54.675],
-    ["M9", 41.080, 58.675],
-    ["M9", 41.080, 62.675],
-    ["M9", 41.080, 66.675],
-    ["M9", 33.880, 54.675],
-    ["M9", 33.880, 58.675],
-    ["M9", 33.880, 62.675],
-    ["M9", 33.880, 66.675],
-    ["M9", 41.080, 104.675],
-    ["M9", 41.080, 108.675],
-    ["M9", 41.080, 112.675],
-    ["M9", 41.080, 116.675],
-    ["M9", 33.880, 104.675],
-    ["M9", 33.880, 108.675],
-    ["M9", 33.880, 112.675],
-    ["M9", 33.880, 116.675],
-    ["M9", 41.080, 154.675],
-    ["M9", 41.080, 158.675],
-    ["M9", 41.080, 162.675],
-    ["M9", 41.080, 166.675],
-    ["M9", 33.880, 154.675],
-    ["M9", 33.880, 158.675],
-    ["M9", 33.880, 162.675],
-    ["M9", 33.880, 166.675],
-    ["M9", 41.080, 204.675],
-    ["M9", 41.080, 208.675],
-    ["M9", 41.080, 212.675],
-    ["M9", 41.080, 216.675],
-    ["M9", 33.880, 204.675],
-    ["M9", 33.880, 208.675],
-    ["M9", 33.880, 212.675],
-    ["M9", 33.880, 216.675],
-    ["M9", 41.080, 254.675],
-    ["M9", 41.080, 258.675],
-    ["M9", 41.080, 262.675],
-    ["M9", 41.080, 266.675],
-    ["M9", 33.880, 254.675],
-    ["M9", 33.880, 258.675],
-    ["M9", 33.880, 262.675],
-    ["M9", 33.880, 266.675],
-    ["M9", 91.480, 4.675],
-    ["M9", 91.480, 8.675],
-    ["M9", 91.480, 12.675],
-    ["M9", 91.480, 16.675],
-    ["M9", 84.280, 4.675],
-    ["M9", 84.280, 8.675],
-    ["M9", 84.280, 12.675],
-    ["M9", 84.280, 16.675],
-    ["M9", 91.480, 54.675],
-    ["M9", 91.480, 58.675],
-    ["M9", 91.480, 62.675],
-    ["M9", 91.480, 66.675],
-    ["M9", 84.280, 54.675],
-    ["M9", 84.280, 58.675],
-    ["M9", 84.280, 62.675],
-    ["M9", 84.280, 66.675],
-    ["M9", 91.480, 104.675],
-    ["M9", 91.480, 108.675],
-    ["M9", 91.480, 112.675],
-    ["M9", 91.480, 116.675],
-    ["M9", 84.280, 104.675],
-    ["M9", 84.280, 108.675],
-    ["M9", 84.280, 112.675],
-    ["M9", 84.280, 116.675],
-    ["M9", 91.480, 154.675],
-    ["M9", 91.480, 158.675],
-    ["M9", 91.480, 162.675],
-    ["M9", 91.480, 166.675],
-    ["M9", 84.280, 154.675],
-    ["M9", 84.280, 158.675],
-    ["M9", 84.280, 162.675],
-    ["M9", 84.280, 166.675],
-    ["M9", 91.480, 204.675],
-    ["M9", 91.480, 208.675],
-    ["M9", 91.480, 212.675],
-    ["M9", 91.480, 216.675],
-    ["M9", 84.280, 204.675],
-    ["M9", 84.280, 208.675],
-    ["M9", 84.280, 212.675],
-    ["M9", 84.280, 216.675],
-    ["M9", 91.480, 254.675],
-    ["M9", 91.480, 258.675],
-    ["M9", 91.480, 262.675],
-    ["M9", 91.480, 266.675],
-    ["M9", 84.280, 254.675],
-    ["M9", 84.280, 258.675],
-    ["M9", 84.280, 262.675],
-    ["M9", 84.280, 266.675],
-    ["M9", 141.880, 4.675],
-    ["M9", 141.880, 8.675],
-    ["M9", 141.880, 12.675],
-    ["M9", 141.880, 16.675],
-    ["M9", 134.680, 4.675],
-    ["M9", 134.680, 8.675],
-    ["M9", 134.680, 12.675],
-    ["M9", 134.680, 16.675],
-    ["M9", 141.880, 54.675],
-    ["M9", 141.880, 58.675],
-    ["M9", 141.880, 62.675],
-    ["M9", 141.880, 66.675],
-    ["M9", 134.680, 54.675],
-    ["M9", 134.680, 58.675],
-    ["M9", 134.680, 62.675],
-    ["M9", 134.680, 66.675],
-    ["M9", 141.880, 104.675],
-    ["M9", 141.880, 108.675],
-    ["M9", 141.880, 112.675],
-    ["M9", 141.880, 116.675],
-    ["M9", 134.680, 104.675],
-    ["M9", 134.680, 108.675],
-    ["M9", 134.680, 112.675],
-    ["M9", 134.680, 116.675],
-    ["M9", 141.880, 154.675],
-    ["M9", 141.880, 158.675],
-    ["M9", 141.880, 162.675],
-    ["M9", 141.880, 166.675],
-    ["M9", 134.680, 154.675],
-    ["M9", 134.680, 158.675],
-    ["M9", 134.680, 162.675],
-    ["M9", 134.680, 166.675],
-    ["M9", 141.880, 204.675],
-    ["M9", 141.880, 208.675],
-    ["M9", 141.880, 212.675],
-    ["M9", 141.880, 216.675],
-    ["M9", 134.680, 204.675],
-    ["M9", 134.680, 208.675],
-    ["M9", 134.680, 212.675],
-    ["M9", 134.680, 216.675],
-    ["M9", 141.880, 254.675],
-    ["M9", 141.880, 258.675],
-    ["M9", 141.880, 262.675],
-    ["M9", 141.880, 266.675],
-    ["M9", 134.680, 254.675],
-    ["M9", 134.680, 258.675],
-    ["M9", 134.680, 262.675],
-    ["M9", 134.680, 266.675],
-    ["M9", 192.280, 4.675],
-    ["M9", 192.280, 8.675],
-    ["M9", 192.280, 12.675],
-    ["M9", 192.280, 16.675],
-    ["M9", 185.080, 4.675],
-    ["M9", 185.080, 8.675],
-    ["M9", 185.080, 12.675],
-    ["M9", 185.080, 16.675],
-    ["M9", 192.280, 54.675],
-    ["M9", 192.280, 58.675],
-    ["M9", 192.280, 62.675],
-    ["M9", 192.280, 66.675],
-    ["M9", 185.080, 54.675],
-    ["M9", 185.080, 58.675],
-    ["M9", 185.080, 62.675],
-    ["M9", 185.080, 66.675],
-    ["M9", 192.280, 104.675],
-    ["M9", 192.280, 108.675],
-    ["M9", 192.280, 112.675],
-    ["M9", 192.280, 116.675],
-    ["M9", 185.080, 104.675],
-    ["M9", 185.080, 108.675],
-    ["M9", 185.080, 112.675],
-    ["M9", 185.080, 116.675],
-    ["M9", 192.280, 154.675],
-    ["M9", 192.280, 158.675],
-    ["M9", 192.280, 162.675],
-    ["M9", 192.280, 166.675],
-    ["M9", 185.080, 154.675],
-    ["M9", 185.080, 158.675],
-    ["M9", 185.080, 162.675],
-    ["M9", 185.080, 166.675],
-    ["M9", 192.280, 204.675],
-    ["M9", 192.280, 208.675],
-    ["M9", 192.280, 212.675],
-    ["M9", 192.280, 216.675],
-    ["M9", 185.080, 204.675],
-    ["M9", 185.080, 208.675],
-    ["M9", 185.080, 212.675],
-    ["M9", 185.080, 216.675],
-    ["M9", 192.280, 254.675],
-    ["M9", 192.280, 258.675],
-    ["M9", 192.280, 262.675],
-    ["M9", 192.280, 266.675],
-    ["M9", 185.080, 254.675],
-    ["M9", 185.080, 258.675],
-    ["M9", 185.080, 262.675],
-    ["M9", 185.080, 266.675],
-    ["M9", 235.480, 4.675],
-    ["M9", 235.480, 8.675],
-    ["M9", 235.480, 12.675],
-    ["M9", 235.480, 16.675],
-    ["M9", 228.280, 4.675],
-    ["M9", 228.280, 8.675],
-    ["M9", 228.280, 12.675],
-    ["M9", 228.280, 16.675],
-    ["M9", 235.480, 54.675],
-    ["M9", 235.480, 58.675],
-    ["M9", 235.480, 62.675],
-    ["M9", 235.480, 66.675],
-    ["M9", 228.280, 54.675],
-    ["M9", 228.280, 58.675],
-    ["M9", 228.280, 62.675],
-    ["M9", 228.280, 66.675],
-    ["M9", 235.480, 104.675],
-    ["M9", 235.480, 108.675],
-    ["M9", 235.480, 112.675],
-    ["M9", 235.480, 116.675],
-    ["M9", 228.280, 104.675],
-    ["M9", 228.280, 108.675],
-    ["M9", 228.280, 112.675],
-    ["M9", 228.280, 116.675],
-    ["M9", 235.480, 154.675],
-    ["M9", 235.480, 158.675],
-    ["M9", 235.480, 162.675],
-    ["M9", 235.480, 166.675],
-    ["M9", 228.280, 154.675],
-    ["M9", 228.280, 158.675],
-    ["M9", 228.280, 162.675],
-    ["M9", 228.280, 166.675],
-    ["M9", 235.480, 204.675],
-    ["M9", 235.480, 208.675],
-    ["M9", 235.480, 212.675],
-    ["M9", 235.480, 216.675],
-    ["M9", 228.280, 204.675],
-    ["M9", 228.280, 208.675],
-    ["M9", 228.280, 212.675],
-    ["M9", 228.280, 216.675],
-    ["M9", 235.480, 254.675],
-    ["M9", 235.480, 258.675],
-    ["M9", 235.480, 262.675],
-    ["M9", 235.480, 266.675],
-    ["M9", 228.280, 254.675],
-    ["M9", 228.280, 258.675],
-    ["M9", 228.280, 262.675],
-    ["M9", 228.280, 266.675],
-    ["M9", 285.880, 4.675],
-    ["M9", 285.880, 8.675],
-    ["M9", 285.880, 12.675],
-    ["M9", 285.880, 16.675],
-    ["M9", 278.680, 4.675],
-    ["M9", 278.680, 8.675],
-    ["M9", 278.680, 12.675],
-    ["M9", 278.680, 16.675],
-    ["M9", 285.880, 54.675],
-    ["M9", 285.880, 58.675],
-    ["M9", 285.880, 62.675],
-    ["M9", 285.880, 66.675],
-    ["M9", 278.680, 54.675],
-    ["M9", 278.680, 58.675],
-    ["M9", 278.680, 62.675],
-    ["M9", 278.680, 66.675],
-    ["M9", 285.880, 104.675],
-    ["M9", 285.880, 108.675],
-    ["M9", 285.880, 112.675],
-    ["M9", 285.880, 116.675],
-    ["M9", 278.680, 104.675],
-    ["M9", 278.680, 108.675],
-    ["M9", 278.680, 112.675],
-    ["M9", 278.680, 116.675],
-    ["M9", 285.880, 154.675],
-    ["M9", 285.880, 158.675],
-    ["M9", 285.880, 162.675],
-    ["M9", 285.880, 166.675],
-    ["M9", 278.680, 154.675],
-    ["M9", 278.680, 158.675],
-    ["M9", 278.680, 162.675],
-    ["M9", 278.680, 166.675],
-    ["M9", 285.880, 204.675],
-    ["M9", 285.880, 208.675],
-    ["M9", 285.880, 212.675],
-    ["M9", 285.880, 216.675],
-    ["M9", 278.680, 204.675],
-    ["M9", 278.680, 208.675],
-    ["M9", 278.680, 212.675],
-    ["M9", 278.680, 216.675],
-    ["M9", 285.880, 254.675],
-    ["M9", 285.880, 258.675],
-    ["M9", 285.880, 262.675],
-    ["M9", 285.880, 266.675],
-    ["M9", 278.680, 254.675],
-    ["M9", 278.680, 258.675],
-    ["M9", 278.680, 262.675],
-    ["M9", 278.680, 266.675],
-    ["M9", 336.280, 4.675],
-    ["M9", 336.280, 8.675],
-    ["M9", 336.280, 12.675],
-    ["M9", 336.280, 16.675],
-    ["M9", 329.080, 4.675],
-    ["M9", 329.080, 8.675],
-    ["M9", 329.080, 12.675],
-    ["M9", 329.080, 16.675],
-    ["M9", 336.280, 54.675],
-    ["M9", 336.280, 58.675],
-    ["M9", 336.280, 62.675],
-    ["M9", 336.280, 66.675],
-    ["M9", 329.080, 54.675],
-    ["M9", 329.080, 58.675],
-    ["M9", 329.080, 62.675],
-    ["M9", 329.080, 66.675],
-    ["M9", 336.280, 104.675],
-    ["M9", 336.280, 108.675],
-    ["M9", 336.280, 112.675],
-    ["M9", 336.280, 116.675],
-    ["M9", 329.080, 104.675],
-    ["M9", 329.080, 108.675],
-    ["M9", 329.080, 112.675],
-    ["M9", 329.080, 116.675],
-    ["M9", 336.280, 154.675],
-    ["M9", 336.280, 158.675],
-    ["M9", 336.280, 162.675],
-    ["M9", 336.280, 166.675],
-    ["M9", 329.080, 154.675],
-    ["M9", 329.080, 158.675],
-    ["M9", 329.080, 162.675],
-    ["M9", 329.080, 166.675],
-    ["M9", 336.280, 204.675],
-    ["M9", 336.280, 208.675],
-    ["M9", 336.280, 212.675],
-    ["M9", 336.280, 216.675],
-    ["M9", 329.080, 204.675],
-    ["M9", 329.080, 208.675],
-    ["M9", 329.080, 212.675],
-    ["M9", 329.080, 216.675],
-    ["M9", 336.280, 254.675],
-    ["M9", 336.280, 258.675],
-    ["M9", 336.280, 262.675],
-    ["M9", 336.280, 266.675],
-    ["M9", 329.080, 254.675],
-    ["M9", 329.080, 258.675],
-    ["M9", 329.080, 262.675],
-    ["M9", 329.080, 266.675],
-    ["M9", 386.680, 4.675],
-    ["M9", 386.680, 8.675],
-    ["M9", 386.680, 12.675],
-    ["M9", 386.680, 16.675],
-    ["M9", 379.480, 4.675],
-    ["M9", 379.480, 8.675],
-    ["M9", 379.480, 12.675],
-    ["M9", 379.480, 16.675],
-    ["M9", 386.680, 54.675],
-    ["M9", 386.680, 58.675],
-    ["M9", 386.680, 62.675],
-    ["M9", 386.680, 66.675],
-    ["M9", 379.480, 54.675],
-    ["M9", 379.480, 58.675],
-    ["M9", 379.480, 62.675],
-    ["M9", 379.480, 66.675],
-    ["M9", 386.680, 104.675],
-    ["M9", 386.680, 108.675],
-    ["M9", 386.680, 112.675],
-    ["M9", 386.680, 116.675],
-    ["M9", 379.480, 104.675],
-    ["M9", 379.480, 108.675],
-    ["M9", 379.480, 112.675],
-    ["M9", 379.480, 116.675],
-    ["M9", 386.680, 154.675],
-    ["M9", 386.680, 158.675],
-    ["M9", 386.680, 162.675],
-    ["M9", 386.680, 166.675],
-    ["M9", 379.480, 154.675],
-    ["M9", 379.480, 158.675],
-    ["M9", 379.480, 162.675],
-    ["M9", 379.480, 166.675],
-    ["M9", 386.680, 204.675],
-    ["M9", 386.680, 208.675],
-    ["M9", 386.680, 212.675],
-    ["M9", 386.680, 216.675],
-    ["M9", 379.480, 204.675],
-    ["M9", 379.480, 208.675],
-    ["M9", 379.480, 212.675],
-    ["M9", 379.480, 216.675],
-    ["M9", 386.680, 254.675],
-    ["M9", 386.680, 258.675],
-    ["M9", 386.680, 262.675],
-    ["M9", 386.680, 266.675],
-    ["M9", 379.480, 254.675],
-    ["M9", 379.480, 258.675],
-    ["M9", 379.480, 262.675],
-    ["M9", 379.480, 266.675],
-    ["M9", 437.080, 4.675],
-    ["M9", 437.080, 8.675],
-    ["M9", 437.080, 12.675],
-    ["M9", 437.080, 16.675],
-    ["M9", 429.880, 4.675],
-    ["M9", 429.880, 8.675],
-    ["M9", 429.880, 12.675],
-    ["M9", 429.880, 16.675],
-    ["M9", 437.080, 54.675],
-    ["M9", 437.080, 58.675],
-    ["M9", 437.080, 62.675],
-    ["M9", 437.080, 66.675],
-    ["M9", 429.880, 54.675],
-    ["M9", 429.880, 58.675],
-    ["M9", 429.880, 62.675],
-    ["M9", 429.880, 66.675],
-    ["M9", 437.080, 104.675],
-    ["M9", 437.080, 108.675],
-    ["M9", 437.080, 112.675],
-    ["M9", 437.080, 116.675],
-    ["M9", 429.880, 104.675],
-    ["M9", 429.880, 108.675],
-    ["M9", 429.880, 112.675],
-    ["M9", 429.880, 116.675],
-    ["M9", 437.080, 154.675],
-    ["M9", 437.080, 158.675],
-    ["M9", 437.080, 162.675],
-    ["M9", 437.080, 166.675],
-    ["M9", 429.880, 154.675],
-    ["M9", 429.880, 158.675],
-    ["M9", 429.880, 162.675],
-    ["M9", 429.880, 166.675],
-    ["M9", 437.080, 204.675],
-    ["M9", 437.080, 208.675],
-    ["M9", 437.080, 212.675],
-    ["M9", 437.080, 216.675],
-    ["M9", 429.880, 204.675],
-    ["M9", 429.880, 208.675],
-    ["M9", 429.880, 212.675],
-    ["M9", 429.880, 216.675],
-    ["M9", 437.080, 254.675],
-    ["M9", 437.080, 258.675],
-    ["M9", 437.080, 262.675],
-    ["M9", 437.080, 266.675],
-    ["M9", 429.880, 254.675],
-    ["M9", 429.880, 258.675],
-    ["M9", 429.880, 262.675],
-    ["M9", 429.880, 266.675],
-    ["M9", 487.480, 4.675],
-    ["M9", 487.480, 8.675],
-    ["M9", 487.480, 12.675],
-    ["M9", 487.480, 16.675],
-    ["M9", 480.280, 4.675],
-    ["M9", 480.280, 8.675],
-    ["M9", 480.280, 12.675],
-    ["M9", 480.280, 16.675],
-    ["M9", 487.480, 54.675],
-    ["M9", 487.480, 58.675],
-    ["M9", 487.480, 62.675],
-    ["M9", 487.480, 66.675],
-    ["M9", 480.280, 54.675],
-    ["M9", 480.280, 58.675],
-    ["M9", 480.280, 62.675],
-    ["M9", 480.280, 66.675],
-    ["M9", 487.480, 104.675],
-    ["M9", 487.480, 108.675],
-    ["M9", 487.480, 112.675],
-    ["M9", 487.480, 116.675],
-    ["M9", 480.280, 104.675],
-    ["M9", 480.280, 108.675],
-    ["M9", 480.280, 112.675],
-    ["M9", 480.280, 116.675],
-    ["M9", 487.480, 154.675],
-    ["M9", 487.480, 158.675],
-    ["M9", 487.480, 162.675],
-    ["M9", 487.480, 166.675],
-    ["M9", 480.280, 154.675],
-    ["M9", 480.280, 158.675],
-    ["M9", 480.280, 162.675],
-    ["M9", 480.280, 166.675],
-    ["M9", 487.480, 204.675],
-    ["M9", 487.480, 208.675],
-    ["M9", 487.480, 212.675],
-    ["M9", 487.480, 216.675],
-    ["M9", 480.280, 204.675],
-    ["M9", 480.280, 208.675],
-    ["M9", 480.280, 212.675],
-    ["M9", 480.280, 216.675],
-    ["M9", 487.480, 254.675],
-    ["M9", 487.480, 258.675],
-    ["M9", 487.480, 262.675],
-    ["M9", 487.480, 266.675],
-    ["M9", 480.280, 254.675],
-    ["M9", 480.280, 258.675],
-    ["M9", 480.280, 262.675],
-    ["M9", 480.280, 266.675],
-]
-# feed points end
