@@ -219,10 +219,11 @@ four-state-bad-input:
 	@echo "the check failed the hit engine without reset, as it must"
 
 # Flat timing
-# $(call flat_timing,MODES,CORNERS,LANE_SPEF,OUT): one shell command with a
-# session for each mode and corner; all run, and any negative slack fails
+# $(call flat_timing,MODES,CORNERS,LANE_SPEF,OUT[,TOP_BUILD]): one shell
+# command with a session for each mode and corner; all run, and any negative
+# slack fails. TOP_BUILD is build/hiu_top unless given.
 flat_timing = mkdir -p $(4) && status=0 && \
-    export FLAT_TOP_NETLIST=$(BUILD)/hiu_top/final/hiu_top.v FLAT_TOP_SPEF=$(BUILD)/hiu_top/final/hiu_top.spef \
+    export FLAT_TOP_NETLIST=$(or $(5),$(BUILD)/hiu_top)/final/hiu_top.v FLAT_TOP_SPEF=$(or $(5),$(BUILD)/hiu_top)/final/hiu_top.spef \
            FLAT_LANE_NETLIST=$(BUILD)/hiu_lane/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) && \
     for mode in $(1); do for corner in $(2); do \
         export FLAT_MODE=$$mode FLAT_CORNER=$$corner; \

@@ -9,3 +9,33 @@ patience = 4
 synth = "build/hiu_top_control_reset/synth/hiu_top.v"
 def = "build/hiu_top_control_reset/final/hiu_top.def"
 gds = "build/hiu_top_control_reset/final/hiu_top.gds"
+
+# Against the 1.0 top's final database
+[frozen]
+start = "build/hiu_top/final/hiu_top.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_37506_", "_48917_", "_48918_"]
+reason = "the ECO adds the patched cones' cells in free sites; _37506_ (OA22x2, the 1.0 reset term of u_core_config.config_q[32]) and _48917_ and _48918_ (OA331x1 and AO21x1, that of u_ring_node.control_q) drive nothing once both registers read the new cones, and are removed; every other 1.0 cell, the pins, the outline and the clock tree stay"
+
+# The ECO's own bounds, from its trial run: four cells added, the three
+# gates above removed, and 22 nets routed again, which are the nets on the
+# changed cells' pins. No 1.0 cell is resized or moved.
+[[goal]]
+figure = "cells_added"
+max = 4
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22

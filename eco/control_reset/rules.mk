@@ -37,3 +37,65 @@ $(ECO_BUILD)/synth/hiu_top.v: $(ECO_BUILD)/synth.sums
 
 .PHONY: synth-eco
 synth-eco: $(ECO_BUILD)/synth/hiu_top.v
+
+# Netlist edit: the changed registers' cones of the patched netlist, cut
+# where the routed 1.0 netlist already has the same function. Exactly the
+# two enable registers must differ.
+ECO_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+           $(hiu_top_MACRO_LIBS)
+ECO_CHANGED := --expect 'register u_ring_node.control_q D' --expect 'register u_core_config.config_q[32] D'
+
+$(ECO_BUILD)/edit.sums: $(ECO_BUILD)/synth/hiu_top.v $(BUILD)/hiu_top/7_eco.odb FORCE
+	$(call sums,$@,$(ECO_BUILD)/synth/hiu_top.v $(BUILD)/hiu_top/final/hiu_top.v scripts/eco_cones.py)
+
+$(ECO_BUILD)/eco/edit.tcl: $(ECO_BUILD)/edit.sums
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_cones.py --routed $(BUILD)/hiu_top/final/hiu_top.v --new $(ECO_BUILD)/synth/hiu_top.v \
+	    $(foreach lib,$(ECO_LIBS),--liberty $(lib)) \
+	    --ignore-pin scan_in --ignore-pin scan_en --ignore-pin SE --ignore-port 'scan_out.*' \
+	    --ignore-endpoint 'register scan_lockup_ring D' \
+	    $(ECO_CHANGED) \
+	    --prefix eco_control_reset_ --tcl $@ --report $(ECO_BUILD)/eco/edit.rpt > $(ECO_BUILD)/eco/edit.log 2>&1 || \
+	    { tail -n 20 $(ECO_BUILD)/eco/edit.log; exit 1; }
+
+# ECO stage on the 1.0 top's final database
+$(ECO_BUILD)/eco.sums: $(ECO_BUILD)/eco/edit.tcl $(BUILD)/hiu_top/7_eco.odb FORCE
+	$(call sums,$@,$(ECO_BUILD)/eco/edit.tcl $(BUILD)/hiu_top/final/hiu_top.odb $(hiu_top_SDC) $(hiu_top_CORNER_LAYOUT) flow/common/eco.tcl eco/control_reset/eco.tcl)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_BUILD)/eco.sums
+	$(call run_layout,eco/control_reset/eco.tcl,$(ECO_BUILD)/logs/7_eco.log)
+
+$(ECO_BUILD)/gds.sums: $(ECO_BUILD)/7_eco.odb $(hiu_lane_GDS) FORCE
+	$(call sums,$@,$(ECO_BUILD)/final/hiu_top.def $(hiu_lane_GDS) $(hiu_lane_VIEW_DIR)/hiu_lane.lef flow/hiu_top/gds.py)
+
+$(ECO_BUILD)/final/hiu_top.gds: $(ECO_BUILD)/gds.sums
+	@mkdir -p $(ECO_BUILD)/logs
+	$(KLAYOUT) -zz -r flow/hiu_top/gds.py -rd build=$(ECO_BUILD) \
+	    -rd lane_gds=$(hiu_lane_GDS) -rd lane_lef=$(hiu_lane_VIEW_DIR)/hiu_lane.lef \
+	    > $(ECO_BUILD)/logs/8_gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/8_gds.log; exit 1; }
+
+.PHONY: edit-eco eco-eco finish-eco
+edit-eco: $(ECO_BUILD)/eco/edit.tcl
+eco-eco: $(ECO_BUILD)/7_eco.odb
+finish-eco: $(ECO_BUILD)/final/hiu_top.gds
+
+# Project checks on what release 1.1 ships: the scan chains of the ECO
+# netlist, flat timing of the ECO top in both modes, and the four-state run
+# of the patched RTL. The equivalence of the ECO netlist with the patched RTL
+# is in tools/equivalence.mk.
+.PHONY: scan-shift-eco four-state-eco flat-timing-eco
+scan-shift-eco: $(BUILD)/hiu_lane/7_eco.odb $(ECO_BUILD)/7_eco.odb
+	@$(call scan_shift,$(ECO_BUILD)/final/hiu_top.v,hiu_top,$(VERIFY)/scan_eco,--clock core_clk --clock ring_clk \
+	    --block hiu_lane=$(BUILD)/hiu_lane/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv)
+
+four-state-eco: $(ECO_SRC)/applied
+	@mkdir -p $(VERIFY)/four_state_eco
+	$(call run_simulation,$(ECO_SRC)/tb/four_state/files.f,hiu_four_state_tb,1) > $(VERIFY)/four_state_eco/simulation.log 2>&1 || \
+	    { grep -A1 ERROR $(VERIFY)/four_state_eco/simulation.log | head -n 20; exit 1; }
+	@grep -E '^(core cycles|FOUR-STATE PASS)' $(VERIFY)/four_state_eco/simulation.log
+	@grep -q '^FOUR-STATE PASS' $(VERIFY)/four_state_eco/simulation.log
+
+flat-timing-eco: $(BUILD)/hiu_lane/7_eco.odb $(ECO_BUILD)/7_eco.odb
+	@$(call flat_timing,func shift,SS FF,$(BUILD)/hiu_lane/final/hiu_lane.spef,$(VERIFY)/flat_timing_eco,$(ECO_BUILD))
+
+ECO_PROJECT_CHECKS := scan-shift-eco four-state-eco flat-timing-eco equiv-eco
