@@ -13,7 +13,7 @@ define run_equivalence_check
 	    $(foreach clock,$(5),--clock $(clock)) $(foreach lib,$(6),--lib $(lib)) $(8) -- $(7)
 endef
 
-.PHONY: equiv-lane equiv-top equiv-bad-input
+.PHONY: equiv-lane equiv-top equiv-eco equiv-bad-input
 
 equiv-lane: $(BUILD)/hiu_lane/7_eco.odb
 	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
@@ -32,3 +32,8 @@ equiv-bad-input: $(BUILD)/hiu_lane/7_eco.odb
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/lane_bad/run.log; \
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
+
+# Release 1.1: the ECO netlist against the patched RTL, with the patched
+# synthesis as the reference, and the same tie on lane 0's first chain input
+equiv-eco: $(ECO_BUILD)/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
+	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,$(ECO_BUILD)/synth/stages,$(EQUIV_DIR)/eco,core_clk ring_clk,$(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS),$(hiu_top_eco_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
