@@ -247,6 +247,38 @@ flat-timing-bad-input: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
 	    { echo "the check stopped before its verdict" >&2; tail -n 20 $(VERIFY)/flat_timing_bad.log; exit 1; }
 	@echo "the check failed the slow lane, as it must"
 
+# Routed levels against the flow's own reports: router violations, nets
+# without wires, supply pins, macros, legal placement and the last stage's
+# slack at SS and FF
+# $(call check_routed,DATABASE,DRC_REPORTS,SUMMARY,LEFS,LOG[,DAMAGE])
+check_routed = ( export CHECK_DB=$(strip $(1)) CHECK_DRC="$(strip $(2))" CHECK_SUMMARY=$(strip $(3)) CHECK_LEFS="$(strip $(4))" $(if $(6),CHECK_DAMAGE=1); \
+    $(call layout_check,scripts/check_routed.tcl,$(5)) )
+
+.PHONY: check-routed-lane check-routed-top check-routed-bad-input
+check-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
+	@$(call check_routed,$(BUILD)/hiu_lane/final/hiu_lane.odb,$(BUILD)/hiu_lane/reports/6_route.drc.rpt \
+	    $(wildcard $(BUILD)/hiu_lane/reports/7_eco.drc.rpt),$(BUILD)/hiu_lane/reports/7_eco.summary,,$(BUILD)/hiu_lane/logs/check_routed.log)
+
+check-routed-top: $(BUILD)/hiu_top/7_eco.odb
+	@$(call check_routed,$(BUILD)/hiu_top/final/hiu_top.odb,$(BUILD)/hiu_top/reports/6_route.drc.rpt \
+	    $(wildcard $(BUILD)/hiu_top/reports/7_eco.drc.rpt),$(BUILD)/hiu_top/reports/7_eco.summary, \
+	    $(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(BUILD)/hiu_top/logs/check_routed.log)
+
+# Must fail every item: the routed top with one net's wires and one supply
+# pin taken off and one SRAM moved onto another, a router report with a
+# short and a summary with negative slack
+check-routed-bad-input: $(BUILD)/hiu_top/7_eco.odb
+	@mkdir -p $(BUILD)/tests
+	@if $(call check_routed,$(BUILD)/hiu_top/final/hiu_top.odb,tests/cases/check_routed/short.drc.rpt, \
+	    tests/cases/check_routed/negative_slack.summary,$(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef, \
+	    $(BUILD)/tests/check_routed_bad.log,damage) > /dev/null; \
+	then echo "the check passed a spoiled top" >&2; exit 1; fi
+	@for item in router unrouted supplies macros placement slack; do \
+	    grep -q "^FAIL $$item:" $(BUILD)/tests/check_routed_bad.log || \
+	    { echo "the check did not fail $$item" >&2; exit 1; }; done
+	@grep '^FAIL' $(BUILD)/tests/check_routed_bad.log
+	@echo "the check failed the spoiled top on every item, as it must"
+
 # Stage balance of the routed lane, with its extracted parasitics and tree
 .PHONY: report-stage-balance-routed-lane
 report-stage-balance-routed-lane: export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def

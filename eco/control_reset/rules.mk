@@ -98,4 +98,44 @@ four-state-eco: $(ECO_SRC)/applied
 flat-timing-eco: $(BUILD)/hiu_lane/7_eco.odb $(ECO_BUILD)/7_eco.odb
 	@$(call flat_timing,func shift,SS FF,$(BUILD)/hiu_lane/final/hiu_lane.spef,$(VERIFY)/flat_timing_eco,$(ECO_BUILD))
 
-ECO_PROJECT_CHECKS := scan-shift-eco four-state-eco flat-timing-eco equiv-eco
+ECO_PROJECT_CHECKS := scan-shift-eco four-state-eco flat-timing-eco equiv-eco check-routed-eco
+
+# The routed ECO top against the router's and the ECO stage's reports
+.PHONY: check-routed-eco
+check-routed-eco: $(ECO_BUILD)/7_eco.odb
+	@$(call check_routed,$(ECO_BUILD)/final/hiu_top.odb,$(BUILD)/hiu_top/reports/6_route.drc.rpt \
+	    $(ECO_BUILD)/reports/eco.drc.rpt,$(ECO_BUILD)/reports/eco.summary, \
+	    $(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(ECO_BUILD)/logs/check_routed.log)
+
+# Must fail: the edit planned against the unpatched synthesis, in which no
+# register differs from the routed 1.0 top
+.PHONY: eco-cones-bad-input scan-shift-eco-bad-input
+eco-cones-bad-input: $(BUILD)/hiu_top/7_eco.odb
+	@mkdir -p $(ECO_BUILD)/tests
+	@if python3 scripts/eco_cones.py --routed $(BUILD)/hiu_top/final/hiu_top.v --new $(BUILD)/hiu_top/synth/hiu_top.v \
+	    $(foreach lib,$(ECO_LIBS),--liberty $(lib)) \
+	    --ignore-pin scan_in --ignore-pin scan_en --ignore-pin SE --ignore-port 'scan_out.*' \
+	    --ignore-endpoint 'register scan_lockup_ring D' $(ECO_CHANGED) \
+	    --prefix eco_control_reset_ --tcl $(ECO_BUILD)/tests/edit_bad.tcl --report $(ECO_BUILD)/tests/edit_bad.rpt \
+	    > $(ECO_BUILD)/tests/edit_bad.log 2>&1; \
+	then echo "the edit was planned from the unpatched netlist" >&2; exit 1; fi
+	@grep -q "changed endpoints \[\], expected" $(ECO_BUILD)/tests/edit_bad.log || \
+	    { echo "the edit failed for another reason" >&2; tail -n 5 $(ECO_BUILD)/tests/edit_bad.log; exit 1; }
+	@grep '^FAIL' $(ECO_BUILD)/tests/edit_bad.rpt
+	@echo "the edit found no changed register in the unpatched netlist, as it must"
+
+# Must fail: the ECO netlist with control_q's scan input on a constant, the
+# fault that the equivalence check cannot see. The trace stops at the cut.
+scan-shift-eco-bad-input: $(BUILD)/hiu_lane/7_eco.odb $(ECO_BUILD)/7_eco.odb
+	@mkdir -p $(VERIFY)/scan_eco_bad
+	python3 scripts/netlist_edit.py $(ECO_BUILD)/final/hiu_top.v $(VERIFY)/scan_eco_bad/hiu_top.v \
+	    --tie 'u_ring_node.control_q$$_DFFE_PP_/SI[0]=0'
+	@if ( $(call scan_shift,$(VERIFY)/scan_eco_bad/hiu_top.v,hiu_top,$(VERIFY)/scan_eco_bad,--clock core_clk --clock ring_clk \
+	    --block hiu_lane=$(BUILD)/hiu_lane/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv) ) \
+	    > $(VERIFY)/scan_eco_bad.log 2>&1; \
+	then echo "the check passed a broken chain in the ECO netlist" >&2; exit 1; fi
+	@grep -E 'chain 0: after [0-9]+ flops the chain reaches nothing|^MISMATCH' $(VERIFY)/scan_eco_bad.log $(wildcard $(VERIFY)/scan_eco_bad/simulation.log) | head -n 3 | grep . || \
+	    { echo "the check failed for another reason" >&2; tail -n 20 $(VERIFY)/scan_eco_bad.log; exit 1; }
+	@echo "the check failed the broken chain of the ECO netlist, as it must"
+
+ECO_PROJECT_CHECKS += eco-cones-bad-input scan-shift-eco-bad-input
