@@ -13,7 +13,7 @@ define run_equivalence_check
 	    $(foreach clock,$(5),--clock $(clock)) $(foreach lib,$(6),--lib $(lib)) $(8) -- $(7)
 endef
 
-.PHONY: equiv-lane equiv-top equiv-eco equiv-bad-input
+.PHONY: equiv-lane equiv-top equiv-eco equiv-bad-input equiv-eco-bad-input
 
 equiv-lane: $(BUILD)/hiu_lane/7_eco.odb
 	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
@@ -33,7 +33,22 @@ equiv-bad-input: $(BUILD)/hiu_lane/7_eco.odb
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
 
-# Release 1.1: the ECO netlist against the patched RTL, with the patched
-# synthesis as the reference, and the same tie on lane 0's first chain input
+# Release 1.1: the ECO netlist against the patched RTL, in two proofs. The
+# patched synthesis is proved against the patched RTL with its own stages,
+# and the ECO netlist against the patched synthesis, register for register.
+# The ECO netlist keeps the 1.0 synthesis's structure, which the patched
+# synthesis's stages do not describe: proved against the RTL directly, with
+# either synthesis's stages as hints, eqcheck gave no answer in 900 s.
+ECO_EQUIV_LIBS = $(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS)
+
 equiv-eco: $(ECO_BUILD)/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
-	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,$(ECO_BUILD)/synth/stages,$(EQUIV_DIR)/eco,core_clk ring_clk,$(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS),$(hiu_top_eco_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
+	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/synth/hiu_top.v,$(ECO_BUILD)/synth/stages,$(EQUIV_DIR)/eco_synth,core_clk ring_clk,$(ECO_EQUIV_LIBS),$(hiu_top_eco_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
+	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,-,$(EQUIV_DIR)/eco,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0')
+
+# Must end in exit 1: the 1.0 top's final netlist, whose enables reset to 1,
+# against the patched synthesis
+equiv-eco-bad-input: $(ECO_BUILD)/7_eco.odb
+	@status=0; $(call run_equivalence_check,hiu_top,$(BUILD)/hiu_top/final/hiu_top.v,-,$(EQUIV_DIR)/eco_bad,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0') || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/eco_bad/run.log; \
+	then echo "the check found the 1.0 netlist not equal to release 1.1, as it must"; \
+	else echo "the check gave exit $$status on the 1.0 netlist, not 1" >&2; exit 1; fi
