@@ -14,6 +14,8 @@ KLAYOUT ?= klayout
 .PHONY: FORCE
 FORCE:
 
+comma := ,
+
 # $(call sums,FILE,INPUTS): FILE holds the SHA-256 sums of INPUTS and is
 # rewritten only when one of them changes, so a stage reruns on content, not
 # on dates.
@@ -319,12 +321,22 @@ signoff_run = signoff run signoff/$(1).toml $(2) --out $(BUILD)/signoff/$(1).$(3
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 LAYOUT_CHECKS := placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions
 
-.PHONY: function-lane function-top early-lane early-top layout-lane layout-top
+.PHONY: function-lane function-top function-top-bench function-eco early-lane early-top layout-lane layout-top
 function-lane:
 	$(call signoff_run,hiu_lane,--only $(FUNCTION_CHECKS),function)
 
 function-top:
 	$(call signoff_run,hiu_top,--only $(FUNCTION_CHECKS),function)
+
+# The 1.0 top's bench on the 1.0 RTL, which release 1.1 keeps buildable
+function-top-bench:
+	$(call signoff_run,hiu_top,--only lock$(comma)design$(comma)bench,bench)
+
+# What release 1.1 ships: the patched top's bench, coverage and mutants.
+# The mutant check sets CI's length, so it gets the most cores.
+function-eco: SIGNOFF_JOBS = 7
+function-eco: $(ECO_SRC)/applied
+	$(call signoff_run,hiu_top_control_reset,--only $(FUNCTION_CHECKS),function)
 
 early-lane: $(BUILD)/hiu_lane/4_place.odb
 	$(call signoff_run,hiu_lane,--early $(BUILD)/hiu_lane/4_place.def,early)
@@ -335,60 +347,70 @@ early-top: $(BUILD)/hiu_top/4_place.odb
 layout-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
 	$(call signoff_run,hiu_lane,--only $(LAYOUT_CHECKS),layout)
 
-# The top's layout checks end the CI run, most of them in the routing check's
-# tiles, with little else left beside them, so they get twice the cores.
 layout-top: SIGNOFF_JOBS = 8
 layout-top: $(BUILD)/hiu_top/final/hiu_top.gds
 	$(call signoff_run,hiu_top,--only $(LAYOUT_CHECKS),layout)
 
-# The project's own checks, each with the run on its bad input
+# The project's own checks, each with the run on its bad input, on the lane,
+# the 1.0 top and the ECO top
 PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-floorplan-top check-top-floorplan-bad-input \
                   report-fanout-lane report-fanout-routed-lane \
                   report-stage-balance-routed-lane check-abstract-bad-input \
+                  check-routed-lane check-routed-top check-routed-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
-                  equiv-lane equiv-top equiv-bad-input
+                  equiv-lane equiv-top equiv-bad-input \
+                  $(ECO_PROJECT_CHECKS)
 
 .PHONY: project-checks ci ci-targets signoff
 project-checks: $(PROJECT_CHECKS)
 
-# Every landing: the command's function checks at both levels, both levels
-# through detailed routing with the early and layout checks, then the
-# project's checks and equivalence of the last netlists. Four jobs run side
-# by side at their pinned thread counts, so the function checks run while
-# the lane is laid out, and the lane's layout checks while the top is.
-CI_JOBS ?= 4
+# The layout flow's thread count, pinned because its results depend on it.
+# Release 1.0's databases were built with it.
+FLOW_THREADS := 8
+
+# Every landing: the command's lock, design and bench checks on the 1.0 top,
+# its function checks on the lane and on the patched top that release 1.1
+# ships, every level through detailed routing with the early checks on the
+# placed layouts, the lane's layout checks, and the project's checks on all
+# three layouts, with equivalence of the last netlists. The top's layout
+# checks of the sign-off command take longer than CI's aim on their own and
+# run in make signoff; CI holds the routed tops to the router's and the
+# timer's reports instead (check-routed-*).
+CI_JOBS ?= 6
 ci:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-targets
+	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) ci-targets
 
-ci-targets: check-program function-lane function-top finish-lane early-lane layout-lane \
-    finish-top early-top layout-top project-checks
+ci-targets: check-program function-lane function-eco function-top-bench finish-lane early-lane layout-lane \
+    finish-top early-top finish-eco project-checks
 
-# Outside CI: every level from a clean checkout to GDS, then the whole
-# sign-off of the lane and then the top, one at a time, beside the project's
-# checks. The runs keep their own folders, build/signoff/NAME, where the
-# top's levels check finds the lane's run, and record their figures in
-# runs/signoff.csv.
+# Outside CI: every level from a clean checkout to GDS, ECO included, then
+# the whole sign-off of the lane, the 1.0 top and the ECO top, one at a
+# time, beside the project's checks. The runs keep their own folders,
+# build/signoff/NAME, where the tops' levels check finds the lane's run, and
+# record their figures in runs/signoff.csv.
 .PHONY: signoff-runs
 signoff:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target finish-lane finish-top
-	$(MAKE) -j 2 --output-sync=target signoff-runs project-checks
+	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top finish-eco
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks
 
-signoff-runs: finish-lane finish-top
+signoff-runs: finish-lane finish-top finish-eco
 	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/hiu_top_control_reset.toml -j $(SIGNOFF_JOBS) --record
 
-# Release: make signoff, then both levels' whole runs again at the release
+# Release: make signoff, then the three whole runs again at the release
 # bars, where an open item of the sign-off command fails, each in a folder of
 # its own, and the hand-off views. A release run compares its figures with
 # the record that make signoff has just written, and cannot write one itself.
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target release-runs handoff
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff
 
-release-runs: finish-lane finish-top
+release-runs: finish-lane finish-top finish-eco
 	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_lane.release
 	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_top.release
+	signoff run signoff/hiu_top_control_reset.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_top_control_reset.release

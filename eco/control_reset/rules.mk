@@ -138,4 +138,4 @@ scan-shift-eco-bad-input: $(BUILD)/hiu_lane/7_eco.odb $(ECO_BUILD)/7_eco.odb
 	    { echo "the check failed for another reason" >&2; tail -n 20 $(VERIFY)/scan_eco_bad.log; exit 1; }
 	@echo "the check failed the broken chain of the ECO netlist, as it must"
 
-ECO_PROJECT_CHECKS += eco-cones-bad-input scan-shift-eco-bad-input
+ECO_PROJECT_CHECKS += eco-cones-bad-input scan-shift-eco-bad-input equiv-eco-bad-input
