@@ -1,10 +1,13 @@
 # Boundary arcs of the flat top, every lane as its routed netlist and
 # parasitics, against the constraints from which the timing models are
-# written (no driving cells). One corner a session.
+# written (no driving cells). One corner a session. BOUNDARY_TOP_BUILD names
+# the top's build folder where it is not build/hiu_top.
 set corner $::env(BOUNDARY_CORNER)
 set sdc $::env(BOUNDARY_SDC)
 set output $::env(BOUNDARY_OUT)
 set platform $::env(PLATFORM_DIR)
+set top_build build/hiu_top
+if {[info exists ::env(BOUNDARY_TOP_BUILD)]} { set top_build $::env(BOUNDARY_TOP_BUILD) }
 
 # Cells and SRAM at the corner
 set vt_names {L LVT SL SLVT}
@@ -19,12 +22,12 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Both levels' netlists and parasitics
 read_verilog build/hiu_lane/final/hiu_lane.v
-read_verilog build/hiu_top/final/hiu_top.v
+read_verilog $top_build/final/hiu_top.v
 link_design hiu_top
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef build/hiu_top/final/hiu_top.spef
+read_spef $top_build/final/hiu_top.spef
 foreach lane [get_cells -filter "ref_name == hiu_lane" *] {
     read_spef -path [get_full_name $lane] build/hiu_lane/final/hiu_lane.spef
 }

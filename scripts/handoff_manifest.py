@@ -27,14 +27,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", required=True, help="the hand-off folder")
     parser.add_argument("--out", required=True)
-    parser.add_argument("rows", nargs="+", metavar="FILE:SCRIPT:CORNERS")
+    parser.add_argument("--release", help="adds the release and each file's build folders to every row")
+    parser.add_argument("rows", nargs="+", metavar="FILE:SCRIPT:CORNERS[:BUILD]",
+                        help="BUILD, one or more folders joined by commas, with --release only")
     arguments = parser.parse_args()
 
     root = Path(arguments.root)
     revision = commit()
     rows = []
     for row in arguments.rows:
-        name, script, corners = row.split(":")
+        fields = row.split(":")
+        if len(fields) != (4 if arguments.release else 3):
+            print(f"expected FILE:SCRIPT:CORNERS{':BUILD' if arguments.release else ''}, got {row}",
+                  file=sys.stderr)
+            return 1
+        name, script, corners = fields[:3]
         path = root / name
         if not path.is_file() or path.stat().st_size == 0:
             print(f"missing or empty: {path}", file=sys.stderr)
@@ -44,12 +51,23 @@ def main():
             return 1
         rows.append([name, path.stat().st_size, sha256(path), revision, script,
                      corners.replace(",", " ") if corners != "-" else ""])
+        if arguments.release:
+            builds = fields[3].split(",")
+            for build in builds:
+                if not Path(build).is_dir():
+                    print(f"no build folder {build} for {name}", file=sys.stderr)
+                    return 1
+            rows[-1] += [arguments.release, " ".join(builds)]
 
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "bytes", "sha256", "commit", "made by", "corner or mode"])
+        header = ["file", "bytes", "sha256", "commit", "made by", "corner or mode"]
+        if arguments.release:
+            header += ["release", "built from"]
+        writer.writerow(header)
         writer.writerows(rows)
-    print(f"{len(rows)} files at commit {revision}, listed in {arguments.out}")
+    release = f" of release {arguments.release}" if arguments.release else ""
+    print(f"{len(rows)} files{release} at commit {revision}, listed in {arguments.out}")
     return 0
 
 

@@ -1,10 +1,12 @@
 # Constraints of a routed level as the timer resolved them, for chip
 # integration. HANDOFF_SDC names the SDC to read: the project's own to write
 # the resolved copy to HANDOFF_SDC_OUT, or that copy to read it back. Both
-# sessions print the same slack summary, which make compares.
+# sessions print the same slack summary, which make compares. HANDOFF_BUILD
+# names the level's build folder where it is not build/LEVEL.
 set level $::env(HANDOFF_LEVEL)
 set sdc $::env(HANDOFF_SDC)
 source flow/$level/corners.tcl
+if {[info exists ::env(HANDOFF_BUILD)]} { set build $::env(HANDOFF_BUILD) }
 
 # The routed level at SS and FF, as the ECO stage times it
 read_db $build/final/$level.odb

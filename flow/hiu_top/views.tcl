@@ -1,7 +1,9 @@
 # Abstract and timing views of the top, one corner a session
 source flow/common/kit.tcl
 
+# VIEW_BUILD names the top's build folder where it is not build/hiu_top
 set build build/hiu_top
+if {[info exists ::env(VIEW_BUILD)]} { set build $::env(VIEW_BUILD) }
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set lane_views build/hiu_lane/views
