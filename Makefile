@@ -130,11 +130,11 @@ image-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
-# Hand-off views of both levels
-include flow/handoff.mk
-
 # Release 1.1: the ECO on the 1.0 top
 include eco/control_reset/rules.mk
+
+# Hand-off views of both levels, one folder a release
+include flow/handoff.mk
 
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
@@ -352,10 +352,11 @@ signoff-runs: finish-lane finish-top
 # bars, where an open item of the sign-off command fails, each in a folder of
 # its own, and the hand-off views. A release run compares its figures with
 # the record that make signoff has just written, and cannot write one itself.
+# These are release 1.0's runs, on the 1.0 top, so they end with its views.
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target release-runs handoff
+	$(MAKE) -j 2 --output-sync=target release-runs handoff-1.0
 
 release-runs: finish-lane finish-top
 	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_lane.release

@@ -1,43 +1,64 @@
-# Hand-off views of both levels in build/handoff/, included by the Makefile
+# Hand-off views of the lane and the top of each release, included by the
+# Makefile after the ECO rules
 
-HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+
+# Releases
+# Both releases ship the same lane. Release 1.1's top is the ECO on the
+# routed 1.0 top, and its netlists and SPEF come from the ECO stage. Each
+# release has its own hand-off folder, and make handoff gives the latest in
+# build/handoff.
+HANDOFF_RELEASES := 1.0 1.1
+
+handoff_1.0_folder := $(BUILD)/handoff-1.0
+handoff_1.0_top := $(BUILD)/hiu_top
+handoff_1.0_top_eco := flow/hiu_top/eco.tcl
+handoff_1.0_flat := $(BUILD)/verification/model_vs_flat
+
+handoff_1.1_folder := $(BUILD)/handoff
+handoff_1.1_top := $(ECO_BUILD)
+handoff_1.1_top_eco := $(ECO_PATCHES)/eco.tcl
+handoff_1.1_flat := $(BUILD)/verification/model_vs_flat_control_reset
+
+HANDOFF_TOPS := $(foreach release,$(HANDOFF_RELEASES),$(handoff_$(release)_top))
 
 # Top views
 # As at the lane: each corner's Liberty from a session of its own, with the
 # lanes' views of that corner, and the abstract from the slow one. The SS
 # and FF sessions also write the lanes' boundary arcs as their model gives
 # them, for the comparison with flat timing.
+# $(call top_view_rules,TOP_BUILD)
+define top_view_rules
+$(1)/views.sums: $(1)/7_eco.odb $(hiu_lane_VIEWS) FORCE
+	$$(call sums,$$@,$(1)/final/hiu_top.odb $(1)/final/hiu_top.spef $(hiu_lane_VIEWS) \
+	    constraints/hiu_top.func.sdc flow/common/kit.tcl flow/hiu_top/views.tcl flow/hiu_top/abstract.tcl \
+	    scripts/boundary_arcs.tcl)
+
+$(1)/views/hiu_top.lef: $(1)/views/hiu_top_SS.lib
+$(1)/views/boundary_model_SS.tsv: $(1)/views/hiu_top_SS.lib
+$(1)/views/boundary_model_FF.tsv: $(1)/views/hiu_top_FF.lib
+
+$(1)/final/hiu_top.v $(1)/final/hiu_top.pwr.v $(1)/final/hiu_top.spef: $(1)/7_eco.odb
+endef
+
+# $(call top_view_rule,TOP_BUILD,CORNER)
+define top_view_rule
+$(1)/views/hiu_top_$(2).lib: private export VIEW_BUILD = $(1)
+$(1)/views/hiu_top_$(2).lib: private export VIEW_CORNER = $(2)
+$(1)/views/hiu_top_$(2).lib: $(1)/views.sums
+	$$(call run_layout,flow/hiu_top/views.tcl,$(1)/logs/views_$(2).log)
+endef
+
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_view_rules,$(top))) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(top),$(corner)))))
+
 hiu_top_VIEW_DIR := $(BUILD)/hiu_top/views
 hiu_top_VIEWS := $(hiu_top_VIEW_DIR)/hiu_top.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(hiu_top_VIEW_DIR)/hiu_top_$(corner).lib)
 
-$(BUILD)/hiu_top/views.sums: $(BUILD)/hiu_top/7_eco.odb $(hiu_lane_VIEWS) FORCE
-	$(call sums,$@,$(BUILD)/hiu_top/final/hiu_top.odb $(BUILD)/hiu_top/final/hiu_top.spef $(hiu_lane_VIEWS) \
-	    constraints/hiu_top.func.sdc flow/common/kit.tcl flow/hiu_top/views.tcl flow/hiu_top/abstract.tcl \
-	    scripts/boundary_arcs.tcl)
-
-define top_view_rule
-$(hiu_top_VIEW_DIR)/hiu_top_$(1).lib: export VIEW_CORNER = $(1)
-$(hiu_top_VIEW_DIR)/hiu_top_$(1).lib: $(BUILD)/hiu_top/views.sums
-	$$(call run_layout,flow/hiu_top/views.tcl,$(BUILD)/hiu_top/logs/views_$(1).log)
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(corner))))
-
-$(hiu_top_VIEW_DIR)/hiu_top.lef: $(hiu_top_VIEW_DIR)/hiu_top_SS.lib
-$(hiu_top_VIEW_DIR)/boundary_model_SS.tsv: $(hiu_top_VIEW_DIR)/hiu_top_SS.lib
-$(hiu_top_VIEW_DIR)/boundary_model_FF.tsv: $(hiu_top_VIEW_DIR)/hiu_top_FF.lib
-
-.PHONY: views-top
+.PHONY: views-top views-eco
 views-top: $(hiu_top_VIEWS)
-
-# Abstract check
-# The top's abstract must leave the keep-out free on M1 to M7 and carry its
-# supplies on M9, with every signal pin on its edge and layer.
-$(HANDOFF)/hiu_top/hiu_top.lef: $(hiu_top_VIEW_DIR)/hiu_top.lef scripts/check_abstract.py
-	@mkdir -p $(dir $@)
-	python3 scripts/check_abstract.py $<
-	cp $< $@
+views-eco: $(ECO_BUILD)/views/hiu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/views/hiu_top_$(corner).lib)
 
 # Must fail: an abstract with an obstruction on M3 in the keep-out and VSS
 # on M8
@@ -53,133 +74,190 @@ check-abstract-bad-input:
 	@grep '^FAIL' $(BUILD)/tests/check_abstract_bad.log
 	@echo "the check failed the bad abstract, as it must"
 
-# Copies of the routed results
-# $(call handoff_copy,LEVEL,SOURCE,NAME)
-define handoff_copy
-$(HANDOFF)/$(1)/$(3): $(2)
-	@mkdir -p $$(dir $$@)
-	cp $$< $$@
-endef
-
-$(BUILD)/hiu_lane/final/hiu_lane.v $(BUILD)/hiu_lane/final/hiu_lane.pwr.v $(BUILD)/hiu_lane/final/hiu_lane.spef: \
-    $(BUILD)/hiu_lane/7_eco.odb
-$(BUILD)/hiu_top/final/hiu_top.v $(BUILD)/hiu_top/final/hiu_top.pwr.v $(BUILD)/hiu_top/final/hiu_top.spef: \
-    $(BUILD)/hiu_top/7_eco.odb
-
-$(foreach level,hiu_lane hiu_top,$(foreach kind,gds v pwr.v spef, \
-    $(eval $(call handoff_copy,$(level),$(BUILD)/$(level)/final/$(level).$(kind),$(level).$(kind)))))
-$(eval $(call handoff_copy,hiu_lane,$(hiu_lane_VIEW_DIR)/hiu_lane.lef,hiu_lane.lef))
-$(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,hiu_lane,$(hiu_lane_VIEW_DIR)/hiu_lane_$(corner).lib,hiu_lane_$(corner).lib)) \
-    $(eval $(call handoff_copy,hiu_top,$(hiu_top_VIEW_DIR)/hiu_top_$(corner).lib,hiu_top_$(corner).lib)))
-
 # Resolved constraints
 # The project's SDC of each mode, read on the routed level and written back
 # by the timer with the port budgets' reference pins fixed. The copy must
 # source nothing, and must give the same slacks when it is read back.
-# $(call handoff_sdc_rule,LEVEL,MODE)
+# $(call handoff_sdc_rule,LEVEL,LEVEL_BUILD,MODE)
 define handoff_sdc_rule
-$(BUILD)/$(1)/handoff/sdc.$(2).sums: $(BUILD)/$(1)/7_eco.odb FORCE
-	$$(call sums,$$@,$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef constraints/$(1).$(2).sdc \
+$(2)/handoff/sdc.$(3).sums: $(2)/7_eco.odb FORCE
+	$$(call sums,$$@,$(2)/final/$(1).odb $(2)/final/$(1).spef constraints/$(1).$(3).sdc \
 	    flow/$(1)/corners.tcl scripts/handoff_sdc.tcl $$(if $$(filter hiu_top,$(1)),$$(hiu_lane_VIEWS)))
 
-$(BUILD)/$(1)/handoff/$(1).$(2).written.log: export HANDOFF_LEVEL = $(1)
-$(BUILD)/$(1)/handoff/$(1).$(2).written.log: export HANDOFF_SDC = constraints/$(1).$(2).sdc
-$(BUILD)/$(1)/handoff/$(1).$(2).written.log: export HANDOFF_SDC_OUT = $(BUILD)/$(1)/handoff/$(1).$(2).sdc
-$(BUILD)/$(1)/handoff/$(1).$(2).written.log: $(BUILD)/$(1)/handoff/sdc.$(2).sums
+$(2)/handoff/$(1).$(3).written.log: private export HANDOFF_LEVEL = $(1)
+$(2)/handoff/$(1).$(3).written.log: private export HANDOFF_BUILD = $(2)
+$(2)/handoff/$(1).$(3).written.log: private export HANDOFF_SDC = constraints/$(1).$(3).sdc
+$(2)/handoff/$(1).$(3).written.log: private export HANDOFF_SDC_OUT = $(2)/handoff/$(1).$(3).sdc
+$(2)/handoff/$(1).$(3).written.log: $(2)/handoff/sdc.$(3).sums
 	$$(call run_layout,scripts/handoff_sdc.tcl,$$@.new)
-	@if grep -n -E '^\s*source\b|/opt/signoff|mean_arrival|clock_arrival' $(BUILD)/$(1)/handoff/$(1).$(2).sdc; \
-	then echo "the resolved $(1) $(2) constraints still need the sign-off command's procedures" >&2; exit 1; fi
+	@if grep -n -E '^\s*source\b|/opt/signoff|mean_arrival|clock_arrival' $(2)/handoff/$(1).$(3).sdc; \
+	then echo "the resolved $(1) $(3) constraints still need the sign-off command's procedures" >&2; exit 1; fi
 	@mv $$@.new $$@
 
-$(HANDOFF)/$(1)/$(1).$(2).sdc: export HANDOFF_LEVEL = $(1)
-$(HANDOFF)/$(1)/$(1).$(2).sdc: export HANDOFF_SDC = $(BUILD)/$(1)/handoff/$(1).$(2).sdc
-$(HANDOFF)/$(1)/$(1).$(2).sdc: $(BUILD)/$(1)/handoff/$(1).$(2).written.log
-	$$(call run_layout,scripts/handoff_sdc.tcl,$(BUILD)/$(1)/handoff/$(1).$(2).read_back.log)
-	@grep -E '^(SLACK|ENDPOINTS)' $$< > $(BUILD)/$(1)/handoff/$(1).$(2).expected
-	@grep -E '^(SLACK|ENDPOINTS)' $(BUILD)/$(1)/handoff/$(1).$(2).read_back.log > $(BUILD)/$(1)/handoff/$(1).$(2).found
-	@test -s $(BUILD)/$(1)/handoff/$(1).$(2).expected || { echo "no slack summary in $$<" >&2; exit 1; }
-	@cmp -s $(BUILD)/$(1)/handoff/$(1).$(2).expected $(BUILD)/$(1)/handoff/$(1).$(2).found || \
-	    { echo "the resolved $(1) $(2) constraints time differently:" >&2; diff $(BUILD)/$(1)/handoff/$(1).$(2).expected $(BUILD)/$(1)/handoff/$(1).$(2).found >&2; exit 1; }
-	@cat $(BUILD)/$(1)/handoff/$(1).$(2).found
-	@rm -f $(BUILD)/$(1)/handoff/$(1).$(2).expected $(BUILD)/$(1)/handoff/$(1).$(2).found
-	cp $(BUILD)/$(1)/handoff/$(1).$(2).sdc $$@
+$(2)/handoff/$(1).$(3).sdc: $(2)/handoff/$(1).$(3).written.log
+
+$(2)/handoff/$(1).$(3).read_back.log: private export HANDOFF_LEVEL = $(1)
+$(2)/handoff/$(1).$(3).read_back.log: private export HANDOFF_BUILD = $(2)
+$(2)/handoff/$(1).$(3).read_back.log: private export HANDOFF_SDC = $(2)/handoff/$(1).$(3).sdc
+$(2)/handoff/$(1).$(3).read_back.log: $(2)/handoff/$(1).$(3).written.log
+	$$(call run_layout,scripts/handoff_sdc.tcl,$$@.new)
+	@grep -E '^(SLACK|ENDPOINTS)' $$< > $(2)/handoff/$(1).$(3).expected
+	@grep -E '^(SLACK|ENDPOINTS)' $$@.new > $(2)/handoff/$(1).$(3).found
+	@test -s $(2)/handoff/$(1).$(3).expected || { echo "no slack summary in $$<" >&2; exit 1; }
+	@cmp -s $(2)/handoff/$(1).$(3).expected $(2)/handoff/$(1).$(3).found || \
+	    { echo "the resolved $(1) $(3) constraints of $(2) time differently:" >&2; \
+	      diff $(2)/handoff/$(1).$(3).expected $(2)/handoff/$(1).$(3).found >&2; exit 1; }
+	@cat $(2)/handoff/$(1).$(3).found
+	@rm -f $(2)/handoff/$(1).$(3).expected $(2)/handoff/$(1).$(3).found
+	@mv $$@.new $$@
 endef
-$(foreach level,hiu_lane hiu_top,$(foreach mode,func shift,$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
+
+$(foreach mode,func shift, \
+    $(eval $(call handoff_sdc_rule,hiu_lane,$(BUILD)/hiu_lane,$(mode))) \
+    $(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_sdc_rule,hiu_top,$(top),$(mode)))))
 
 # Lane reports
 # The FMA stage balance of the routed lane and the register fanout after
 # placement, as make report-stage-balance-routed-lane and
 # report-fanout-lane give them.
-$(BUILD)/hiu_lane/handoff/stage_balance.sums: $(BUILD)/hiu_lane/7_eco.odb FORCE
+LANE_HANDOFF := $(BUILD)/hiu_lane/handoff
+
+$(LANE_HANDOFF)/stage_balance.sums: $(BUILD)/hiu_lane/7_eco.odb FORCE
 	$(call sums,$@,$(BUILD)/hiu_lane/final/hiu_lane.def $(BUILD)/hiu_lane/final/hiu_lane.spef $(hiu_lane_SDC) \
 	    flow/common/kit.tcl scripts/report_stage_balance.tcl)
 
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: export STAGE_SPEF = $(BUILD)/hiu_lane/final/hiu_lane.spef
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: export STAGE_CLOCK_TREE = 1
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: export STAGE_SDC = $(hiu_lane_SDC)
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: export STAGE_REPORT = $(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt
-$(HANDOFF)/hiu_lane/hiu_lane.stage_balance.rpt: $(BUILD)/hiu_lane/handoff/stage_balance.sums
-	$(call run_layout,scripts/report_stage_balance.tcl,$(BUILD)/hiu_lane/handoff/stage_balance.log)
-	@grep -E '^(PASS|FAIL|PASSED|FAILED)' $(BUILD)/hiu_lane/handoff/stage_balance.log
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_SPEF = $(BUILD)/hiu_lane/final/hiu_lane.spef
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_CLOCK_TREE = 1
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_SDC = $(hiu_lane_SDC)
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_REPORT = $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: $(LANE_HANDOFF)/stage_balance.sums
+	$(call run_layout,scripts/report_stage_balance.tcl,$(LANE_HANDOFF)/stage_balance.log)
+	@grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LANE_HANDOFF)/stage_balance.log
 
-$(BUILD)/hiu_lane/handoff/fanout.sums: $(BUILD)/hiu_lane/4_place.odb FORCE
+$(LANE_HANDOFF)/fanout.sums: $(BUILD)/hiu_lane/4_place.odb FORCE
 	$(call sums,$@,$(BUILD)/hiu_lane/4_place.def flow/common/kit.tcl scripts/report_fanout.tcl)
 
-$(HANDOFF)/hiu_lane/hiu_lane.fanout.rpt: export FANOUT_INPUT = $(BUILD)/hiu_lane/4_place.def
-$(HANDOFF)/hiu_lane/hiu_lane.fanout.rpt: export FANOUT_REPORT = $(HANDOFF)/hiu_lane/hiu_lane.fanout.rpt
-$(HANDOFF)/hiu_lane/hiu_lane.fanout.rpt: $(BUILD)/hiu_lane/handoff/fanout.sums
-	$(call run_layout,scripts/report_fanout.tcl,$(BUILD)/hiu_lane/handoff/fanout.log)
-	@grep -E '^(PASS|FAIL|PASSED|FAILED)' $(BUILD)/hiu_lane/handoff/fanout.log
+$(LANE_HANDOFF)/hiu_lane.fanout.rpt: private export FANOUT_INPUT = $(BUILD)/hiu_lane/4_place.def
+$(LANE_HANDOFF)/hiu_lane.fanout.rpt: private export FANOUT_REPORT = $(LANE_HANDOFF)/hiu_lane.fanout.rpt
+$(LANE_HANDOFF)/hiu_lane.fanout.rpt: $(LANE_HANDOFF)/fanout.sums
+	$(call run_layout,scripts/report_fanout.tcl,$(LANE_HANDOFF)/fanout.log)
+	@grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LANE_HANDOFF)/fanout.log
 
 # Timing models against flat timing
-# Flat timing of the top with every lane as its routed netlist, from the
-# same constraints as the models (no driving cells), at SS and FF. The lane's
-# model is judged at the lane pins of two lanes, the top's at its ports.
-BOUNDARY := $(BUILD)/verification/model_vs_flat
-
+# Flat timing of the release's top with every lane as its routed netlist,
+# from the same constraints as the models (no driving cells), at SS and FF.
+# The lane's model is judged at the lane pins of two lanes, the top's at its
+# ports.
+# $(call flat_boundary_rule,RELEASE,CORNER)
 define flat_boundary_rule
-$(BOUNDARY)/flat_$(1).sums: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb $(hiu_top_VIEW_DIR)/hiu_top_$(1).lib FORCE
+$(handoff_$(1)_flat)/flat_$(2).sums: $(BUILD)/hiu_lane/7_eco.odb $(handoff_$(1)_top)/7_eco.odb \
+    $(handoff_$(1)_top)/views/hiu_top_$(2).lib FORCE
 	$$(call sums,$$@,$(BUILD)/hiu_lane/final/hiu_lane.v $(BUILD)/hiu_lane/final/hiu_lane.spef \
-	    $(BUILD)/hiu_top/final/hiu_top.v $(BUILD)/hiu_top/final/hiu_top.spef $(hiu_top_VIEW_DIR)/hiu_top_$(1).sdc \
-	    scripts/flat_boundary.tcl scripts/boundary_arcs.tcl)
+	    $(handoff_$(1)_top)/final/hiu_top.v $(handoff_$(1)_top)/final/hiu_top.spef \
+	    $(handoff_$(1)_top)/views/hiu_top_$(2).sdc scripts/flat_boundary.tcl scripts/boundary_arcs.tcl)
 
-$(BOUNDARY)/flat_$(1).tsv: export BOUNDARY_CORNER = $(1)
-$(BOUNDARY)/flat_$(1).tsv: export BOUNDARY_SDC = $(hiu_top_VIEW_DIR)/hiu_top_$(1).sdc
-$(BOUNDARY)/flat_$(1).tsv: export BOUNDARY_OUT = $(BOUNDARY)/flat_$(1).tsv
-$(BOUNDARY)/flat_$(1).tsv: $(BOUNDARY)/flat_$(1).sums
-	$$(call run_layout,scripts/flat_boundary.tcl,$(BOUNDARY)/flat_$(1).log)
+$(handoff_$(1)_flat)/flat_$(2).tsv: private export BOUNDARY_CORNER = $(2)
+$(handoff_$(1)_flat)/flat_$(2).tsv: private export BOUNDARY_TOP_BUILD = $(handoff_$(1)_top)
+$(handoff_$(1)_flat)/flat_$(2).tsv: private export BOUNDARY_SDC = $(handoff_$(1)_top)/views/hiu_top_$(2).sdc
+$(handoff_$(1)_flat)/flat_$(2).tsv: private export BOUNDARY_OUT = $(handoff_$(1)_flat)/flat_$(2).tsv
+$(handoff_$(1)_flat)/flat_$(2).tsv: $(handoff_$(1)_flat)/flat_$(2).sums
+	$$(call run_layout,scripts/flat_boundary.tcl,$(handoff_$(1)_flat)/flat_$(2).log)
 endef
-$(foreach corner,SS FF,$(eval $(call flat_boundary_rule,$(corner))))
 
-$(HANDOFF)/model_vs_flat.csv: $(hiu_top_VIEW_DIR)/boundary_model_SS.tsv $(hiu_top_VIEW_DIR)/boundary_model_FF.tsv \
-    $(BOUNDARY)/flat_SS.tsv $(BOUNDARY)/flat_FF.tsv $(hiu_top_VIEW_DIR)/hiu_top_SS.lib $(hiu_top_VIEW_DIR)/hiu_top_FF.lib \
-    scripts/model_vs_flat.py
-	@mkdir -p $(dir $@)
-	python3 scripts/model_vs_flat.py --lane-model $(wordlist 1,2,$^) --flat $(wordlist 3,4,$^) \
-	    --top-model $(wordlist 5,6,$^) --sdc $(hiu_top_VIEW_DIR)/hiu_top_SS.sdc --out $@
+# $(call model_vs_flat_rule,RELEASE)
+define model_vs_flat_rule
+$(handoff_$(1)_folder)/model_vs_flat.csv: \
+    $(handoff_$(1)_top)/views/boundary_model_SS.tsv $(handoff_$(1)_top)/views/boundary_model_FF.tsv \
+    $(handoff_$(1)_flat)/flat_SS.tsv $(handoff_$(1)_flat)/flat_FF.tsv \
+    $(handoff_$(1)_top)/views/hiu_top_SS.lib $(handoff_$(1)_top)/views/hiu_top_FF.lib scripts/model_vs_flat.py
+	@mkdir -p $$(dir $$@)
+	python3 scripts/model_vs_flat.py --lane-model $$(wordlist 1,2,$$^) --flat $$(wordlist 3,4,$$^) \
+	    --top-model $$(wordlist 5,6,$$^) --sdc $(handoff_$(1)_top)/views/hiu_top_SS.sdc --out $$@
+endef
+
+# Copies into the hand-off folders
+$(BUILD)/hiu_lane/final/hiu_lane.v $(BUILD)/hiu_lane/final/hiu_lane.pwr.v $(BUILD)/hiu_lane/final/hiu_lane.spef: \
+    $(BUILD)/hiu_lane/7_eco.odb
+
+# $(call handoff_copy,FILE,SOURCE[,CHECK]): CHECK is a log that must be
+# made before the copy
+define handoff_copy
+$(1): $(2) $(3)
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+# The top's abstract must leave the keep-out free on M1 to M7 and carry its
+# supplies on M9, with every signal pin on its edge and layer.
+# $(call handoff_abstract,RELEASE)
+define handoff_abstract
+$(handoff_$(1)_folder)/hiu_top/hiu_top.lef: $(handoff_$(1)_top)/views/hiu_top.lef scripts/check_abstract.py
+	@mkdir -p $$(dir $$@)
+	python3 scripts/check_abstract.py $$<
+	cp $$< $$@
+endef
+
+# $(call handoff_files,RELEASE)
+define handoff_files
+$(foreach kind,gds v pwr.v spef, \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.$(kind),$(BUILD)/hiu_lane/final/hiu_lane.$(kind))) \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_top/hiu_top.$(kind),$(handoff_$(1)_top)/final/hiu_top.$(kind))))
+$(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.lef,$(hiu_lane_VIEW_DIR)/hiu_lane.lef))
+$(eval $(call handoff_abstract,$(1)))
+$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane_$(corner).lib,$(hiu_lane_VIEW_DIR)/hiu_lane_$(corner).lib)) \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_top/hiu_top_$(corner).lib,$(handoff_$(1)_top)/views/hiu_top_$(corner).lib)))
+$(foreach mode,func shift, \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.$(mode).sdc,$(LANE_HANDOFF)/hiu_lane.$(mode).sdc, \
+        $(LANE_HANDOFF)/hiu_lane.$(mode).read_back.log)) \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_top/hiu_top.$(mode).sdc,$(handoff_$(1)_top)/handoff/hiu_top.$(mode).sdc, \
+        $(handoff_$(1)_top)/handoff/hiu_top.$(mode).read_back.log)))
+$(foreach report,stage_balance fanout, \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.$(report).rpt,$(LANE_HANDOFF)/hiu_lane.$(report).rpt)))
+$(foreach corner,SS FF,$(eval $(call flat_boundary_rule,$(1),$(corner))))
+$(eval $(call model_vs_flat_rule,$(1)))
+endef
 
 # Manifest
 # The SPEF comes from the kit's single extraction rule set and stands for
-# every corner. Sums and logs stay in build/LEVEL/handoff/.
-HANDOFF_ROWS := \
-    $(foreach level,hiu_lane hiu_top, \
-        $(level)/$(level).gds:flow/$(level)/gds.py:- \
-        $(level)/$(level).lef:flow/$(level)/views.tcl:SS \
-        $(level)/$(level).v:flow/$(level)/eco.tcl:- \
-        $(level)/$(level).pwr.v:flow/$(level)/eco.tcl:- \
-        $(level)/$(level).spef:flow/$(level)/eco.tcl:SS,TT,FF \
-        $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib:flow/$(level)/views.tcl:$(corner)) \
-        $(foreach mode,func shift,$(level)/$(level).$(mode).sdc:scripts/handoff_sdc.tcl:$(mode))) \
-    hiu_lane/hiu_lane.stage_balance.rpt:scripts/report_stage_balance.tcl:SS,func \
-    hiu_lane/hiu_lane.fanout.rpt:scripts/report_fanout.tcl:- \
-    model_vs_flat.csv:scripts/model_vs_flat.py:SS,FF
+# every corner. Each row names the build folders that its file came from,
+# and sums and logs stay in them (LEVEL_BUILD/handoff/).
+# $(call handoff_rows,RELEASE)
+handoff_rows = \
+    hiu_lane/hiu_lane.gds:flow/hiu_lane/gds.py:-:$(BUILD)/hiu_lane \
+    hiu_lane/hiu_lane.lef:flow/hiu_lane/views.tcl:SS:$(BUILD)/hiu_lane \
+    hiu_lane/hiu_lane.v:flow/hiu_lane/eco.tcl:-:$(BUILD)/hiu_lane \
+    hiu_lane/hiu_lane.pwr.v:flow/hiu_lane/eco.tcl:-:$(BUILD)/hiu_lane \
+    hiu_lane/hiu_lane.spef:flow/hiu_lane/eco.tcl:SS,TT,FF:$(BUILD)/hiu_lane \
+    $(foreach corner,$(HANDOFF_CORNERS),hiu_lane/hiu_lane_$(corner).lib:flow/hiu_lane/views.tcl:$(corner):$(BUILD)/hiu_lane) \
+    $(foreach mode,func shift,hiu_lane/hiu_lane.$(mode).sdc:scripts/handoff_sdc.tcl:$(mode):$(BUILD)/hiu_lane) \
+    hiu_top/hiu_top.gds:flow/hiu_top/gds.py:-:$(handoff_$(1)_top) \
+    hiu_top/hiu_top.lef:flow/hiu_top/views.tcl:SS:$(handoff_$(1)_top) \
+    hiu_top/hiu_top.v:$(handoff_$(1)_top_eco):-:$(handoff_$(1)_top) \
+    hiu_top/hiu_top.pwr.v:$(handoff_$(1)_top_eco):-:$(handoff_$(1)_top) \
+    hiu_top/hiu_top.spef:$(handoff_$(1)_top_eco):SS,TT,FF:$(handoff_$(1)_top) \
+    $(foreach corner,$(HANDOFF_CORNERS),hiu_top/hiu_top_$(corner).lib:flow/hiu_top/views.tcl:$(corner):$(handoff_$(1)_top)) \
+    $(foreach mode,func shift,hiu_top/hiu_top.$(mode).sdc:scripts/handoff_sdc.tcl:$(mode):$(handoff_$(1)_top)) \
+    hiu_lane/hiu_lane.stage_balance.rpt:scripts/report_stage_balance.tcl:SS,func:$(BUILD)/hiu_lane \
+    hiu_lane/hiu_lane.fanout.rpt:scripts/report_fanout.tcl:-:$(BUILD)/hiu_lane \
+    model_vs_flat.csv:scripts/model_vs_flat.py:SS,FF:$(BUILD)/hiu_lane,$(handoff_$(1)_top)
 
-HANDOFF_FILES := $(foreach row,$(HANDOFF_ROWS),$(HANDOFF)/$(firstword $(subst :, ,$(row))))
+# $(call handoff_manifest,RELEASE)
+define handoff_manifest
+$(handoff_$(1)_folder)/MANIFEST.csv: \
+    $(foreach row,$(call handoff_rows,$(1)),$(handoff_$(1)_folder)/$(firstword $(subst :, ,$(row)))) \
+    scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --root $(handoff_$(1)_folder) --release $(1) --out $$@ \
+	    $(call handoff_rows,$(1))
 
-$(HANDOFF)/MANIFEST.csv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --root $(HANDOFF) --out $@ $(HANDOFF_ROWS)
+.PHONY: handoff-$(1)
+handoff-$(1): $(handoff_$(1)_folder)/MANIFEST.csv
+endef
+
+$(foreach release,$(HANDOFF_RELEASES), \
+    $(eval $(call handoff_files,$(release))) \
+    $(eval $(call handoff_manifest,$(release))))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/MANIFEST.csv
+handoff: handoff-1.1
