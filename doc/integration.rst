@@ -672,13 +672,38 @@ SRAM.
 Hand-off views
 --------------
 
-``make handoff`` collects both levels' views in ``build/handoff/LEVEL/``,
-where ``LEVEL`` is ``hiu_lane`` or ``hiu_top``, and lists every file in
-``build/handoff/MANIFEST.csv`` with its size, SHA-256, the commit it was
-built from (marked ``-dirty`` where the checkout had changes), the script that
-made it and its corner or mode. It starts from the routed levels, so from an
-empty ``build/`` it first runs ``make finish-lane finish-top``. On a finished
-build it takes about three minutes.
+Each release is handed off as one folder with the lane's views and the top's
+views in ``hiu_lane/`` and ``hiu_top/``. The file names are the same in every
+release. Both releases ship the same lane. Release 1.1's top is release 1.0's
+routed top with the ECO that makes ``CONTROL.enable`` reset to 0, and it is
+still the module ``hiu_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 24 44
+
+   * - Make target
+     - Release
+     - Folder
+     - Top built in
+   * - ``make handoff`` or ``make handoff-1.1``
+     - 1.1
+     - ``build/handoff/``
+     - ``build/hiu_top_control_reset/``, by the ECO stage on the 1.0 top
+   * - ``make handoff-1.0``
+     - 1.0
+     - ``build/handoff-1.0/``
+     - ``build/hiu_top/``
+
+``MANIFEST.csv`` in each folder lists every file with its size, SHA-256, the
+commit it was built from (marked ``-dirty`` where the checkout had changes),
+the script that made it, its corner or mode, the release and the build folders
+it came from. The release and build columns are new in release 1.1, and the
+manifest delivered with release 1.0 ends after the corner or mode. The targets
+start from the routed levels, so from an empty ``build/`` they first lay out
+the lane and the release's top, which for release 1.1 is the 1.0 top and then
+its ECO. On a finished build each took about two minutes in the run record
+*Hand-off views*.
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +745,12 @@ build it takes about three minutes.
 The views come from the ECO stage after routing (``flow/LEVEL/eco.tcl``),
 which extracts the routed level and repairs any setup, hold, slew,
 capacitance or fanout miss in place before it writes ``build/LEVEL/final/``.
+In release 1.1 the top's netlists and SPEF come from the release's own ECO
+stage (``eco/control_reset/eco.tcl``), which edits the final 1.0 database, and
+its abstract, Liberty and constraints are written from that database by the
+same scripts as in 1.0. Against release 1.0 only the top's netlists, SPEF,
+GDS and Liberty differ, as the run record *Hand-off views* (section *Release
+1.1*) shows file by file.
 Each timing model is written with only its own corner loaded and from the
 functional constraints without ``set_driving_cell``, because the driver would
 be counted into every arc. Its delays carry no derate, so the chip's own

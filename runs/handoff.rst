@@ -434,3 +434,145 @@ The release run (*Release 1.0*) ran ``make handoff`` from a clean checkout of
 e2617a7 after ``make signoff``. It took under two minutes and gave the same
 23 files, each with the SHA-256 above but for the top's GDS, whose GDS dates
 differ.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 top with the ECO that makes ``CONTROL.enable`` reset
+to 0, beside the same lane. ``make handoff-1.0 THREADS=6`` and then ``make
+handoff THREADS=6`` were run on commit dce2b4a, in a build that held the
+lane, the 1.0 top and the ECO top (``make finish-eco``). Every stage checksum
+matched its inputs, so no synthesis or layout stage ran again. The ECO top's
+final database had the SHA-256 prefix ``66e34c6e210f73aa``.
+
+Because commit 2282959 changed the scripts that write the top's views, the
+resolved SDC and the flat runs, ``make handoff-1.0`` wrote all of them again
+for the 1.0 top, together with both levels' constraints and the lane reports,
+in 2 min 21 s (5 min 6 s of processor time). ``make handoff`` then wrote the
+ECO top's views, constraints and flat runs and took the lane's from the same
+build, in 1 min 52 s (4 min 36 s). Called again with nothing to do, both
+targets with ``views-top``, ``views-eco`` and ``check-abstract-bad-input``
+took 43 s.
+
+Checks
+~~~~~~
+
+The ECO top's abstract passed the same check as the 1.0 top's::
+
+  PASS build/hiu_top_control_reset/views/hiu_top.lef: keep-out free on M1 to M7, VDD and VSS on M9, 492 signal pins on their edges
+
+Its resolved SDC gave the same slacks when read back, and these are the same
+figures as for the 1.0 top in `Abstract and constraints`_, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO top, mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Endpoints
+   * - func
+     - 155.79
+     - 27.72
+     - 321.56
+     - 9.20
+     - 23,562
+   * - shift
+     - 440.80
+     - 27.72
+     - 647.78
+     - 9.20
+     - 23,562
+
+The read-back is now a make target of its own in each level's build folder,
+so we saw it fail once on a changed copy. With the ECO top's func copy set to
+a core_clk setup uncertainty of 20 ps, the read-back gave 165.79 ps and
+331.56 ps of setup slack and make stopped ("the resolved hiu_top func
+constraints of build/hiu_top_control_reset time differently"). With the copy
+restored it read back as in the table. The manifest script stopped on a row
+whose build folder does not exist ("no build folder ... for
+hiu_top/hiu_top.v") and on a row without one.
+
+The comparison of the models with flat timing of the ECO top compared 272
+lane arcs and 152 top arcs, as for 1.0, and its ``model_vs_flat.csv`` is the
+same file as 1.0's byte for byte. The tables in `Timing models against flat
+timing`_ therefore hold for release 1.1 as they stand: every lane arc within
+1.6 ps of flat timing and every top arc within 0.7 ps, at the CSV's 0.1 ps
+resolution.
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+Before the run, the ``build/handoff/`` that release 1.0 wrote at e2617a7 was
+copied aside. Every one of its 23 files is the same byte for byte (``cmp``)
+as the file of that name in ``build/handoff-1.0/``. The lane's and the top's
+GDS, netlists and SPEF are copies of the same final files. The Liberty, LEF,
+SDC, lane reports and ``model_vs_flat.csv`` were written again and came out
+the same. The 1.0 manifest's rows have the same file, size, SHA-256, script
+and corner as before. Its commit column names dce2b4a in place of e2617a7,
+and it has the two new columns (release ``1.0``, and ``build/hiu_lane`` or
+``build/hiu_top``).
+
+The 1.1 set was then compared with the 1.0 set file by file. The netlists,
+SPEF and GDS were read with short scripts of our own, and the Liberty table by
+table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files in ``build/handoff/``
+     - Against ``build/handoff-1.0/``
+   * - all 12 in ``hiu_lane/``
+     - the same
+   * - ``hiu_top.lef``, ``hiu_top.func.sdc``, ``hiu_top.shift.sdc``,
+       ``model_vs_flat.csv``
+     - the same
+   * - ``hiu_top.v``, ``hiu_top.pwr.v``
+     - 4 cells added (``eco_control_reset_1`` to ``_4``, three AO32x1 and an
+       INVx1), the 3 gates of the ECO's ``[frozen]`` table removed
+       (``_37506_``, ``_48917_``, ``_48918_``), 5 fillers removed and 1
+       added, and the D pins of ``u_ring_node.control_q`` and
+       ``u_core_config.config_q[32]`` on the new cones. Nothing else
+       differs, and the netlist with supply pins differs in the same
+       instances.
+   * - ``hiu_top.spef``
+     - the 3 removed nets gone and the 4 new ones added. 15 nets whose wires
+       changed in the final DEF (the 12 that the ECO routed again, the two
+       that gained a pin on a new cell, and ``net89899``, whose wires the
+       router changed) change by up to 0.58 fF. 379 more nets with the same wires
+       change through their coupling to those, 17 of them by over 0.1 fF
+       and at most by 1.43 fF (``net90589``, of 12.58 fF). The 15 clock nets
+       among them change by 0.026 fF at most.
+   * - ``hiu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``ring_clk``'s minimum period 0.33, 0.18 and 0.06 ps shorter (700.34
+       ps at SS), and the area 0.015 um² larger. In 210, 168 and 117 other
+       table rows some entry moves by 0.01 ps at most, the last digit
+       written. No arc is added or removed.
+   * - ``hiu_top.gds``
+     - in the top cell, the cell instances above, 17 vias more (V1 to V3,
+       V5) and 23 shapes more on M2 to M6. The 177 cells and the number of
+       every other instance, the lanes and SRAMs among them, are the same.
+   * - ``MANIFEST.csv``
+     - the SHA-256 and size of the files above, release ``1.1``, the ECO top's
+       build folder, and ``eco/control_reset/eco.tcl`` as the script of the
+       top's netlists and SPEF
+
+We also timed both tops at SS in a session of our own with the views'
+constraints. The worst setup path into ``u_ring_node.control_q`` went from
+786.03 to 783.65 ps of slack, and that into ``u_core_config.config_q[32]``
+from 810.25 to 804.10 ps. We did not trace which path sets ``ring_clk``'s
+minimum period in the model.
+
+Not checked
+~~~~~~~~~~~
+
+- Release 1.1's sign-off (``signoff/hiu_top_control_reset.toml``) was not
+  run in this build, nor were the ECO's project checks (``scan-shift-eco``,
+  ``four-state-eco``, ``flat-timing-eco``, ``equiv-eco``). The hand-off
+  here rests on the ECO stage's own timing, with no miss at SS or FF.
+- The GDS was compared by counts of instances, vias and shapes, not by an
+  XOR of the layouts. The 1.1 GDS was not run through DRC or LVS here.
+- The open items of the 1.0 hand-off above apply to 1.1 unchanged.

@@ -104,10 +104,12 @@ run) each take longer on their own.
 of both levels with `--record` beside the project's checks. `make release`
 runs `make signoff`, then both levels' whole sign-off again at the release
 bars, each in its own folder (`build/signoff/NAME.release`), and `make
-handoff`.
-`make handoff` collects both levels' GDS, abstracts, netlists, per-corner
-Liberty, SPEF, self-contained SDC and the lane's stage-balance and fanout
-reports in `build/handoff/`, with a manifest
+handoff-1.0`, since these runs sign off the 1.0 top.
+`make handoff` collects release 1.1's GDS, abstracts, netlists, per-corner
+Liberty, SPEF and self-contained SDC of the lane and of the ECO top, with the
+lane's stage-balance and fanout reports, in `build/handoff/`, with a manifest
+that names the release. `make handoff-1.0` writes release 1.0's set, with the
+1.0 top, in `build/handoff-1.0/`
 ([doc/integration.rst](doc/integration.rst), [runs/handoff.rst](runs/handoff.rst)).
 Other targets: `make vectors` (the model's test vectors), `make synth-lane`,
 `place-lane`, `route-lane`, `eco-lane`, `finish-lane`, `views-lane`, `place-top`,
@@ -139,6 +141,7 @@ The hand-off views are the GDS, LEF abstract, netlist and netlist with supply
 pins, Liberty at SS, TT and FF, SPEF and self-contained SDC of each level,
 with the lane's stage-balance and fanout reports, all under `build/handoff/`
 and listed with commit, script and corner in `build/handoff/MANIFEST.csv`.
+The same set now comes from `make handoff-1.0`, in `build/handoff-1.0/`.
 [doc/integration.rst](doc/integration.rst) is written for the chip team. The
 open items above stay listed in `signoff/pending`.
 
