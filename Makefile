@@ -132,11 +132,11 @@ image-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
-# Hand-off views of both levels
-include flow/handoff.mk
-
 # Release 1.1: the ECO on the 1.0 top
 include eco/control_reset/rules.mk
+
+# Hand-off views of both levels, one folder a release
+include flow/handoff.mk
 
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
@@ -405,10 +405,12 @@ signoff-runs: finish-lane finish-top finish-eco
 # bars, where an open item of the sign-off command fails, each in a folder of
 # its own, and the hand-off views. A release run compares its figures with
 # the record that make signoff has just written, and cannot write one itself.
+# The hand-off views of release 1.1 go to build/handoff/, and those of 1.0,
+# which stay buildable, to build/handoff-1.0/.
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0
 
 release-runs: finish-lane finish-top finish-eco
 	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_lane.release
