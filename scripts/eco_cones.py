@@ -506,7 +506,8 @@ def write_edit(path, created, nets_created, rewired, removed, old):
         handle.write("set eco_db [ord::get_db]\n")
         handle.write("set eco_cells {}\n")
         handle.write("set eco_removed {}\n")
-        handle.write("set eco_nets {}\n\n")
+        handle.write("set eco_nets {}\n")
+        handle.write("set eco_rewired {}\n\n")
         handle.write("# New nets\n")
         for net in nets_created:
             handle.write(f"odb::dbNet_create $eco_block {tcl_name(net)}\n")
@@ -521,6 +522,7 @@ def write_edit(path, created, nets_created, rewired, removed, old):
         handle.write("\n# Register inputs moved to the new cones\n")
         for instance, pin, old_net, source in rewired:
             handle.write(f"eco_reconnect {tcl_name(instance)} {pin} {tcl_name(old_net)} {tcl_name(source)}\n")
+            handle.write(f"lappend eco_rewired [list {tcl_name(instance)} {pin} {tcl_name(old_net)} {tcl_name(source)}]\n")
             handle.write(f"lappend eco_nets {tcl_name(old_net)}\n")
         handle.write("\n# Cells of the old cones that drive nothing now\n")
         for name in removed:

@@ -78,6 +78,29 @@ proc eco_remove {inst_name master} {
     }
 }
 
+# Paths into the changed registers before the edit, on the 1.0 parasitics
+proc report_changed_paths {nets file} {
+    file delete $file
+    foreach corner {SS FF} {
+        foreach delay {max min} {
+            report_checks -corner $corner -path_delay $delay -through [get_nets $nets] \
+                -group_path_count 4 -digits 1 >> $file
+        }
+    }
+}
+set eco_rewired {}
+foreach line [split [exec grep {^lappend eco_rewired} $edit] \n] { eval $line }
+set old_d_nets {}
+set new_d_nets {}
+foreach rewired $eco_rewired {
+    lappend old_d_nets [lindex $rewired 2]
+    lappend new_d_nets [lindex $rewired 3]
+}
+foreach corner {SS FF} {
+    read_spef -corner $corner build/hiu_top/final/hiu_top.spef
+}
+report_changed_paths $old_d_nets $build/reports/eco.paths_before.rpt
+
 source $edit
 
 # Free sites for the new cells
@@ -249,6 +272,7 @@ foreach corner {SS FF} {
 }
 report_stage $build eco
 report_corners eco
+report_changed_paths $new_d_nets $build/reports/eco.paths_after.rpt
 report_clock_tree $build/reports/eco.clock_tree.rpt $lane_views
 if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     error "the ECO leaves misses: $misses"
