@@ -357,7 +357,7 @@ address).
    * - 0x01
      - ``CONTROL``
      - read, write
-     - ``0x00000001``
+     - ``0x00000000``
      - Bit 0 ``enable``: new requests are taken. Other bits read 0.
    * - 0x02
      - ``TOLERANCE``
@@ -380,6 +380,13 @@ address).
      - LANES
      - Number of lane tiles.
 
+This page describes release 1.1. Release 1.0 reset ``CONTROL`` to ``0x00000001``, so
+its block took requests from the end of its resets with the reset ``TOLERANCE``. In
+release 1.1 the block takes no request until software has written ``CONTROL`` = 1:
+after the resets, software writes ``TOLERANCE`` and then ``CONTROL`` = 1, and the first
+request is served at the written tolerance. After a ring reset, software reads
+``CONTROL`` back (see `Resets and the configuration`_).
+
 ``enable`` gates only new requests. Rays that were accepted always finish and leave as
 hit records, whatever ``enable`` does meanwhile. A change of ``TOLERANCE`` applies to
 iterations that start after it reaches the lanes, so a ray in flight may see the old
@@ -400,12 +407,60 @@ request and acknowledge. The ring node offers it after every write and whenever 
 core asks for it. A written value is in use in the core within 20 ``ring_clk`` cycles
 of the write's response leaving the node.
 
+Crossing times
+~~~~~~~~~~~~~~
+
+The times below are exact counts of edges, so that a testbench can check them. An edge
+is a rising edge of ``ring_clk`` (ring edge) or ``core_clk`` (core edge). A signal that
+one domain changes at an edge is seen by the other domain's logic at the second edge of
+the other clock after it, through a two-flop synchronizer. The count of the other
+clock's edges after a given edge is exact, and the clock phase decides only where they
+fall in time, which is where a time below is given as a range. The counts hold for
+``core_clk`` at 952 ps and ``ring_clk`` at 5 ns, where three core cycles fit in one ring
+cycle, so every answer of the core to a ring edge is back before the next ring edge.
+In silicon a synchronizer whose input changes within its setup and hold window can see
+the change one edge later, and a case on the boundary of two outcomes can then give
+either.
+
+Let H be the ring edge at which ``ring_out_valid`` rises with a write's response
+header; its data beat leaves at H + 1, and the register holds the new value from H + 1.
+
+* **Offer.** After a write to ``CONTROL`` or ``TOLERANCE`` the node raises an offer,
+  carrying both registers' values, at the first ring edge E from H + 2 on that is at
+  least 7 ring edges after its previous offer (one handshake takes 7 ring edges). An
+  offer carries every write whose register changed before E. So a write with no offer
+  in the 7 edges before has E = H + 2. ``CONTROL`` written right behind ``TOLERANCE``,
+  its response header leaving 2 edges after ``TOLERANCE``'s, has E = H + 7, because
+  ``TOLERANCE``'s offer was raised at H. E is never later than H + 8 while the core
+  is out of reset. While a reload after a ring reset is pending, the node holds its
+  offers until the reload, unless the core asks (see `Resets and the configuration`_);
+  with the core running the reload comes early enough to keep E within H + 8, and with
+  the core in reset the offer waits for the core's ask.
+* **In use.** The core takes an offer at the third core edge after E, which is 1.904
+  to 2.856 ns after E, and uses the value from then on. With the intake idle and a slot
+  free, ``req_ready`` follows the new ``enable`` at the fourth core edge after E, 2.856
+  to 3.808 ns after E. A written value is thus in use no later than 8 ring cycles and
+  2.856 ns after H.
+* **Ask.** After its reset the core asks for the configuration at the core edge after
+  its release (C\ :sub:`R` + 1, see `Resets`_). The node raises the offer 3 ring edges
+  after the first ring edge that follows the ask (or 7 after its previous offer, if that
+  is later), and the core takes it at the third core edge after that offer. ``req_ready``
+  (with ``enable`` 1 in the offer) rises at the fourth core edge after it, which is 20 to
+  26 core edges after C\ :sub:`R`, by the phase. The node offers once more, with the
+  same values, 7 ring edges later, because it still sees the ask. If the node's offer
+  request is still up when the core leaves reset (a core reset that came within a
+  handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does not ask.
+
 Resets
 ------
 
 Each domain has its own reset, and a reset of one leaves the other running. Both
 resets are asserted and released through two-stage synchronizers, so they act two to
-three cycles of their own clock after the pin changes.
+three cycles of their own clock after the pin changes. In edges: a domain's registers
+are cleared at the third edge of its clock after its reset pin falls (the edge after
+the second one that samples the pin low). The second edge that samples the pin high
+again is called R at the ring node and C\ :sub:`R` at the core; it starts the
+domain's first cycle out of reset. The crossing times are in `Crossing times`_.
 
 .. list-table::
    :header-rows: 1
@@ -420,19 +475,110 @@ three cycles of their own clock after the pin changes.
        and its registers keep their values.
    * - ``core_rst_n`` released
      - The core asks the ring node for its configuration and keeps ``req_ready`` at 0
-       until the configuration has arrived. The lanes leave reset one after another, eight
-       cycles apart within each bank. ``hit_ready`` is ignored while ``hit_valid`` is 0.
+       until the configuration has arrived, and after it as long as the configuration's
+       ``enable`` is 0. With ``enable`` 1, ``req_ready`` rises 20 to 26 core edges after
+       C\ :sub:`R`, by the clock phase (see `Crossing times`_).
+       The lanes leave reset one after another, eight cycles apart within each bank.
+       ``hit_ready`` is ignored while ``hit_valid`` is 0.
    * - ``ring_rst_n`` low
      - The ring node drops any packet inside it, and ``ring_out_valid`` is 0. The core
        keeps its configuration and its traffic.
    * - ``ring_rst_n`` released
      - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
-       that the two domains agree again, within 20 ``ring_clk`` cycles. ``ITERATIONS``
-       and ``RETIRED`` read 0 until the core's next sample arrives. A packet whose header is presented in the
-       first ``ring_clk`` cycle in which the node sees its reset released, or later, is
-       served.
+       that the two domains agree again, within 20 ``ring_clk`` cycles: at ring edge
+       R + 7 after a ring reset alone (see `Resets and the configuration`_). Until then
+       they hold their reset values, unless written since the release, and the node makes
+       no offer to the core unless the core asks. ``ITERATIONS`` and ``RETIRED`` read 0
+       until the core's next sample arrives. A packet whose header is presented in the
+       first ``ring_clk`` cycle in which the node sees its reset released (the cycle
+       from R to R + 1), or later, is served.
 
 No port takes a transfer while the logic behind it is in reset.
+
+Resets and the configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is release 1.1's behaviour, with the notation of `Crossing times`_: H a write's
+response header edge, E its offer edge, R the node's and C\ :sub:`R` the core's first
+cycle out of reset. Cycle k after R is the ring cycle from R + k to R + k + 1; a packet
+whose header is presented at ``ring_in`` in cycle k leaves ``ring_out`` in cycle k + 2.
+Software's sequence after the resets is: write ``TOLERANCE``, then ``CONTROL`` = 1. After
+any ring reset it reads ``CONTROL`` (and ``TOLERANCE``) back, and writes again what
+differs from what it wants.
+
+Where an outcome depends on the phase of the two clocks, the table says so. Unchanged
+from release 1.0 are
+``TOLERANCE``'s reset value, the reload of ``CONTROL`` and ``TOLERANCE`` from the core's
+snapshot after a ring reset, the core's ask after a core reset, and the rule that a
+written value is in use in the core within 20 ring cycles of its response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Outcome at the pins
+   * - Both resets, released in either order or together
+     - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000``, and ``req_ready`` stays 0,
+       with requests offered, until a write of ``CONTROL`` = 1 has reached the core. It
+       then rises at the fourth core edge after that write's offer E (`Crossing times`_),
+       so within 8 ring cycles and 3.808 ns of the write's response header. A write made
+       while the core is still in reset reaches the core at its ask. Writes made 24 ring
+       cycles or more after the later of the two releases follow the offer rule alone:
+       ``TOLERANCE`` then ``CONTROL`` with headers at H\ :sub:`T` and H\ :sub:`C` give
+       E\ :sub:`T` = H\ :sub:`T` + 2 and E\ :sub:`C` = max(H\ :sub:`C` + 2,
+       H\ :sub:`T` + 9).
+   * - A ``TOLERANCE`` write alone after both resets
+     - Never enables the block: the core takes ``enable`` 0 with the new tolerance, and
+       ``CONTROL`` still reads 0, also when the core was released two to three ring
+       cycles before the ring.
+   * - A ring reset alone
+     - The core keeps running with its configuration and its traffic. The node makes no
+       offer to the core until the reload, so ``req_ready`` has no gap that the intake
+       would not make anyway. A read whose header is presented in cycle 5 after R or
+       later returns the core's value of ``CONTROL`` and ``TOLERANCE``. When the node saw
+       its reset at 4 or more ring edges and the core has been out of reset for 30 core
+       cycles or more, the reload is at ring edge R + 7 exactly, and reads presented in
+       cycles 0 to 4 return the reset values (``CONTROL`` 0, ``TOLERANCE``
+       ``0x38800000``). A register written after the release keeps the written value,
+       and the reload sets only the other.
+   * - A core reset alone
+     - The ring's registers keep their values and can be read during the reset. After
+       the release the core asks, the node offers its ``CONTROL`` and ``TOLERANCE``, and
+       with ``CONTROL`` = 1 the block takes requests again without a write: ``req_ready``
+       rises at the fourth core edge after the ask's offer, 20 to 26 core edges after
+       C\ :sub:`R`.
+   * - The two resets overlapping: ``core_rst_n`` asserted before ``ring_rst_n`` is
+       released
+     - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless written
+       since the ring's release), and the core takes the same at its ask: ``req_ready``
+       stays 0, and software writes both again. ``CONTROL`` = 1 written alone enables the
+       block at the reset tolerance.
+   * - ``core_rst_n`` asserted 20 ring cycles or more after ``ring_rst_n`` is released
+     - The ring's reloaded values are kept. The core takes them at its ask, and the block
+       resumes without a write, as after a core reset alone.
+   * - ``core_rst_n`` asserted in between
+     - Either outcome, and ``CONTROL`` and ``TOLERANCE`` then read exactly what the core
+       uses. For a ring reset seen at 4 or more ring edges with the core running for 30
+       core cycles or more, the outcome is set by the edge at which the core's registers
+       are cleared, the third core edge after ``core_rst_n`` falls: before ring edge
+       R + 5 it is the reset values, after R + 5 the ring's values. In time this is the
+       reset values when ``core_rst_n`` falls less than 27.1 ns (5.4 ring cycles) after
+       ``ring_rst_n`` rises, the ring's values when it falls more than 33.1 ns (6.6 ring
+       cycles) after, and either in between, by the phase of the two clocks.
+   * - A ring reset just after a write to ``CONTROL`` or ``TOLERANCE``
+     - Let F be the first ring edge at which ``ring_rst_n`` is sampled low. For F < H
+       the reset catches the packet inside the node, its response does not leave whole,
+       and the write is not done. For H <= F <= E - 2 the response leaves whole with the
+       new value, but the node's reset clears the pending offer, and the reload copies
+       the core's old value back: the write is lost. For F >= E - 1 the core takes the
+       offer and the write is kept. A write with no offer in the 7 edges before it
+       (E = H + 2) is lost only for F = H, when ``ring_rst_n`` falls in the cycle before
+       its response header leaves. ``CONTROL`` written right behind ``TOLERANCE``
+       (E = H + 7) is lost for F from H to H + 5, so up to 5 ring cycles after its
+       response header has left; in general the window ends at F = H + 6. Software reads
+       ``CONTROL`` back after a ring reset, from cycle 5 after R on (35 ns after
+       ``ring_rst_n`` rises).
 
 Where requests meet
 -------------------
@@ -460,3 +606,19 @@ Where requests meet
    * - A ring read of a counter while it counts
      - Returns the last sample, which is never ahead of the core (see
        `Configuration ring`_).
+   * - Requests offered after the resets, before ``CONTROL`` = 1 is written
+     - Not taken: ``req_ready`` stays 0 until the write has reached the core, and rises
+       at the fourth core edge after its offer (see `Resets and the configuration`_).
+       A ``TOLERANCE`` write alone does not enable the block.
+   * - Requests while the ring is reset
+     - Taken and served as before, at the core's configuration. ``req_ready`` has no gap
+       from the ring reset, and ``CONTROL`` and ``TOLERANCE`` read the core's values
+       from cycle 5 after the node's release on.
+   * - Requests across a core reset
+     - Rays in the block are dropped. After the release requests are taken again, with
+       no write, once the core has the ring's configuration, 20 to 26 core edges after
+       C\ :sub:`R`.
+   * - Requests across overlapping resets, or a ring reset just after a write
+     - As `Resets and the configuration`_ gives: the block may come back disabled, with
+       ``CONTROL`` reading 0, and then takes requests only after software writes
+       ``CONTROL`` = 1 (and ``TOLERANCE``) again.
