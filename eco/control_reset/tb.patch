@@ -12,28 +12,13 @@
    localparam logic [31:0] TOLERANCE_RESET = 32'h3880_0000;
  
    // Tolerances of the two largest groups of cases (1e-6 and 1e-4)
-@@ -58,6 +61,50 @@
+@@ -58,6 +61,33 @@
    // no longer met.
    localparam int SETTLE_RING_CYCLES = 50;
  
-+  // Release 1.1 crossing times, from doc/interface.rst (Configuration ring,
-+  // Resets). H is the ring edge at which a write's response header leaves
-+  // the node, R the first edge of the node's first cycle out of reset.
-+  // - The node raises the write's offer at edge H + 2, or 7 edges after the
-+  //   previous offer, whichever is later.
-+  // - The core takes an offer at the third core edge after the ring edge
-+  //   that raised it, and req_ready rises at the fourth.
-+  // - After the core's reset the core asks at the core edge after its
-+  //   release, and the node offers 3 ring edges after the first ring edge
-+  //   that follows the ask.
-+  // - After a ring reset alone, CONTROL and TOLERANCE are reloaded at edge
-+  //   R + 7, so a read whose header is presented from cycle R + 5 on
-+  //   returns the core's value, earlier ones the reset value.
-+  // - A core reset whose registers are cleared (third core edge after the
-+  //   pin falls) after ring edge R + 5 keeps the ring's reloaded values,
-+  //   one cleared before R + 5 gives both registers their reset values.
-+  // - A ring reset first sampled low at edge F loses a write with
-+  //   H <= F <= E - 2, E the write's offer edge.
++  // Crossing times in edges. H is the ring edge at which a write's response
++  // header leaves, E the edge of the offer that carries it, and R the first
++  // ring edge of the node's first cycle out of reset.
 +  localparam int OFFER_AFTER_RESPONSE = 2;
 +  localparam int OFFER_INTERVAL = 7;
 +  localparam int READY_AFTER_OFFER = 4;
@@ -42,14 +27,12 @@
 +  localparam int OVERLAP_RING_EDGE = 5;
 +  localparam int LOSS_LAST_BEFORE_OFFER = 2;
 +
-+  // Ring cycles after both resets before the first write, so that the
-+  // core's asks and the node's reload are over and the write's offer time
-+  // follows from the writes alone
++  // The first write waits until the core's asks and the node's reload are
++  // over, so that its offer edge follows from the writes alone.
 +  localparam int SETTLE_AFTER_RESET = 24;
 +
-+  // Longest stretch of req_ready at 0 with a request waiting that the
-+  // intake itself makes under the ring reset runs' traffic. A node that
-+  // offered its reset values to the core would stop the traffic for good.
++  // The intake's own gaps in the ring reset runs are 2 cycles. A node that
++  // offered its reset values would stop the traffic for good.
 +  localparam int READY_GAP_LIMIT = 16;
 +
 +  // Orders of the two releases at power-up
@@ -57,39 +40,35 @@
 +  localparam int ORDER_TOGETHER = 1;
 +  localparam int ORDER_CORE_FIRST = 2;
 +
-+  // Ring and core edge history, for the crossing times
++  // Edge history
 +  localparam int EDGE_HISTORY = 4096;
 +
    // TOLERANCE written while rays run: beat 0, beat 1, old and new tolerance,
    // then the records for 0 to 16 iterations at the old tolerance
    localparam int MAX_SWITCH_CASES = 64;
-@@ -134,6 +181,35 @@
+@@ -134,6 +164,31 @@
    int core_cycle;
    int ring_cycle;
  
-+  // Edge history: the core cycle count at each ring edge, the ring cycle
-+  // count at each core edge, and the time of each ring edge
++  // Edge counts of the other clock, and ring edge times
 +  int core_at_ring [0:EDGE_HISTORY-1];
 +  int ring_at_core [0:EDGE_HISTORY-1];
 +  realtime ring_edge_time [0:EDGE_HISTORY-1];
 +  realtime core_edge_time;
 +
-+  // First core cycle, since the watch was armed, at which req_ready was
-+  // sampled 1 (-1 while it has not been)
++  // First sample of req_ready at 1 since the watch was armed, or -1
 +  bit ready_watch;
 +  int ready_rise;
 +
-+  // Longest stretch of req_ready at 0 with a request waiting, while watched
++  // Longest req_ready gap with a request waiting
 +  bit gap_watch;
 +  int gap_now;
 +  int gap_longest;
 +
-+  // Edge of the node's last configuration offer, as the specification
-+  // gives it from the writes and asks
++  // Node's last configuration offer
 +  int last_offer_edge;
 +
-+  // Resets at a given edge, and a ring reset a given number of edges after
-+  // the bench sees CONTROL's response header
++  // Resets at chosen edges
 +  int core_fall_at;
 +  int ring_fall_at;
 +  int fall_after_control_response;
@@ -99,7 +78,7 @@
    function automatic logic [31:0] random32();
      random_state = random_state ^ (random_state << 13);
      random_state = random_state ^ (random_state >> 7);
-@@ -485,12 +561,25 @@
+@@ -485,12 +540,25 @@
  
    always @(posedge core_clk) begin
      core_cycle++;
@@ -111,7 +90,7 @@
      end
      if (!finished) begin
  
-+      // Release 1.1: when req_ready first rises, and its gaps under traffic
++      // req_ready rise and gaps
 +      if (ready_watch && ready_rise < 0 && req_ready === 1'b1) begin
 +        ready_rise = core_cycle;
 +      end
@@ -125,7 +104,7 @@
        // Sampled values of the cycle that ends here
        if (core_reset_acted()) begin
          if (req_ready !== 1'b0 || hit_valid !== 1'b0) begin
-@@ -541,6 +630,10 @@
+@@ -541,6 +609,10 @@
        end
  
        // Resets asked for by the test
@@ -136,7 +115,7 @@
        if (core_reset_request) begin
          core_reset_request = 1'b0;
          core_rst_n <= 1'b0;
-@@ -728,6 +821,8 @@
+@@ -728,6 +800,8 @@
  
    always @(posedge ring_clk) begin
      ring_cycle++;
@@ -145,7 +124,7 @@
      if (!finished) begin
  
        // Sink
-@@ -744,6 +839,10 @@
+@@ -744,6 +818,10 @@
              sink_has_header = 1'b1;
              sink_header = ring_out_data;
              sink_header_cycle = ring_cycle;
@@ -156,12 +135,11 @@
            end
          end else begin
            sink_has_header = 1'b0;
-@@ -762,9 +861,16 @@
+@@ -762,9 +840,15 @@
            result_of[expect_queue[index].number] = 32'd0;
          end
          expect_queue.delete();
 +
-+        // The node's offer handshake starts again after its reset
 +        last_offer_edge = -100;
        end
  
@@ -173,14 +151,13 @@
        if (ring_reset_request) begin
          ring_reset_request = 1'b0;
          ring_rst_n <= 1'b0;
-@@ -789,6 +895,25 @@
+@@ -789,6 +873,24 @@
          // The node sees the release two edges after the pin, so a header
          // driven at the second edge is in its first cycle out of reset.
          ring_hold_until = ring_cycle + 2;
 +      end else if (both_release_request) begin
 +
-+        // Both pins at this same instant: the core's as if driven at its
-+        // last edge
++        // Both pins at once, the core's as if driven at its last edge
 +        both_release_request = 1'b0;
 +        ring_rst_n <= 1'b1;
 +        ring_pin_low = 1'b0;
@@ -199,7 +176,7 @@
        end
  
        // Source
-@@ -920,7 +1045,82 @@
+@@ -920,7 +1022,80 @@
                    value, was_lost, write_response_cycle);
      if (was_lost) begin
        fail($sformatf("write of register %h lost", address));
@@ -208,9 +185,7 @@
 +    end
 +  endtask
 +
-+  // The ring edge at which the node raises the offer that carries a write
-+  // whose response header left at the given edge: two edges later, or
-+  // seven after the previous offer
++  // Offer edge of a write, from its response header edge
 +  function automatic int write_offer_edge(input int response_edge);
 +    int offer;
 +    offer = response_edge + OFFER_AFTER_RESPONSE;
@@ -221,9 +196,9 @@
 +    return offer;
 +  endfunction
 +
-+  // Packets sent back to back, waiting for all of them. For each: the
-+  // value returned, the edge that starts the cycle in which its header was
-+  // presented at ring_in, and the edge at which its response header left.
++  // Packets back to back. For each, the value returned, the edge that
++  // starts the cycle in which its header is at ring_in, and the edge at
++  // which its response header leaves.
 +  localparam int BURST_MAX = 8;
 +  logic [31:0] burst_header [BURST_MAX];
 +  logic [31:0] burst_data [BURST_MAX];
@@ -282,20 +257,16 @@
    endtask
  
    task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted);
-@@ -1004,18 +1204,135 @@
+@@ -1004,18 +1179,129 @@
    // synchronizers hold their reset from the third edge of their clock, the
    // ring's coming last. The simulator ignores the scope of $asserton, so both
    // domains go on together then.
 -  task automatic power_up();
 +  //
-+  // Release 1.1: the two resets are released in the run's order (ring
-+  // first, together, or the core two to three ring cycles first), with a
-+  // beat offered from the first cycle after the core's reset. CONTROL and
-+  // TOLERANCE must read their reset values, and req_ready must stay 0 until
-+  // the write of CONTROL = 1 has reached the core, and then rise at the
-+  // fourth core edge after that write's offer. When the core comes first
-+  // (review R1), a TOLERANCE write alone comes before, and must not enable
-+  // the block. With enable cleared the run writes nothing more.
++  // The resets are released ring first, together, or core first by two to
++  // three ring cycles, with a beat offered from the first cycle. With the
++  // core first, a TOLERANCE write alone comes before the enabling writes,
++  // because that order once let the core's snapshot enable the block.
 +  task automatic power_up(input int order, input int alone_cycles, input bit enable);
 +    int later_release;
      $assertoff;
@@ -348,8 +319,8 @@
 +      expect_register(ADDRESS_CONTROL, CONTROL_RESET);
 +      expect_register(ADDRESS_TOLERANCE, TOLERANCE_OTHER);
 +      if (ready_rise >= 0) begin
-+        fail($sformatf("req_ready rose at core cycle %0d after a TOLERANCE write alone, with CONTROL never written",
-+                       ready_rise));
++        fail($sformatf("req_ready rose at core cycle %0d, and CONTROL was never written since the resets (only TOLERANCE, at ring cycle %0d)",
++                       ready_rise, write_response_cycle - 1));
 +      end
 +    end
 +    if (enable) begin
@@ -357,7 +328,7 @@
 +    end
 +  endtask
 +
-+  // A lone second beat, which the block takes and drops once it is enabled
++  // Lone second beat
 +  task automatic queue_lone_beat();
 +    logic [255:0] second;
 +    second = case_beat(0, 1);
@@ -371,9 +342,8 @@
 +    ready_rise = -1;
 +  endtask
 +
-+  // req_ready, 0 since the watch was armed, must rise at the fourth core
-+  // edge after the given ring edge, at which the node raised the offer
-+  // that enables the core. The bench samples a value one edge later.
++  // req_ready rises at the fourth core edge after the enabling offer, and
++  // the bench samples it at the fifth.
 +  task automatic check_ready_rise(input int offer_edge, input string what);
 +    int wanted;
 +    while (ring_cycle < offer_edge + 1) begin
@@ -396,9 +366,7 @@
 +    ready_watch = 1'b0;
 +  endtask
 +
-+  // After a core reset: the core asks at the core edge after its release,
-+  // the node offers three ring edges after the first ring edge that
-+  // follows, and the ask still seen makes one more offer seven edges later
++  // The ask is still seen after its offer, so a second offer follows.
 +  function automatic int ask_offer_edge();
 +    int offer;
 +    offer = ring_at_core[(core_rise_cycle + 3) % EDGE_HISTORY] + 1 + ASK_OFFER;
@@ -414,9 +382,10 @@
 +      @(negedge core_clk);
 +    end
 +    check_ready_rise(ask_offer_edge(), what);
++    $display("%0s: req_ready rose %0d core edges after the core's release (C_R)", what, ready_rise - 1 - (core_rise_cycle + 2));
 +  endtask
 +
-+  // Software's enabling sequence: TOLERANCE, then CONTROL = 1
++  // Enabling sequence
 +  task automatic enable_block(input logic [31:0] tolerance, input string what);
 +    write_register(ADDRESS_TOLERANCE, tolerance, tolerance);
 +    write_register(ADDRESS_CONTROL, CONTROL_ON, CONTROL_ON);
@@ -424,12 +393,11 @@
    endtask
  
    // Writes the tolerance with the block idle and waits for the core to take it
-@@ -1095,10 +1412,12 @@
+@@ -1095,10 +1381,11 @@
      end
    endtask
  
-+  // Release 1.1: power-up has read the reset values and written TOLERANCE
-+  // and CONTROL, so the written values are read here
++  // Power-up has written TOLERANCE and CONTROL
    task automatic check_ring_registers();
      expect_register(ADDRESS_ID, ID_VALUE);
 -    expect_register(ADDRESS_CONTROL, CONTROL_RESET);
@@ -439,7 +407,7 @@
      expect_register(ADDRESS_ITERATIONS, 32'd0);
      expect_register(ADDRESS_RETIRED, 32'd0);
      read_lanes();
-@@ -1127,8 +1446,8 @@
+@@ -1127,8 +1414,8 @@
      pass_packet(OP_RESPONSE, 5, ADDRESS_CONTROL, 32'h5555_6666);
      pass_packet(OP_OTHER, 0, ADDRESS_CONTROL, 32'h7777_8888);
      pass_packet(OP_OTHER, 2, 8'h42, 32'h9999_AAAA);
@@ -450,14 +418,7 @@
    endtask
  
    // Writes of TOLERANCE and CONTROL, an odd or even number, ending at the given tolerance
-@@ -1312,19 +1631,22 @@
-     join_none
-     wait_core(40);
- 
--    // A request is offered in the first cycle after the reset
-+    // A request is offered in the first cycle after the reset. With no
-+    // write, the core asks for the ring's configuration, and req_ready
-+    // rises at the fourth core edge after the node's offer.
+@@ -1316,15 +1603,16 @@
      queue_requests(1, 0, 0);
      queue_requests(30, 3, 1);
      hit_ready_percent = 80;
@@ -476,7 +437,7 @@
      expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
      expect_register(ADDRESS_ID, ID_VALUE);
      queue_requests(60, 6, 2);
-@@ -1360,6 +1682,9 @@
+@@ -1360,6 +1648,9 @@
      wait_ring(1);
      records_before = records_total;
      beats_before = requests_sent;
@@ -486,16 +447,13 @@
      ring_reset_request = 1'b1;
      wait_ring(8);
  
-@@ -1372,13 +1697,55 @@
+@@ -1372,13 +1663,52 @@
        fail("core traffic stopped during the ring reset");
      end
  
 -    // A packet in the first ring cycle after the reset is served
-+    // Reads back to back through the reload window. In the odd run the first
-+    // is presented in the node's first cycle out of reset and must be served;
-+    // in the even run they start a cycle later. Reads presented in cycles 0
-+    // to 4 after the release return the reset values, from cycle 5 on the
-+    // core's values.
++    // Reads through the reload window, from the node's first cycle out of
++    // reset (odd) or the next (even)
 +    ring_gap_max = 0;
 +    burst_count = 0;
 +    if (odd) begin
@@ -537,7 +495,7 @@
 +        fail($sformatf("bench: read %0d of the reload window presented in cycle %0d after the release", index, cycle));
 +      end
 +      if (burst_value[index] !== wanted) begin
-+        fail($sformatf("register %h read with its header in cycle %0d after the ring reset's release returns %h, expected %h (%s)",
++        fail($sformatf("register %h read with its header in cycle %0d after the ring reset's release returns %h, expected %h (%0s)",
 +                       address, cycle, burst_value[index], wanted,
 +                       cycle < RELOAD_READ_CYCLE ? "reset value before the reload" : "the core's value after the reload"));
 +      end
@@ -545,7 +503,7 @@
  
      // The ring reloads the core's configuration within 20 ring cycles of the release
      while (ring_cycle < ring_rise_cycle + CONFIG_RING_CYCLES) begin
-@@ -1386,13 +1753,22 @@
+@@ -1386,13 +1716,21 @@
      end
      ring_read(ADDRESS_CONTROL, control);
      ring_read(ADDRESS_TOLERANCE, tolerance);
@@ -558,8 +516,7 @@
      pass_packet(OP_READ, 2, ADDRESS_CONTROL, 32'h600D_CAFE);
      expect_register(ADDRESS_ID, ID_VALUE);
  
-+    // The node never offered its reset values to the core: req_ready had no
-+    // gap longer than the intake's own
++    // No gap in req_ready
 +    gap_watch = 1'b0;
 +    $display("ring reset: longest req_ready gap with a request waiting %0d core cycles", gap_longest);
 +    if (gap_longest > READY_GAP_LIMIT) begin
@@ -570,7 +527,7 @@
      // Traffic goes on at the core's tolerance
      wait_core(800);
      expect_register(ADDRESS_TOLERANCE, TOLERANCE_OTHER);
-@@ -1449,7 +1825,8 @@
+@@ -1449,7 +1787,8 @@
      wait_core(200);
  
      // A core reset with enable at 0: the core must wait for the ring's
@@ -580,30 +537,27 @@
      core_reset_request = 1'b1;
      wait_core(12);
      core_release_request = 1'b1;
-@@ -1600,6 +1977,222 @@
+@@ -1600,6 +1939,210 @@
      check_counters_idle();
    endtask
  
 +  //--------------------------------------------------------------------------
-+  // Release 1.1: the resets against the configuration
++  // Resets against the configuration
 +  //--------------------------------------------------------------------------
 +
-+  // Ring cycles for which the overlap cases hold ring_rst_n low, and core
-+  // cycles for their 200 ns of core_rst_n
++  // Reset lengths (core: 200 ns)
 +  localparam int RING_PULSE = 8;
 +  localparam int CORE_PULSE = 210;
 +
-+  // Ways of asserting core_rst_n against the ring's release
++  // core_rst_n against the ring's release
 +  localparam int OVERLAP_BEFORE = 0;
 +  localparam int OVERLAP_AFTER = 1;
 +  localparam int OVERLAP_LAST_LOST = 2;
 +  localparam int OVERLAP_FIRST_KEPT = 3;
 +
-+  // TOLERANCE and CONTROL = 1 written back to back, with ring_rst_n driven
-+  // low offset edges after the edge at which the bench sees CONTROL's
-+  // response header (review R3). The pin is first sampled low at
-+  // F = H + 2 + offset. CONTROL's offer waits for TOLERANCE's handshake,
-+  // so the write is lost for H <= F <= E - 2 and kept from F = E - 1 on.
++  // The ring reset is driven offset edges after the bench sees CONTROL's
++  // response header, so the pin is first sampled low at H + 2 + offset.
++  // CONTROL's offer waits for TOLERANCE's handshake, which opens the window.
 +  task automatic write_then_ring_reset(input logic [31:0] tolerance, input int offset);
 +    int tolerance_offer;
 +    int control_offer;
@@ -651,7 +605,7 @@
 +    ring_read(ADDRESS_CONTROL, control);
 +    expect_register(ADDRESS_TOLERANCE, tolerance);
 +    if (control !== (lost_wanted ? CONTROL_RESET : CONTROL_ON)) begin
-+      fail($sformatf("CONTROL reads %h after a ring reset first sampled low %0d edges after CONTROL's response left (its offer at %0d edges): the write must be %s",
++      fail($sformatf("CONTROL reads %h after a ring reset first sampled low %0d edges after CONTROL's response left (its offer at %0d edges): the write must be %0s",
 +                     control, first_low - control_response, control_offer - control_response, lost_wanted ? "lost" : "kept"));
 +    end
 +    if (lost_wanted) begin
@@ -665,13 +619,9 @@
 +             first_low - control_response, control_offer - control_response, lost_wanted ? "lost" : "kept");
 +  endtask
 +
-+  // Traffic at CONTROL 1 and the given tolerance, ring_rst_n low for
-+  // RING_PULSE ring cycles, and core_rst_n low for 200 ns from the chosen
-+  // point (review R2). The core's registers are cleared at the third core
-+  // edge after the pin falls. After ring edge R + 5 the ring's reloaded
-+  // values are kept, and the core takes requests again without a write;
-+  // before it CONTROL and TOLERANCE read their reset values and the core
-+  // uses them. Either way both registers read what the core uses.
++  // The core's registers are cleared at the third core edge after
++  // core_rst_n falls. After ring edge R + 5 the ring's values are kept,
++  // before it both registers get their reset values.
 +  task automatic overlap_case(input int mode, input int after_cycles, input logic [31:0] tolerance, input bit requests);
 +    int edge5;
 +    int cores_before;
@@ -739,20 +689,20 @@
 +        @(negedge ring_clk);
 +      end
 +      if (ready_rise >= 0) begin
-+        fail($sformatf("%s: req_ready rose at core cycle %0d with no write; the core must use CONTROL's reset value",
++        fail($sformatf("%0s: req_ready rose at core cycle %0d with no write; the core must use CONTROL's reset value",
 +                       what, ready_rise));
 +      end
 +    end
 +    ring_read(ADDRESS_CONTROL, control);
 +    ring_read(ADDRESS_TOLERANCE, value);
 +    if (control !== (kept ? CONTROL_ON : CONTROL_RESET) || value !== (kept ? tolerance : TOLERANCE_RESET)) begin
-+      fail($sformatf("%s: CONTROL reads %h and TOLERANCE %h; the core's reset was cleared %0d core edges %s ring edge R + 5, so both must read %s (%h, %h)",
++      fail($sformatf("%0s: CONTROL reads %h and TOLERANCE %h; the core's reset was cleared %0d core edges %0s ring edge R + 5, so both must read %0s (%h, %h)",
 +                     what, control, value, cleared > core_at_ring[edge5 % EDGE_HISTORY] ? cleared - core_at_ring[edge5 % EDGE_HISTORY] : core_at_ring[edge5 % EDGE_HISTORY] - cleared + 1,
 +                     kept ? "after" : "before", kept ? "the ring's values" : "their reset values",
 +                     kept ? CONTROL_ON : CONTROL_RESET, kept ? tolerance : TOLERANCE_RESET));
 +    end
 +    if ((control === CONTROL_ON) != (ready_rise >= 0)) begin
-+      fail($sformatf("%s: CONTROL reads %h but req_ready %s", what, control, ready_rise >= 0 ? "rose" : "stayed 0"));
++      fail($sformatf("%0s: CONTROL reads %h but req_ready %0s", what, control, ready_rise >= 0 ? "rose" : "stayed 0"));
 +    end
 +    if (kept) begin
 +      $display("%s: the ring's values kept", what);
@@ -765,17 +715,13 @@
 +    iteration_limit = 4;
 +    hit_ready_percent = 100;
 +
-+    // Power-up with the core first, and a TOLERANCE write alone (R1)
-+    // Then a ring reset just after the enabling writes (R3): inside the window,
-+    // at its last edge, and one edge later, which keeps the write
++    // Ring reset after the enabling writes
 +    write_then_ring_reset(TOLERANCE_MAIN, 0);
 +    write_then_ring_reset(TOLERANCE_OTHER, 3);
 +    write_then_ring_reset(TOLERANCE_MAIN, 4);
 +    select_group(TOLERANCE_MAIN);
 +
-+    // The two resets overlapping (R2): 20 ring cycles after the ring's
-+    // release, the review's case of 8, the two core edges either side of
-+    // the boundary, and the core reset first
++    // Overlapping resets
 +    overlap_case(OVERLAP_AFTER, 20, TOLERANCE_MAIN, 1'b1);
 +    overlap_case(OVERLAP_AFTER, 8, TOLERANCE_MAIN, 1'b1);
 +    overlap_case(OVERLAP_FIRST_KEPT, 0, TOLERANCE_MAIN, 1'b1);
@@ -786,8 +732,7 @@
 +    enable_block(TOLERANCE_MAIN, "TOLERANCE and CONTROL written again after the reset values");
 +    overlap_case(OVERLAP_BEFORE, 0, TOLERANCE_MAIN, 1'b0);
 +
-+    // The core uses the reset tolerance, as TOLERANCE reads: CONTROL alone
-+    // enables it, and rays run at 2^-14
++    // CONTROL alone, rays at the reset tolerance
 +    while (ring_cycle < ring_at_core[core_rise_cycle % EDGE_HISTORY] + SETTLE_AFTER_RESET) begin
 +      @(negedge ring_clk);
 +    end
@@ -803,7 +748,7 @@
    initial begin
      $timeformat(-9, 3, " ns", 0);
      error_count = 0;
-@@ -1648,6 +2241,20 @@
+@@ -1648,6 +2191,20 @@
      last_hit_ready = 1'b0;
      last_hit_data = '0;
  
@@ -824,13 +769,12 @@
      sending_data = 1'b0;
      ring_gap_left = 0;
      ring_gap_max = 2;
-@@ -1702,7 +2309,14 @@
+@@ -1702,7 +2259,13 @@
      end
      iteration_limit = 16;
  
 -    power_up();
-+    // Release 1.1: the order of the two releases at power-up differs
-+    // between runs, and the core comes first in reset_overlap (review R1)
++    // Order of the releases
 +    case (test_name)
 +      "random", "core_reset_odd", "ring_reset_even", "tolerance_in_flight": power_order = ORDER_TOGETHER;
 +      "backpressure", "core_reset_even", "ring_reset_odd", "enable", "reset_overlap": power_order = ORDER_CORE_FIRST;
@@ -840,7 +784,7 @@
      read_lanes();
  
      case (test_name)
-@@ -1717,6 +2331,7 @@
+@@ -1717,6 +2280,7 @@
        "enable": test_enable();
        "workload": test_workload();
        "tolerance_in_flight": test_tolerance_in_flight();
