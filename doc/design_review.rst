@@ -206,55 +206,56 @@ bench (``eco/control_reset/tb.patch``) in ``signoff/hiu_top_control_reset.toml``
      - Severity
      - Fix
      - Covered by
-   * - R1. The core's copy of ``enable`` still resets to 1. Both resets low;
-       ``core_rst_n`` released, ``ring_rst_n`` 10 ns later; software writes
-       ``TOLERANCE`` only. The core's snapshot, loaded 24 core cycles after its
-       reset, reloads the node's ``control_q`` with enable 1; the ``TOLERANCE``
-       write then offers {1, T}, and ``req_ready`` rises with no ``CONTROL``
-       write.
+   * - R1. The core's own copy of ``enable`` still resets to 1. With both
+       resets low, ``core_rst_n`` is released and ``ring_rst_n`` 10 ns later, and
+       software writes only ``TOLERANCE``. The core loads its snapshot 24 core
+       cycles after its reset, with enable 1, and the node's reload copies it
+       into ``control_q``. The ``TOLERANCE`` write then offers {1, T}, and
+       ``req_ready`` rises although ``CONTROL`` was never written.
      - serious
      - ``CONFIG_RESET``'s enable bit in ``hiu_core_config`` resets to 0 as well
        (``eco/control_reset/rtl.patch``).
-     - ``reset_overlap``, whose power-up releases the core two to three ring
-       cycles before the ring and writes ``TOLERANCE`` alone, then waits 60 ring
-       cycles with a beat offered: ``req_ready`` must stay 0 and ``CONTROL`` read
-       0. ``backpressure``, ``core_reset_even``, ``ring_reset_odd`` and
-       ``enable`` power up the same way with a 20-cycle wait; every run checks
-       that ``req_ready`` rises exactly at the fourth core edge after
-       ``CONTROL``'s offer.
+     - ``reset_overlap``. Its power-up releases the core two to three ring
+       cycles before the ring, writes ``TOLERANCE`` alone and waits 60 ring
+       cycles with a beat offered, and ``req_ready`` must stay 0 and ``CONTROL``
+       read 0. ``backpressure``, ``core_reset_even``, ``ring_reset_odd`` and
+       ``enable`` power up the same way with a 20-cycle wait. Every run checks
+       that ``req_ready`` rises at the fourth core edge after ``CONTROL``'s
+       offer and not before.
    * - R2. A core reset inside the ring's reload window has no defined outcome.
-       Traffic with ``CONTROL`` 1 and ``TOLERANCE`` T1; ``ring_rst_n`` pulsed;
-       ``core_rst_n`` low for 200 ns from 8 ring cycles after the ring's release.
-       The core ends with either {0, reset tolerance} or {1, T1}.
+       Traffic runs with ``CONTROL`` 1 and ``TOLERANCE`` T1, ``ring_rst_n`` is
+       pulsed, and ``core_rst_n`` is held low for 200 ns from 8 ring cycles after
+       the ring's release. The core can end with {0, reset tolerance} or with
+       {1, T1}.
      - serious
-     - The specification states the case at the pins: ``core_rst_n`` asserted
+     - The specification states the case at the pins. ``core_rst_n`` asserted
        before the ring's release gives both registers their reset values, which
-       software must write again; asserted 20 or more ring cycles after, the
-       ring's values are kept; in between either, with both registers reading
-       what the core uses. It also gives the RTL's boundary: the core's
-       registers cleared after ring edge R + 5 keep the ring's values.
-     - ``reset_overlap``: ``core_rst_n`` asserted before the ring's release
-       (reset values, ``req_ready`` stays 0, and ``CONTROL`` = 1 alone enables
-       rays at the reset tolerance) and 20 ring cycles after it (kept, requests
-       taken from the ask's exact edge with no write); in between, the review's 8
-       cycles and the two core edges either side of R + 5, each checked against
-       the boundary and read back against ``req_ready``.
+       software must write again. Asserted 20 or more ring cycles after it, the
+       ring's values are kept. In between either can occur, and both registers
+       read what the core uses. The RTL's boundary is given as well (the core's
+       registers cleared after ring edge R + 5 keep the ring's values).
+     - ``reset_overlap``, with ``core_rst_n`` asserted before the ring's
+       release (reset values, ``req_ready`` stays 0, and ``CONTROL`` = 1 alone
+       enables rays at the reset tolerance) and 20 ring cycles after it (kept,
+       requests taken from the ask's edge with no write). In between it runs
+       the review's 8 cycles and the two core edges either side of R + 5, each
+       checked against the boundary and read back against ``req_ready``.
    * - R3. A ring reset just after the enabling write loses it. ``TOLERANCE``
-       and ``CONTROL`` = 1 written back to back; ``ring_rst_n`` falls two ring
-       cycles after ``CONTROL``'s response. ``CONTROL``'s offer waits for
-       ``TOLERANCE``'s handshake, about six ring cycles, the reset clears the
-       pending offer, and the reload copies the core's {0, T} back. ``CONTROL``
-       reads 0 although its response said 1.
+       and ``CONTROL`` = 1 are written back to back, and ``ring_rst_n`` falls two
+       ring cycles after ``CONTROL``'s response. That offer is still waiting
+       for ``TOLERANCE``'s handshake (about six ring cycles), the reset clears
+       it, and the reload copies the core's {0, T} back. ``CONTROL`` reads 0
+       although its response carried 1.
      - moderate
      - The specification states the window in which a ring reset loses a write
        (ring edges H to E − 2, up to 5 ring cycles after the response for
        ``CONTROL`` behind ``TOLERANCE``), and that software reads ``CONTROL``
        back after a ring reset.
-     - ``reset_overlap``: the two writes back to back with ``ring_rst_n``
-       first sampled low 2 and 5 edges after ``CONTROL``'s response (lost:
-       ``CONTROL`` reads 0, ``TOLERANCE`` the written value, ``req_ready``
-       stays 0) and 6 edges after it (kept, ``req_ready`` rises at the offer's
-       fourth core edge).
+     - ``reset_overlap``, with the two writes back to back and ``ring_rst_n``
+       first sampled low 2 and 5 edges after ``CONTROL``'s response (lost, so
+       ``CONTROL`` reads 0, ``TOLERANCE`` the written value, and ``req_ready``
+       stays 0) and 6 edges after it (kept, and ``req_ready`` rises at the
+       offer's fourth core edge).
    * - R4. Scan and four-state behaviour of the ECO netlist: the changed
        registers' fan-in cones are copied into the 1.0 top's database, and the
        patched reset values must shift, time and leave reset like the rest.

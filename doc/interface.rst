@@ -423,7 +423,7 @@ the change one edge later, and a case on the boundary of two outcomes can then g
 either.
 
 Let H be the ring edge at which ``ring_out_valid`` rises with a write's response
-header; its data beat leaves at H + 1, and the register holds the new value from H + 1.
+header. Its data beat leaves at H + 1, and the register holds the new value from H + 1.
 
 * **Offer.** After a write to ``CONTROL`` or ``TOLERANCE`` the node raises an offer,
   carrying both registers' values, at the first ring edge E from H + 2 on that is at
@@ -433,8 +433,8 @@ header; its data beat leaves at H + 1, and the register holds the new value from
   its response header leaving 2 edges after ``TOLERANCE``'s, has E = H + 7, because
   ``TOLERANCE``'s offer was raised at H. E is never later than H + 8 while the core
   is out of reset. While a reload after a ring reset is pending, the node holds its
-  offers until the reload, unless the core asks (see `Resets and the configuration`_);
-  with the core running the reload comes early enough to keep E within H + 8, and with
+  offers until the reload, unless the core asks (see `Resets and the configuration`_).
+  With the core running the reload comes early enough to keep E within H + 8, and with
   the core in reset the offer waits for the core's ask.
 * **In use.** The core takes an offer at the third core edge after E, which is 1.904
   to 2.856 ns after E, and uses the value from then on. With the intake idle and a slot
@@ -459,7 +459,7 @@ resets are asserted and released through two-stage synchronizers, so they act tw
 three cycles of their own clock after the pin changes. In edges: a domain's registers
 are cleared at the third edge of its clock after its reset pin falls (the edge after
 the second one that samples the pin low). The second edge that samples the pin high
-again is called R at the ring node and C\ :sub:`R` at the core; it starts the
+again is called R at the ring node and C\ :sub:`R` at the core. It starts the
 domain's first cycle out of reset. The crossing times are in `Crossing times`_.
 
 .. list-table::
@@ -485,8 +485,8 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
        keeps its configuration and its traffic.
    * - ``ring_rst_n`` released
      - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
-       that the two domains agree again, within 20 ``ring_clk`` cycles: at ring edge
-       R + 7 after a ring reset alone (see `Resets and the configuration`_). Until then
+       that the two domains agree again, within 20 ``ring_clk`` cycles (at ring edge
+       R + 7 after a ring reset alone, see `Resets and the configuration`_). Until then
        they hold their reset values, unless written since the release, and the node makes
        no offer to the core unless the core asks. ``ITERATIONS`` and ``RETIRED`` read 0
        until the core's next sample arrives. A packet whose header is presented in the
@@ -498,13 +498,13 @@ No port takes a transfer while the logic behind it is in reset.
 Resets and the configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is release 1.1's behaviour, with the notation of `Crossing times`_: H a write's
-response header edge, E its offer edge, R the node's and C\ :sub:`R` the core's first
-cycle out of reset. Cycle k after R is the ring cycle from R + k to R + k + 1; a packet
-whose header is presented at ``ring_in`` in cycle k leaves ``ring_out`` in cycle k + 2.
-Software's sequence after the resets is: write ``TOLERANCE``, then ``CONTROL`` = 1. After
-any ring reset it reads ``CONTROL`` (and ``TOLERANCE``) back, and writes again what
-differs from what it wants.
+The table gives release 1.1's behaviour in the notation of `Crossing times`_, with H a
+write's response header edge, E its offer edge, and R and C\ :sub:`R` the starts of the
+node's and the core's first cycles out of reset. Cycle k after R is the ring cycle from
+R + k to R + k + 1, and a packet whose header is presented at ``ring_in`` in cycle k
+leaves ``ring_out`` in cycle k + 2. After the resets, software writes ``TOLERANCE`` and
+then ``CONTROL`` = 1. After any ring reset it reads ``CONTROL`` and ``TOLERANCE`` back,
+and writes again what differs from what it wants.
 
 Where an outcome depends on the phase of the two clocks, the table says so. Unchanged
 from release 1.0 are
@@ -545,14 +545,14 @@ written value is in use in the core within 20 ring cycles of its response.
    * - A core reset alone
      - The ring's registers keep their values and can be read during the reset. After
        the release the core asks, the node offers its ``CONTROL`` and ``TOLERANCE``, and
-       with ``CONTROL`` = 1 the block takes requests again without a write: ``req_ready``
+       with ``CONTROL`` = 1 the block takes requests again without a write. ``req_ready``
        rises at the fourth core edge after the ask's offer, 20 to 26 core edges after
        C\ :sub:`R`.
    * - The two resets overlapping: ``core_rst_n`` asserted before ``ring_rst_n`` is
        released
      - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless written
-       since the ring's release), and the core takes the same at its ask: ``req_ready``
-       stays 0, and software writes both again. ``CONTROL`` = 1 written alone enables the
+       since the ring's release), and the core takes the same at its ask, so ``req_ready``
+       stays 0 and software writes both again. ``CONTROL`` = 1 written alone enables the
        block at the reset tolerance.
    * - ``core_rst_n`` asserted 20 ring cycles or more after ``ring_rst_n`` is released
      - The ring's reloaded values are kept. The core takes them at its ask, and the block
@@ -561,8 +561,9 @@ written value is in use in the core within 20 ring cycles of its response.
      - Either outcome, and ``CONTROL`` and ``TOLERANCE`` then read exactly what the core
        uses. For a ring reset seen at 4 or more ring edges with the core running for 30
        core cycles or more, the outcome is set by the edge at which the core's registers
-       are cleared, the third core edge after ``core_rst_n`` falls: before ring edge
-       R + 5 it is the reset values, after R + 5 the ring's values. In time this is the
+       are cleared, the third core edge after ``core_rst_n`` falls. If that edge comes
+       before ring edge R + 5, both registers get their reset values, and if it comes
+       after, the ring's values are kept. In time this is the
        reset values when ``core_rst_n`` falls less than 27.1 ns (5.4 ring cycles) after
        ``ring_rst_n`` rises, the ring's values when it falls more than 33.1 ns (6.6 ring
        cycles) after, and either in between, by the phase of the two clocks.
@@ -571,12 +572,12 @@ written value is in use in the core within 20 ring cycles of its response.
        the reset catches the packet inside the node, its response does not leave whole,
        and the write is not done. For H <= F <= E - 2 the response leaves whole with the
        new value, but the node's reset clears the pending offer, and the reload copies
-       the core's old value back: the write is lost. For F >= E - 1 the core takes the
+       the core's old value back, so the write is lost. For F >= E - 1 the core takes the
        offer and the write is kept. A write with no offer in the 7 edges before it
        (E = H + 2) is lost only for F = H, when ``ring_rst_n`` falls in the cycle before
        its response header leaves. ``CONTROL`` written right behind ``TOLERANCE``
        (E = H + 7) is lost for F from H to H + 5, so up to 5 ring cycles after its
-       response header has left; in general the window ends at F = H + 6. Software reads
+       response header has left. In general the window ends at F = H + 6. Software reads
        ``CONTROL`` back after a ring reset, from cycle 5 after R on (35 ns after
        ``ring_rst_n`` rises).
 
@@ -607,7 +608,7 @@ Where requests meet
      - Returns the last sample, which is never ahead of the core (see
        `Configuration ring`_).
    * - Requests offered after the resets, before ``CONTROL`` = 1 is written
-     - Not taken: ``req_ready`` stays 0 until the write has reached the core, and rises
+     - They are not taken. ``req_ready`` stays 0 until the write has reached the core, and rises
        at the fourth core edge after its offer (see `Resets and the configuration`_).
        A ``TOLERANCE`` write alone does not enable the block.
    * - Requests while the ring is reset
@@ -619,6 +620,6 @@ Where requests meet
        no write, once the core has the ring's configuration, 20 to 26 core edges after
        C\ :sub:`R`.
    * - Requests across overlapping resets, or a ring reset just after a write
-     - As `Resets and the configuration`_ gives: the block may come back disabled, with
-       ``CONTROL`` reading 0, and then takes requests only after software writes
-       ``CONTROL`` = 1 (and ``TOLERANCE``) again.
+     - The block may come back disabled, with ``CONTROL`` reading 0 (see `Resets and the
+       configuration`_), and then takes requests only after software writes
+       ``TOLERANCE`` and ``CONTROL`` = 1 again.
