@@ -523,7 +523,8 @@ written value is in use in the core within 20 ring cycles of its response.
        with requests offered, until a write of ``CONTROL`` = 1 has reached the core. It
        then rises at the fourth core edge after that write's offer E (`Crossing times`_),
        so within 8 ring cycles and 3.808 ns of the write's response header. A write made
-       while the core is still in reset reaches the core at its ask. Writes made 24 ring
+       while the core is still in reset reaches the core when the core leaves reset, at its
+       ask or, if the offer is already up, at C\ :sub:`R` + 1. Writes made 24 ring
        cycles or more after the later of the two releases follow the offer rule alone:
        ``TOLERANCE`` then ``CONTROL`` with headers at H\ :sub:`T` and H\ :sub:`C` give
        E\ :sub:`T` = H\ :sub:`T` + 2 and E\ :sub:`C` = max(H\ :sub:`C` + 2,

@@ -46,7 +46,8 @@ brings the flow up to date first. Everything they write goes to
 ``build/verification/``. The command lines of the tools stand in
 ``tools/`` (see ``tools/README.rst``).
 
-The testbenches that sign-off runs are described in Testbenches. At the lane,
+The testbenches that sign-off runs are described in Testbenches, and the top bench of
+release 1.1 in `Release 1.1 top bench`_ below. At the lane,
 the seed unit is judged there only through the returns of iterations whose g
 and h are the seed inputs, so a seed error that the refinements absorb goes
 unseen. The sign of a reciprocal seed input is never exercised, because g is a
@@ -305,3 +306,109 @@ takes, and with it at most the order and timing of records. The interface
 specification keeps slot allocation out of sight and leaves the order free
 (Gorlitz-HIU interface, sections Request and Hit record), so the mutant stays
 on the pending list with its reason.
+
+Release 1.1 top bench
+---------------------
+
+Release 1.1 resets ``CONTROL`` to 0. Its top bench is the 1.0 bench with
+``eco/control_reset/tb.patch`` applied: ``make eco-sources`` copies ``rtl/`` and
+``tb/`` to ``build/hiu_top_control_reset/src/`` and applies every patch of
+``eco/control_reset/`` there, so ``tb/`` stays the 1.0 bench. The sign-off
+configuration ``signoff/hiu_top_control_reset.toml`` runs it on the patched RTL, with the
+eleven runs of 1.0 and a twelfth, ``reset_overlap``. Every check below is exact, in the
+edge counts of the interface specification (sections Crossing times and Resets and the
+configuration). The bench works out each offer edge from the responses it sees
+(E = max(H + 2, previous offer + 7), and the ask's offer 3 ring edges after the first
+ring edge that follows C\ :sub:`R` + 1), and keeps the core cycle count at every ring
+edge to find the core edges after it.
+
+What changed in the eleven runs:
+
+* Power-up releases the two resets ring first (``directed``, ``counters``,
+  ``workload``), together (``random``, ``core_reset_odd``, ``ring_reset_even``,
+  ``tolerance_in_flight``), or the core two to three ring cycles first
+  (``backpressure``, ``core_reset_even``, ``ring_reset_odd``, ``enable``), with a lone
+  second beat offered from the first cycle after the core's reset. ``CONTROL`` must read
+  0 and ``TOLERANCE`` ``0x38800000``. 24 ring cycles after the later release the run
+  writes ``TOLERANCE`` and then ``CONTROL`` = 1, and ``req_ready`` must stay 0 until the
+  fourth core edge after ``CONTROL``'s offer and be 1 from then on. With the core first,
+  a ``TOLERANCE`` write alone comes 20 ring cycles before, and must leave ``req_ready``
+  at 0 and ``CONTROL`` at 0 (review R1).
+* ``directed`` checks the written values where it checked the reset values.
+* ``core_reset_odd`` and ``core_reset_even``: with no write after the core reset,
+  ``req_ready`` must rise at the fourth core edge after the ask's offer (20 to 26 core
+  edges after C\ :sub:`R`).
+* ``ring_reset_odd`` and ``ring_reset_even``: reads back to back through the reload
+  window, in cycles 0, 2, 4, 6 and 8 after R (``ID``, then ``CONTROL`` and
+  ``TOLERANCE`` twice) and in cycles 1, 3, 5 and 7. Those before cycle 5 must return
+  the reset values and the later ones the core's. From the ring reset to the reads 20
+  ring cycles after the release, ``req_ready`` may stay 0 with a request waiting for at
+  most 16 core cycles; the intake's own gaps there were 2 cycles.
+
+``reset_overlap`` powers up with the core first and a ``TOLERANCE`` write alone,
+followed by 60 ring cycles with a beat offered. Then, without enabling first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - ``TOLERANCE`` and ``CONTROL`` = 1 back to back, ``ring_rst_n`` first sampled
+       low 2, 5 and 6 edges after ``CONTROL``'s response (review R3)
+     - Both responses carry the written values. ``CONTROL`` reads 0 after the first two
+       (lost, E = H + 7) and 1 after the third (kept), ``TOLERANCE`` the written value,
+       and ``req_ready`` stays 0 or rises at the offer's fourth core edge
+   * - Traffic at ``CONTROL`` 1 and 1e-6, ``ring_rst_n`` low for 8 ring cycles,
+       ``core_rst_n`` low for 200 ns from 20 and from 8 ring cycles after the ring's
+       release (review R2)
+     - Ring values kept: ``req_ready`` rises at the ask's exact edge with no write, both
+       registers read the ring's values, and the requests offered from the first cycle
+       return the model's records at 1e-6
+   * - The same with the core's registers cleared at the last core edge before ring
+       edge R + 5, and at the first after it
+     - The outcome that the boundary gives (reset values, then kept), and ``CONTROL``
+       reads 1 exactly when ``req_ready`` rose. After the reset values, ``TOLERANCE``
+       and ``CONTROL`` are written again and ``req_ready`` rises at the exact edge
+   * - ``core_rst_n`` asserted 3 ring cycles before the ring's release
+     - ``CONTROL`` 0 and ``TOLERANCE`` ``0x38800000``, ``req_ready`` 0 for 40 ring
+       cycles after the ask's offer. ``CONTROL`` = 1 written alone then enables the
+       block, and 16 requests return the model's records at the reset tolerance
+       (2^-14), so the core used the value that ``TOLERANCE`` read
+
+The patched bench was also run on the 1.0 RTL (``rtl/``, through a scratch design
+file under ``build/``). Every one of the twelve runs fails there. The first error of
+each is the power-up read of ``CONTROL``, at ring cycle 14 or 16::
+
+  ERROR at 81.300 ns, core cycle 84, ring cycle 16: register 01 reads 00000001, expected 00000000
+
+Runs that go on then fail on ``req_ready``, which 1.0 raises from its own reset value
+about 20 core cycles after the core's release, long before the enabling write's offer
+(``after power-up: req_ready 1 at core cycle 76, before the offer raised at ring cycle
+81 can have enabled the core``). The ring reset runs fail on the reads of the reload
+window (``CONTROL`` 1 in cycle 1 or 2), and ``reset_overlap`` on the writes lost to
+the ring reset, which read back 1, and on the core reset cleared just before R + 5,
+after which the block is enabled with no write. With only the ring node's half of the
+patch (``control_q`` resetting to 0 and the core's ``enable`` still to 1), the runs
+that power up with the core first fail as review R1 predicts, and ``directed`` and
+``random`` pass. The block then enables itself even before the ``TOLERANCE`` write,
+because the node's second offer after the core's ask carries the ``control_q`` that
+the core's snapshot has just reloaded::
+
+  ERROR at 546.300 ns, core cycle 573, ring cycle 109: req_ready rose at core cycle 113 with only TOLERANCE written since the resets, CONTROL never
+
+On the patched RTL all twelve runs pass. The sign-off run of
+``signoff/hiu_top_control_reset.toml`` with ``--only lock,design,bench,coverage,mutants``
+reached 99.3% of lines (861 of 867) and 98.8% of branches (241 of 244). The mutant
+check, with the default draw, caught 27 of 30 mutants (one more was proved equivalent)
+and 18 of 20 in control logic. The five survivors are those of the 1.0 top (draw
+numbers 0, 11, 26, 94 and 96), each with its row in ``signoff/pending``, and every
+mutant drawn in the ring node and the core's configuration was caught.
+
+The patch adds 2,363 core cycles (4.2%) to the eleven runs of 1.0, mostly in the runs
+that power up with the core first: ``ring_reset_odd`` +762, ``backpressure`` +615,
+``enable`` +472 and ``core_reset_even`` +373. The others changed by -26 to +157 cycles.
+``reset_overlap`` takes 5,667 cycles, so the twelve runs add up to 63,965. In the
+bench checks the twelve runs took 82 to 95 s together, against 77 s for the eleven 1.0
+runs on the 1.0 RTL in the same session, all with other work on the machine.
+
