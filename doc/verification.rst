@@ -397,8 +397,9 @@ the core's snapshot has just reloaded::
 
   ERROR at 546.300 ns, core cycle 573, ring cycle 109: req_ready rose at core cycle 113 with only TOLERANCE written since the resets, CONTROL never
 
-On the patched RTL all twelve runs pass. The sign-off run of
-``signoff/hiu_top_control_reset.toml`` with ``--only lock,design,bench,coverage,mutants``
+On the patched RTL all twelve runs pass. The sign-off runs of
+``signoff/hiu_top_control_reset.toml`` with ``--only lock,design,bench,coverage,mutants``,
+at commits 3d8a7ed and 50acd59 of the patch, gave the same figures. Coverage
 reached 99.3% of lines (861 of 867) and 98.8% of branches (241 of 244). The mutant
 check, with the default draw, caught 27 of 30 mutants (one more was proved equivalent)
 and 18 of 20 in control logic. The five survivors are those of the 1.0 top (draw
@@ -409,6 +410,6 @@ The patch adds 2,363 core cycles (4.2%) to the eleven runs of 1.0, mostly in the
 that power up with the core first: ``ring_reset_odd`` +762, ``backpressure`` +615,
 ``enable`` +472 and ``core_reset_even`` +373. The others changed by -26 to +157 cycles.
 ``reset_overlap`` takes 5,667 cycles, so the twelve runs add up to 63,965. In the
-bench checks the twelve runs took 82 to 95 s together, against 77 s for the eleven 1.0
+bench checks the twelve runs took 82 to 101 s together, against 77 s for the eleven 1.0
 runs on the 1.0 RTL in the same session, all with other work on the machine.
 
