@@ -256,17 +256,26 @@ bench (``eco/control_reset/tb.patch``) in ``signoff/hiu_top_control_reset.toml``
        ``CONTROL`` reads 0, ``TOLERANCE`` the written value, and ``req_ready``
        stays 0) and 6 edges after it (kept, and ``req_ready`` rises at the
        offer's fourth core edge).
-   * - R4. Scan and four-state behaviour of the ECO netlist: the changed
-       registers' fan-in cones are copied into the 1.0 top's database, and the
-       patched reset values must shift, time and leave reset like the rest.
-     - layout item
-     - Handled with the ECO's layout, not in this review.
-     - The scan shift simulation, flat timing in both modes and the four-state
-       simulation run on the ECO netlist and the patched RTL in
-       ``make signoff``.
-   * - R5. The router moves neighbouring wires when it connects the ECO's
-       cells, which can change nets that the ECO did not mean to touch.
-     - layout item
-     - Handled with the ECO's layout, not in this review.
-     - The ECO's ``[frozen]`` check and its goals on rerouted nets in its
-       sign-off run, with the clocks timed again on the ECO layout.
+   * - R4. Nothing checks scan and the four-state rule on the ECO netlist. If
+       the ECO connected ``control_q``'s scan input to the wrong net, the
+       equivalence check would not see it, since it compares functional mode
+       only, the ``[frozen]`` table does not keep the netlist, the sign-off
+       command traces no chain, and the scan shift, flat timing and four-state
+       scripts read the 1.0 files.
+     - moderate
+     - The three scripts also run on the ECO netlist and the patched RTL
+       (``scan-shift-eco``, ``flat-timing-eco``, ``four-state-eco``).
+     - ``make signoff`` and CI. ``scan-shift-eco-bad-input`` ties
+       ``control_q``'s scan input off in a copy of the ECO netlist, and the
+       scan shift check fails on it.
+   * - R5. The router does not reroute only the touched nets. On ASAP7 detailed
+       routing also moves neighbouring wires and clock trunks, and can stop on
+       untouched nets without access points, so a goal on rerouted nets sized
+       to the touched nets fails and the clock wires change.
+     - moderate
+     - The goal on rerouted nets is set from a trial run of the ECO stage (22
+       nets, one of them a neighbour whose via moved), and the whole sign-off
+       run times the clocks again on the ECO layout. A comparison of the two
+       DEFs found no clock net changed (*Release 1.1 ECO*).
+     - The ECO's ``[frozen]`` check (clock tree kept) and its goals in its
+       sign-off run.

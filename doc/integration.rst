@@ -449,6 +449,9 @@ The full behaviour is in *Gorlitz-HIU interface*, section "Resets". The top
 bench's runs ``core_reset_odd``, ``core_reset_even``, ``ring_reset_odd`` and
 ``ring_reset_even`` reset one domain alone and passed in the top sign-off.
 
+In release 1.1 ``CONTROL`` resets to 0, so after both resets the block takes
+no request until software has written ``CONTROL`` = 1 (see `Release 1.1`_).
+
 Configuration registers
 -----------------------
 
@@ -473,7 +476,7 @@ register is 32 bits wide.
    * - 0x01
      - ``CONTROL``
      - read, write
-     - ``0x00000001``
+     - ``0x00000000`` (release 1.0: ``0x00000001``)
      - Bit 0 ``enable``, new requests are taken. Other bits read 0.
    * - 0x02
      - ``TOLERANCE``
@@ -778,6 +781,39 @@ exists only at the typical corner, so it is used at every corner (see
 
 The comparison of each level's slow and fast model with flat timing at its
 boundary is recorded in the run record *Hand-off views*, with the differences per arc.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the ports: ``CONTROL`` resets to
+``0x00000000`` in place of ``0x00000001``, in the ring node and in the core's
+copy of the enable. After both resets, in either order or together,
+``req_ready`` stays 0 until a write of ``CONTROL`` = 1 has reached the core,
+and a ``TOLERANCE`` write alone never enables the block. Software must
+therefore, after every power-up or reset of both domains:
+
+1. write ``TOLERANCE`` if the reset value is not wanted,
+2. write ``CONTROL`` = 1,
+3. after a ring reset, read ``CONTROL`` and ``TOLERANCE`` back and write
+   again any that differs from what was written, because a ring reset
+   asserted within a few ``ring_clk`` cycles after a write's response has
+   left the node can lose that write.
+
+A ring reset alone and a core reset alone need no write: the two domains
+reload each other's configuration as in release 1.0. Where the two resets
+overlap, the registers read exactly what the core uses, and software writes
+both again if ``CONTROL`` reads 0. The cycle counts of each case are in
+*Gorlitz-HIU interface*, sections "Configuration ring" and "Resets".
+
+The layout changes by an ECO on the routed 1.0 top: four cells are added in
+filler sites and three gates removed, in the ring node and the core
+configuration, and 22 nets are routed again (*Release 1.1 ECO*). The outline,
+pins, pin order, supply straps, every other cell and the clock tree are
+those of release 1.0, as the ECO's sign-off run checks, so the chip's
+floorplan, abstract and bump plan stay as they are. The timing views change
+only in the few paths through the changed registers. ``make handoff`` builds
+release 1.1's views and ``make handoff-1.0`` release 1.0's (see
+`Hand-off views`_).
 
 Open items and what was not read
 ---------------------------------

@@ -18,8 +18,9 @@ except = ["_37506_", "_48917_", "_48918_"]
 reason = "the ECO adds the patched cones' cells in free sites; _37506_ (OA22x2, the 1.0 reset term of u_core_config.config_q[32]) and _48917_ and _48918_ (OA331x1 and AO21x1, that of u_ring_node.control_q) drive nothing once both registers read the new cones, and are removed; every other 1.0 cell, the pins, the outline and the clock tree stay"
 
 # The ECO's own bounds, from its trial run: four cells added, the three
-# gates above removed, and 22 nets routed again, which are the nets on the
-# changed cells' pins. No 1.0 cell is resized or moved.
+# gates above removed, and 22 nets rerouted: 14 nets on changed pins, 4 new
+# and 3 removed nets, and one neighbour whose via the router moved. No 1.0
+# cell is resized or moved.
 [[goal]]
 figure = "cells_added"
 max = 4
