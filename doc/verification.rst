@@ -39,6 +39,49 @@ fails on it.
      - 114 s
      - 28 s
 
+Release 1.1 adds the same checks on what it ships, and a check of every
+routed level against the flow's own reports (both described below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 14 12
+
+   * - Check
+     - Target
+     - Bad input
+     - Time
+     - Time, bad input
+   * - Equivalence, release 1.1
+     - ``equiv-eco``
+     - ``equiv-eco-bad-input``
+     - 64 s
+     - 52 s
+   * - Scan shift, ECO netlist
+     - ``scan-shift-eco``
+     - ``scan-shift-eco-bad-input``
+     - 23 s
+     - 20 s
+   * - Four-state run, patched RTL
+     - ``four-state-eco``
+     - ``four-state-bad-input`` (same script)
+     - 2 s
+     -
+   * - Flat timing, ECO top
+     - ``flat-timing-eco``
+     - ``flat-timing-bad-input`` (same script)
+     - 260 s
+     -
+   * - ECO edit
+     - ``edit-eco`` (part of the ECO stage)
+     - ``eco-cones-bad-input``
+     - 80 s
+     - 80 s
+   * - Routed levels
+     - ``check-routed-lane``, ``check-routed-top``, ``check-routed-eco``
+     - ``check-routed-bad-input``
+     - 3 to 5 s
+     - 5 s
+
 The times are wall-clock times of the targets on the routed lane and top, with
 ``THREADS=4``, once the flow was up to date. Every target except
 ``four-state`` depends on the route stage of the levels it reads, so make
@@ -287,6 +330,48 @@ The bad input is the lane's SPEF with every capacitance twenty times over,
 written under ``build/`` by ``flat-timing-bad-input``, which passes only when
 the functional SS session fails. It does, with setup WNS -3,354.3 ps and hold
 WNS -325.5 ps.
+
+Release 1.1 checks
+------------------
+
+The ECO netlist of release 1.1 (``build/hiu_top_control_reset/final/hiu_top.v``)
+is proved against the patched RTL in two eqcheck runs, both of which must end
+with exit 0. The first proves the patched synthesis against the patched RTL,
+with that synthesis's stages as hints, as ``equiv-top`` does for 1.0. The
+second proves the ECO netlist against the patched synthesis, gate netlist
+against gate netlist with no hints. One run of the ECO netlist against the
+RTL gave no answer within its 900 s budget with either synthesis's stages as
+hints (*Release 1.1 ECO*): the ECO netlist keeps the 1.0 synthesis's
+structure, which the patched stages do not describe, and the 1.0 stages lead
+from the 1.0 RTL. The bad input is the 1.0 top's final netlist against the
+patched synthesis, which must end NOT-EQUIVALENT (exit 1), so the check tells
+the two releases apart.
+
+``scan-shift-eco``, ``four-state-eco`` and ``flat-timing-eco`` run the scan
+shift, four-state and flat timing scripts above on the ECO netlist, the
+patched RTL and the ECO top's netlist and SPEF. The scripts' own bad inputs
+stand for them, and ``scan-shift-eco-bad-input`` adds the case of review R4:
+a copy of the ECO netlist with ``control_q``'s scan input tied to 0, on which
+the trace stops at the cut of chain 0.
+
+``scripts/eco_cones.py`` plans the ECO's edit, and the ECO stage stops unless
+exactly the two enable registers differ between the routed 1.0 netlist and
+the patched synthesis. ``eco-cones-bad-input`` gives it the unpatched
+synthesis, where no register differs, and the plan must fail.
+
+``check-routed-*`` holds each routed level to what the flow's tools report:
+every router violation report empty, no signal net with two or more pins
+without wires, every supply pin of every cell and macro on a special net
+with wires, every macro fixed, inside the core and clear of the others,
+``check_placement`` clean, and the last stage's setup and hold slack at SS
+and FF not negative. CI runs it on every level in place of the sign-off
+command's layout checks of the top, which took 38 minutes alone
+(*Release 1.1*). It is no copy of those checks: it reads the flow's own
+reports and database, and the whole sign-off in ``make signoff`` judges the
+layouts. The bad input spoils a copy of the routed top in memory (one net's
+wires removed, one supply pin disconnected, one SRAM moved onto another) and
+gives it a router report with a short and a summary with negative slack;
+every item must fail.
 
 RTL assertions and the mutant check
 -----------------------------------
