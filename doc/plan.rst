@@ -786,6 +786,18 @@ Because ``enable`` gates only new requests and a ring reset leaves the core's
 configuration alone, rays in flight never see a ring reset. A core reset drops
 every ray without a hit record.
 
+In release 1.1 both copies of ``enable`` reset to 0: the ring node's
+``control_q`` and bit 32 of the core's ``config_q`` (``CONFIG_RESET``). Both
+must change. With the core's copy still at 1, a core that leaves reset before
+the ring sends a snapshot with ``enable`` 1, the node's reload copies it into
+``control_q``, and the block takes requests with no ``CONTROL`` write. After
+both resets the block therefore waits for software to write ``CONTROL`` = 1,
+and the first request is served with the ``TOLERANCE`` written before it. The
+reload after a ring reset, the core's ask after a core reset and the offer
+after every write are those of release 1.0. The outcomes at the pins, with
+their cycle counts, are in *Gorlitz-HIU interface*. The change was made as an
+ECO on the signed-off 1.0 top (``eco/control_reset/``, *Release 1.1 ECO*).
+
 Scan
 ~~~~
 
