@@ -30,3 +30,22 @@ hiu_top,setup_slack_ns,0.157794
 hiu_top,synth_cells,30993
 hiu_top,timed_endpoints,46864
 hiu_top,wire_length_um,931215
+hiu_top_control_reset,bench_iterations,576
+hiu_top_control_reset,bench_lanes,12
+hiu_top_control_reset,bench_window_cycles,2304
+hiu_top_control_reset,bench_window_end_ns,4476.3
+hiu_top_control_reset,bench_window_start_ns,2276.3
+hiu_top_control_reset,cell_area_um2,6773.23
+hiu_top_control_reset,core_area_um2,119215
+hiu_top_control_reset,die_area_um2,141210
+hiu_top_control_reset,excepted_endpoints,554
+hiu_top_control_reset,exceptions,20
+hiu_top_control_reset,hold_slack_ns,0.009163
+hiu_top_control_reset,lane_iteration_interval,48
+hiu_top_control_reset,max_delays_ns,0.952
+hiu_top_control_reset,period_ns,0.952
+hiu_top_control_reset,power_mw,221.123
+hiu_top_control_reset,setup_slack_ns,0.157794
+hiu_top_control_reset,synth_cells,32314
+hiu_top_control_reset,timed_endpoints,46864
+hiu_top_control_reset,wire_length_um,931218
