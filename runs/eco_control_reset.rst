@@ -138,6 +138,57 @@ What went wrong on the way
 - A cell that feeds another new cell cannot be placed before it; the stage
   now places the cones from the register back.
 
+Sign-off against the 1.0 top
+----------------------------
+
+From the whole runs of both tops in ``make signoff`` of 85277f2
+(*Release 1.1*), both SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 top
+     - ECO top
+   * - Setup slack (func, SS) and hold slack (func, FF)
+     - +157.8 ps, +9.2 ps
+     - +157.8 ps, +9.2 ps
+   * - Flat timing, setup and hold inside a lane
+     - +30.8 ps, +6.1 ps
+     - +30.8 ps, +6.1 ps
+   * - Power at the workload
+     - 221.34 mW
+     - 221.12 mW
+   * - Static drop, VDD and VSS
+     - 1.15%, 0.97%
+     - 1.15%, 0.97%
+   * - DRC, judged markers in the windows drawn
+     - 0
+     - 0
+   * - Frozen items changed; cells added, removed, resized, moved; nets rerouted
+     - (start)
+     - 0; 4, 3, 0, 0; 22
+
+The margins did not move, because no path through the changed registers is
+near the worst ones. The power differs because the patched bench's workload
+run powers up with the enabling writes, so its activity differs slightly
+over the same window.
+
+The bench on both RTLs
+----------------------
+
+The patched top bench (``eco/control_reset/tb.patch``) was also run on the
+unpatched 1.0 RTL, through a scratch design file, and every one of its twelve
+runs failed where 1.0 behaves differently, first on the power-up read of
+``CONTROL``::
+
+  ERROR at 81.300 ns, core cycle 84, ring cycle 16: register 01 reads 00000001, expected 00000000
+
+The other failures, and the run with only the ring node's half of the patch
+(review finding R1), are listed in *Verification beyond sign-off*, section
+"Release 1.1 top bench". On the patched RTL all twelve runs pass, in the
+sign-off run above as well.
+
 Project checks on the ECO
 -------------------------
 

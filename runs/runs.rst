@@ -187,3 +187,23 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,771.6
      - ``release.rst``
      - e2617a7
+   * - release 1.1 ECO trial (top, ``CONTROL`` reset)
+     - GDS, ECO stage
+     - +155.8
+     - 0
+     - +9.2
+     - 2 (1.0's routing)
+     - 0
+     - 6,771.7
+     - ``eco_control_reset.rst``
+     - 47bbdfb
+   * - release 1.1 (make signoff of lane, 1.0 top and ECO top, one commit)
+     - sign-off
+     - +155.8
+     - 0
+     - +9.2
+     - 2 (1.0's routing)
+     - 0
+     - 6,771.7
+     - ``release_1_1.rst``
+     - 85277f2
