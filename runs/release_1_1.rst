@@ -145,4 +145,26 @@ not look whether the ECO's four cells lay in a drawn window.
 CI
 --
 
-CI_PARAGRAPH
+CI dropped the sign-off command's layout checks of the top, which took
+2,289 s on their own (``--only`` every layout and timing check but routing,
+8 jobs, on the 1.0 top, with two other jobs on the machine) against CI's aim
+of 1,800 s, and the routing check, 61 minutes in release 1.0's whole run,
+which the requirements do not give CI. In their place ``check-routed-*``
+holds every routed level to the router's and the timer's reports, and the
+early runs keep the constraint checks. The top's function checks run on the
+patched top that release 1.1 ships, and the 1.0 top keeps its lock, design
+and bench checks and its flow through routing, whose database the ECO
+starts from.
+
+A complete ``.ci/run`` of commit b7764a3, whose code is that of 85277f2
+(only records and documents differ), ran on a clean clone from 12:11 to
+12:28 with nothing else on the machine::
+
+  real	17m4.770s
+  user	155m16.859s
+  EXIT 0
+
+That is 1,025 s against the aim of 1,800 s. The last target to end was the
+patched top's function check (bench 193 s, coverage 261 s, mutants 1,014 s,
+7 jobs), and the three layouts had reached GDS long before. The lane's
+function check took 189 s for its mutants.

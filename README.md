@@ -108,7 +108,12 @@ but routing, 8 jobs) and its routing check 61 minutes in a whole run, more
 than CI's aim of 30 minutes, so they run in `make signoff` and not in CI.
 Targets run six at a time at pinned thread counts, and the layout flow at 8
 threads, the count that built release 1.0.
-CI_TIME_SENTENCE
+A complete `.ci/run` of commit b7764a3 (code as in 85277f2) on a clean clone,
+with the machine otherwise idle, passed in 1,025 s (17 minutes), within the
+aim of 30 minutes; the patched top's mutant check ended last, at 1,014 s of
+its own run. Earlier measurements, with the top's sign-off layout checks in
+CI: 3,043 s (9b441c2), 3,397 s (6d42933) and 3,956 s (e2617a7, beside the
+release runs) ([runs/release_1_1.rst](runs/release_1_1.rst)).
 
 `make signoff` rebuilds every level to GDS, the ECO included, and runs the
 whole sign-off of the lane, the 1.0 top and the ECO top, one after another
