@@ -78,13 +78,20 @@ The release runs
 ``make handoff`` and ``make handoff-1.0`` built both sets of views, 23 files
 each with their manifests. We stopped the target at 12:05, four minutes into
 the 1.0 top's release run, because the two top runs would have taken about
-another 2 hours 15 minutes. The release runs of the 1.0 top and of the ECO
-top were therefore not run at commit 85277f2. The 1.0 top's release run of
-e2617a7 (*Release 1.0*) passed on the same DEF, RTL and bench, and the ECO
-top's whole run passed with nothing on the pending list that the command
-reads, but neither stands for a release run of this commit. The manifests
-name the commit with ``-dirty``, because the ``--record`` runs had rewritten
-``runs/signoff.csv`` in the clone.
+another 2 hours 15 minutes. After the CI measurement below, the ECO top's
+release run was started by hand in the same build, with the same command
+line as ``make release`` gives it (``signoff run
+signoff/hiu_top_control_reset.toml -j 14 --release --out
+build/signoff/hiu_top_control_reset.release``), from 12:32 to 13:32::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS hiu_top_control_reset: 31 passed; not applicable: antenna, rebuilt, faults
+
+The 1.0 top's release run was not run at commit 85277f2. Its release run of
+e2617a7 (*Release 1.0*) passed on the same DEF, RTL and bench, but does not
+stand for one of this commit. The manifests name the commit with
+``-dirty``, because the ``--record`` runs had rewritten ``runs/signoff.csv``
+in the clone.
 
 Against release 1.0
 -------------------

@@ -32,8 +32,9 @@ The lane and the 1.0 top are built from the 1.0 sources, and their final DEFs
 are byte for byte those of release 1.0. Every figure below comes from that
 run unless the row names another; where release 1.0's top differs, its
 figure follows in parentheses. Of `make release`, the lane's run at the
-release bars and both hand-off sets were done, and the release runs of the
-two tops were not (below). One item of the closure work is still open, the
+release bars and both hand-off sets were done, the ECO top's release run was
+run on its own in the same build and passed, and the 1.0 top's release run
+was not run at this commit (below). One item of the closure work is still open, the
 top's global-route overflow in the last row, which is no limit of the
 sign-off and stays listed in `signoff/pending`. The project's own checks are
 described in [doc/verification.rst](doc/verification.rst), and the ECO in
@@ -159,7 +160,8 @@ release SIGNOFF_JOBS=12 CI_JOBS=4` ran on a clean checkout of it
 | `make signoff`: ECO top, whole run with `--record` | SIGNOFF PASS, 30 passed |
 | `make signoff`: the project's checks on all three layouts | all pass, and each fails its bad input |
 | lane, whole run with `--release` | SIGNOFF PASS, 28 passed |
-| 1.0 top and ECO top, whole runs with `--release` | not run: stopped four minutes in, for lack of time |
+| ECO top, whole run with `--release` (run on its own after CI, same build) | SIGNOFF PASS, 31 passed |
+| 1.0 top, whole run with `--release` | not run at 85277f2: stopped four minutes in, for lack of time |
 | `make handoff` and `make handoff-1.0` | 23 files each, with their manifests |
 
 ## Release 1.0
