@@ -1,7 +1,13 @@
 # hiu_lane functional mode, in ps and fF
 
-# core_clk, 1.05 GHz
-create_clock -name core_clk -period 952 [get_ports core_clk]
+# Core clock period in ps. The 1.05 GHz grade's 952 ps is the default; the
+# flow's environment and the sign-off modes' variables set
+# HIU_CORE_PERIOD_PS for another grade (833 ps for the 1.2 GHz grade).
+set core_period 952
+if {[info exists ::env(HIU_CORE_PERIOD_PS)]} { set core_period $::env(HIU_CORE_PERIOD_PS) }
+
+# core_clk: 1.05 GHz, or 1.2 GHz in the 1.2 GHz grade
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -28,9 +34,10 @@ set_load 4 [all_outputs]
 # return arbiter. At SS with 5% derate a DFFHQNx1 (51 ps), one BUFx2 and
 # 130 um of M5 (102 ps) and the 30 ps boundary skew take 183 ps; a capture
 # adds its 29 ps setup. The lane's side runs at most across the 72 um tile.
-# Of the 922 ps left after uncertainty each side gets about half, so the
-# delays below give the top 460 ps, over twice its estimate, and leave the
-# lane 462 ps.
+# Of the period less the 30 ps uncertainty each side gets about half,
+# rounded down to 10 ps: at 952 ps the top gets 460 ps of the 922 ps, over
+# twice its estimate, and the lane 462 ps; at 833 ps the top gets 400 ps of
+# the 803 ps, still 188 ps over its estimate, and the lane 403 ps.
 # Input minimum delays carry the boundary skew. A top register may be
 # clocked up to 30 ps before the lane's registers, and its fastest
 # clock-to-output is 24 ps (FF, lightly loaded), so data can reach a lane pin
@@ -39,9 +46,9 @@ set_load 4 [all_outputs]
 # outputs get no minimum of their own.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set input_budget 460
+set input_budget [expr {int(($core_period - 30) / 20) * 10}]
 set input_hold -6
-set output_budget 460
+set output_budget $input_budget
 set output_hold 0
 
 # Dispatch link

@@ -15,6 +15,13 @@ set_timing_derate -late -net_delay 1.05
 # Every scan flop takes SI and every clock gate is open for the whole shift.
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional core clock period in ps, for the budgets and bounds below.
+# The 1.05 GHz grade's 952 ps is the default; the flow's environment and the
+# sign-off modes' variables set HIU_CORE_PERIOD_PS for another grade (833 ps
+# for the 1.2 GHz grade).
+set core_period 952
+if {[info exists ::env(HIU_CORE_PERIOD_PS)]} { set core_period $::env(HIU_CORE_PERIOD_PS) }
+
 # Boundary cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -29,9 +36,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set scan_budget 5000
-set input_budget 460
+set input_budget [expr {int(($core_period - 30) / 20) * 10}]
 set input_hold -6
-set output_budget 460
+set output_budget $input_budget
 set output_hold 0
 
 # Scan chain ends

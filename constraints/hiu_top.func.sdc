@@ -1,7 +1,13 @@
 # hiu_top functional mode, in ps and fF
 
-# core_clk, 1.05 GHz
-create_clock -name core_clk -period 952 [get_ports core_clk]
+# Core clock period in ps. The 1.05 GHz grade's 952 ps is the default; the
+# flow's environment and the sign-off modes' variables set
+# HIU_CORE_PERIOD_PS for another grade (833 ps for the 1.2 GHz grade).
+set core_period 952
+if {[info exists ::env(HIU_CORE_PERIOD_PS)]} { set core_period $::env(HIU_CORE_PERIOD_PS) }
+
+# core_clk: 1.05 GHz, or 1.2 GHz in the 1.2 GHz grade
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -75,14 +81,16 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # Each is asynchronous and goes only into the first stage of its reset
 # synchronizer. A zero input delay on its own clock keeps the port timed, and
 # the path is bounded by one core period, the same as the other crossings,
-# with no hold check, because the pin changes at any time.
+# with no hold check, because the pin changes at any time. The bound keeps
+# the pin's wire to its synchronizer short; the synchronizer's two stages
+# give the settling time in either grade.
 set core_reset_first [get_pins {u_reset_control.u_reset_sync.sync_first_q*/D}]
 set ring_reset_first [get_pins {u_ring_node.u_reset_sync.sync_first_q*/D}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_first
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_first
-set_max_delay 952 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 
 # Crossings from ring_clk to core_clk
@@ -90,19 +98,22 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 # synchronizers. The offer word changes with its request, and the core takes
 # it into its configuration register only once the request has passed both
 # synchronizer stages, at least two core periods later, so a bound of one
-# core period keeps the word settled by then. The clocks are unrelated, so
+# core period keeps the word settled by then. The bound follows the grade's
+# period: 952 ps, or 833 ps at 1.2 GHz, where two core periods are 1,666 ps
+# and the word still has one period to spare. The clocks are unrelated, so
 # these paths get no hold check.
 set core_capture [get_pins {u_core_config.u_sync.sync_first_q*/D u_core_config.config_q*/D}]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_capture
 set_false_path -hold -from [get_clocks ring_clk] -to $core_capture
 
 # Crossings from core_clk to ring_clk
 # The acknowledge, the configuration request and the snapshot request enter
 # ring synchronizers. The snapshot changes with its request and is taken into
 # the ring node's control and counter registers only after the request has
-# passed both stages, two ring periods later, so the same bound holds.
+# passed both stages, two ring periods (10 ns) later, so the same bound of
+# one core period holds in either grade, with over 9 ns to spare.
 set ring_capture [get_pins {u_ring_node.u_sync.sync_first_q*/D u_ring_node.control_q*/D u_ring_node.registers_q*/D}]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_capture
 set_false_path -hold -from [get_clocks core_clk] -to $ring_capture
 
 # Scan chain 0 through the ring node
@@ -112,5 +123,5 @@ set_false_path -hold -from [get_clocks core_clk] -to $ring_capture
 # it is bounded like the other crossings, without a hold check. Before scan
 # insertion the same bound covers scan_in[0], which then drives lane 0's pin
 # directly.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {g_lane[0].u_lane/scan_in[0]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins {g_lane[0].u_lane/scan_in[0]}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {g_lane[0].u_lane/scan_in[0]}]

@@ -12,6 +12,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
+# Functional core clock period in ps, for the budgets and bounds below.
+# The 1.05 GHz grade's 952 ps is the default; the flow's environment and the
+# sign-off modes' variables set HIU_CORE_PERIOD_PS for another grade (833 ps
+# for the 1.2 GHz grade).
+set core_period 952
+if {[info exists ::env(HIU_CORE_PERIOD_PS)]} { set core_period $::env(HIU_CORE_PERIOD_PS) }
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -61,9 +68,9 @@ set core_reset_first [get_pins {u_reset_control.u_reset_sync.sync_first_q*/D}]
 set ring_reset_first [get_pins {u_ring_node.u_reset_sync.sync_first_q*/D}]
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_first
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_first
-set_max_delay 952 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 
 # Functional crossings
@@ -72,8 +79,8 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 # These paths keep the functional bound and get no hold check, as in
 # functional mode.
 set core_capture [get_pins {u_core_config.u_sync.sync_first_q*/D u_core_config.config_q*/D}]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to $core_capture
 set_false_path -hold -from [get_clocks ring_clk] -to $core_capture
 set ring_capture [get_pins {u_ring_node.u_sync.sync_first_q*/D u_ring_node.control_q*/D u_ring_node.registers_q*/D}]
-set_max_delay 952 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_capture
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $ring_capture
 set_false_path -hold -from [get_clocks core_clk] -to $ring_capture
