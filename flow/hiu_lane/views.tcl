@@ -1,7 +1,10 @@
 # Abstract and timing views of the lane, one corner a session
 source flow/common/kit.tcl
 
+# Build folder of the grade: build/hiu_lane for 1.05 GHz, HIU_LANE_BUILD
+# for another grade
 set build build/hiu_lane
+if {[info exists ::env(HIU_LANE_BUILD)]} { set build $::env(HIU_LANE_BUILD) }
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set source_stage $::env(VIEW_SOURCE)

@@ -3,9 +3,13 @@ source flow/common/kit.tcl
 source flow/common/stage.tcl
 
 set block_name hiu_top
+# Build folders of the grade: build/hiu_top and build/hiu_lane for
+# 1.05 GHz, HIU_TOP_BUILD and HIU_LANE_BUILD for another grade
 set build build/hiu_top
+if {[info exists ::env(HIU_TOP_BUILD)]} { set build $::env(HIU_TOP_BUILD) }
 set platform $::env(PLATFORM_DIR)
 set lane_views build/hiu_lane/views
+if {[info exists ::env(HIU_LANE_BUILD)]} { set lane_views $::env(HIU_LANE_BUILD)/views }
 
 read_asap7_views $platform SS {L SL}
 

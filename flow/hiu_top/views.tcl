@@ -3,10 +3,12 @@ source flow/common/kit.tcl
 
 # VIEW_BUILD names the top's build folder where it is not build/hiu_top
 set build build/hiu_top
+if {[info exists ::env(HIU_TOP_BUILD)]} { set build $::env(HIU_TOP_BUILD) }
 if {[info exists ::env(VIEW_BUILD)]} { set build $::env(VIEW_BUILD) }
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set lane_views build/hiu_lane/views
+if {[info exists ::env(HIU_LANE_BUILD)]} { set lane_views $::env(HIU_LANE_BUILD)/views }
 set views $build/views
 file mkdir $views
 
