@@ -1,11 +1,13 @@
 # Equivalence of each level's last netlist with its RTL: gatesyn writes the
 # reference, eqcheck proves the netlist. Included by the top-level Makefile
-# after both levels' rules. Only eqcheck's exit 0 passes.
+# after both levels' rules. Only eqcheck's exit 0 passes. equiv-lane and
+# equiv-top prove the grade's own levels (GRADE in the Makefile); the 1.2 GHz
+# top against release 1.1's patched RTL, which it synthesises.
 
-EQUIV_DIR := $(BUILD)/verification/equivalence
+EQUIV_DIR := $(VERIFY)/equivalence
 EQUIV_KIT_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-EQUIV_LANE_NETLIST ?= $(BUILD)/hiu_lane/final/hiu_lane.v
-EQUIV_TOP_NETLIST ?= $(BUILD)/hiu_top/final/hiu_top.v
+EQUIV_LANE_NETLIST ?= $(LANE_BUILD)/final/hiu_lane.v
+EQUIV_TOP_NETLIST ?= $(TOP_BUILD)/final/hiu_top.v
 
 # $(call run_equivalence_check,TOP,NETLIST,STAGES,OUT,CLOCKS,LIBS,RTL,EXTRA)
 define run_equivalence_check
@@ -15,20 +17,20 @@ endef
 
 .PHONY: equiv-lane equiv-top equiv-eco equiv-bad-input equiv-eco-bad-input
 
-equiv-lane: $(BUILD)/hiu_lane/7_eco.odb
-	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
+equiv-lane: $(LANE_BUILD)/7_eco.odb
+	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(LANE_BUILD)/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
 
 # The lanes and SRAMs are boxes compared at their pins. Scan insertion put
 # the ring node's flops and a lockup latch in front of lane 0's scan_in[0],
 # which the RTL feeds from the port; with scan_en at 0 the lane reads no
 # scan input (equiv-lane), so that pin is tied off in both designs.
-equiv-top: $(BUILD)/hiu_top/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
-	$(call run_equivalence_check,hiu_top,$(EQUIV_TOP_NETLIST),$(BUILD)/hiu_top/synth/stages,$(EQUIV_DIR)/top,core_clk ring_clk,$(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS),$(hiu_top_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
+equiv-top: $(TOP_BUILD)/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
+	$(call run_equivalence_check,hiu_top,$(EQUIV_TOP_NETLIST),$(TOP_BUILD)/synth/stages,$(EQUIV_DIR)/top,core_clk ring_clk,$(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS),$(hiu_top_SYNTH_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
 
 # Must end in exit 1: the lane's netlist with ret_data[5]'s output register
 # loading 0
-equiv-bad-input: $(BUILD)/hiu_lane/7_eco.odb
-	@status=0; $(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(BUILD)/hiu_lane/synth/stages,$(EQUIV_DIR)/lane_bad,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL),--mutate 'u_return_unit.ret_data_q[5]$$_DFF_P_/D[0]=0') || status=$$?; \
+equiv-bad-input: $(LANE_BUILD)/7_eco.odb
+	@status=0; $(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(LANE_BUILD)/synth/stages,$(EQUIV_DIR)/lane_bad,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL),--mutate 'u_return_unit.ret_data_q[5]$$_DFF_P_/D[0]=0') || status=$$?; \
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/lane_bad/run.log; \
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
