@@ -1,11 +1,13 @@
 # Holds a routed level to what the flow's own tools report: no router
 # violation, no net without wires, every supply pin on its rail, macros
-# legal, and no negative slack in the stage's timing summary.
+# legal, no negative slack in the stage's timing summary, and at most 35%
+# SLVT among the level's own cells in its final database.
 # Run by the layout tool with CHECK_DB (final database), CHECK_DRC (the
 # router's violation report), CHECK_SUMMARY (the last stage's summary) and
 # CHECK_LEFS (abstracts of the level's macros) in the environment. With
 # CHECK_DAMAGE set, one wire, one supply pin and one macro are spoiled first,
-# so that each check is seen to fail.
+# and every cell with an SLVT twin is swapped to it, so that each check is
+# seen to fail.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -57,6 +59,18 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
         [lindex $macros 1] setLocation $x $y
         puts "damage: [[lindex $macros 1] getName] moved onto [[lindex $macros 0] getName]"
     }
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || ![regexp {^(.+)_L$} [$master getName] -> stem]} continue
+        set twin [$db findMaster ${stem}_SL]
+        if {$twin ne "NULL"} {
+            $inst swapMaster $twin
+            incr swapped
+        }
+    }
+    puts "damage: $swapped cells swapped to SLVT"
 }
 
 # Router violations
@@ -137,6 +151,26 @@ if {[catch {check_placement} message]} {
     result 0 placement $message
 } else {
     result 1 placement "legal"
+}
+
+# Threshold mix
+# The specification caps SLVT at 35% of each level's cells. Clock, route and
+# hold repair and the ECO stage swap thresholds after placement, so the share
+# is counted again here, on the final database. Fill, taps and macros are not
+# cells of the level's logic and do not count.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+if {$cells == 0} {
+    result 0 slvt "no cells in $::env(CHECK_DB)"
+} else {
+    set share [expr {100.0 * $slvt / $cells}]
+    result [expr {$share <= 35.0}] slvt [format "%.1f%% SLVT, %d of %d cells, at most 35%%" $share $slvt $cells]
 }
 
 # Slack of the last stage, after extraction, at SS and FF

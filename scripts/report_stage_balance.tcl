@@ -12,13 +12,6 @@ set sdc $::env(STAGE_SDC)
 set report_file $::env(STAGE_REPORT)
 set platform $::env(PLATFORM_DIR)
 
-# 10% of the 952 ps period
-set limit 95.0
-if {[info exists ::env(STAGE_LIMIT_PS)]} {
-    if {$::env(STAGE_LIMIT_PS) > $limit} { error "STAGE_LIMIT_PS may only tighten the limit of $limit ps" }
-    set limit $::env(STAGE_LIMIT_PS)
-}
-
 read_asap7_views $platform SS {L SL}
 switch -- [file extension $input] {
     .odb { read_db $input }
@@ -33,6 +26,15 @@ set clock_tree [expr {[info exists ::env(STAGE_CLOCK_TREE)] && $::env(STAGE_CLOC
 if {$clock_tree} { set ::clock_tree_built 1 }
 read_sdc $sdc
 if {$clock_tree} { set_propagated_clock [all_clocks] }
+
+# Limit: 10% of the core clock's period in the constraints, in whole ps
+# (95 ps at 952 ps, 83 ps at 833 ps)
+set period [get_property [get_clocks core_clk] period]
+set limit [expr {double(int($period / 10.0))}]
+if {[info exists ::env(STAGE_LIMIT_PS)]} {
+    if {$::env(STAGE_LIMIT_PS) > $limit} { error "STAGE_LIMIT_PS may only tighten the limit of $limit ps" }
+    set limit $::env(STAGE_LIMIT_PS)
+}
 source $platform/setRC.tcl
 if {[info exists ::env(STAGE_SPEF)]} {
     read_spef $::env(STAGE_SPEF)
