@@ -9,6 +9,35 @@ export PLATFORM_DIR
 BUILD := build
 KLAYOUT ?= klayout
 
+# Speed grades
+# GRADE is empty for the 1.05 GHz grade, which builds into build/hiu_lane and
+# build/hiu_top, and 1200 for the 1.2 GHz grade, which builds into
+# build/hiu_lane_1200 and build/hiu_top_1200 with the same scripts and
+# constraints. The layout scripts take their build folders, and the
+# constraints the core clock's period, from the environment below; unset,
+# both are the 1.05 GHz grade's. NAME-1200 makes NAME in the 1.2 GHz grade.
+GRADE ?=
+ifeq ($(GRADE),)
+CORE_PERIOD_PS := 952
+else ifeq ($(GRADE),1200)
+CORE_PERIOD_PS := 833
+else
+$(error GRADE is empty for the 1.05 GHz grade or 1200 for the 1.2 GHz grade, not '$(GRADE)')
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LANE_BUILD := $(BUILD)/hiu_lane$(GRADE_SUFFIX)
+TOP_BUILD := $(BUILD)/hiu_top$(GRADE_SUFFIX)
+VERIFY := $(BUILD)/verification$(GRADE_SUFFIX)
+export HIU_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
+export HIU_LANE_BUILD := $(LANE_BUILD)
+export HIU_TOP_BUILD := $(TOP_BUILD)
+
+# The 1.2 GHz grade's targets, in one make of their own. Two makes must never
+# share a build folder, so every 1.2 GHz target that one make call needs goes
+# into one call of this rule.
+%-1200:
+	$(MAKE) GRADE=1200 $*
+
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE
@@ -35,89 +64,89 @@ hiu_lane_SDC := constraints/hiu_lane.func.sdc
 # $(1) block, $(2) short name for the targets. Each layout stage reads the
 # previous stage's database and writes build/BLOCK/N_STAGE.odb and .def.
 define block_rules
-$(BUILD)/$(1)/synth.sums: FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/synth.sums: FORCE
 	$$(call sums,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl tools/tools.mk)
 
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.sums
-	$$(call run_synthesis,$(1),$$($(1)_SDC),$(BUILD)/$(1)/synth,$$($(1)_RTL))
+$(BUILD)/$(1)$(GRADE_SUFFIX)/synth/$(1).v: $(BUILD)/$(1)$(GRADE_SUFFIX)/synth.sums
+	$$(call run_synthesis,$(1),$$($(1)_SDC),$(BUILD)/$(1)$(GRADE_SUFFIX)/synth,$$($(1)_RTL))
 
-$(BUILD)/$(1)/floorplan.sums: $(BUILD)/$(1)/synth/$(1).v FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/floorplan.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/synth/$(1).v FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl tools/tools.mk)
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.sums
-	$$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/2_floorplan.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/floorplan.sums
+	$$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/2_floorplan.log)
 
-$(BUILD)/$(1)/scan.sums: $(BUILD)/$(1)/2_floorplan.odb FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/scan.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/2_floorplan.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/scan.tcl tools/tools.mk)
 
-$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/scan.sums
-	$$(call run_layout,flow/$(1)/scan.tcl,$(BUILD)/$(1)/logs/3_scan.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/3_scan.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/scan.sums
+	$$(call run_layout,flow/$(1)/scan.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/3_scan.log)
 
-$(BUILD)/$(1)/place.sums: $(BUILD)/$(1)/3_scan.odb FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/place.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/3_scan.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/setup.tcl flow/$(1)/place.tcl tools/tools.mk)
 
-$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.sums
-	$$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)/logs/4_place.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/place.sums
+	$$(call run_layout,flow/$(1)/place.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/4_place.log)
 
 .PHONY: synth-$(2) floorplan-$(2) scan-$(2) place-$(2) check-floorplan-$(2)
-synth-$(2): $(BUILD)/$(1)/synth/$(1).v
-floorplan-$(2): $(BUILD)/$(1)/2_floorplan.odb
-scan-$(2): $(BUILD)/$(1)/3_scan.odb
-place-$(2): $(BUILD)/$(1)/4_place.odb
+synth-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/synth/$(1).v
+floorplan-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/2_floorplan.odb
+scan-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/3_scan.odb
+place-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb
 
 check-floorplan-$(2): export CHECK_BLOCK = $(1)
-check-floorplan-$(2): export CHECK_DEF = $(BUILD)/$(1)/4_place.def
+check-floorplan-$(2): export CHECK_DEF = $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.def
 check-floorplan-$(2): export CHECK_FLOW = flow/$(1)
-check-floorplan-$(2): $(BUILD)/$(1)/4_place.odb
-	$$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log)
+check-floorplan-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb
+	$$(call layout_check,scripts/check_floorplan.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/check_floorplan.log)
 
 .PHONY: report-fanout-$(2) report-stage-balance-$(2)
-report-fanout-$(2): export FANOUT_INPUT = $(BUILD)/$(1)/4_place.def
-report-fanout-$(2): export FANOUT_REPORT = $(BUILD)/$(1)/reports/4_place.fanout.rpt
-report-fanout-$(2): $(BUILD)/$(1)/4_place.odb
-	$$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/$(1)/logs/report_fanout.log)
+report-fanout-$(2): export FANOUT_INPUT = $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.def
+report-fanout-$(2): export FANOUT_REPORT = $(BUILD)/$(1)$(GRADE_SUFFIX)/reports/4_place.fanout.rpt
+report-fanout-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb
+	$$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/report_fanout.log)
 
-report-stage-balance-$(2): export STAGE_INPUT = $(BUILD)/$(1)/4_place.def
+report-stage-balance-$(2): export STAGE_INPUT = $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.def
 report-stage-balance-$(2): export STAGE_SDC = $$($(1)_SDC)
-report-stage-balance-$(2): export STAGE_REPORT = $(BUILD)/$(1)/reports/4_place.stage_balance.rpt
-report-stage-balance-$(2): $(BUILD)/$(1)/4_place.odb
-	$$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/$(1)/logs/report_stage_balance.log)
+report-stage-balance-$(2): export STAGE_REPORT = $(BUILD)/$(1)$(GRADE_SUFFIX)/reports/4_place.stage_balance.rpt
+report-stage-balance-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb
+	$$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/report_stage_balance.log)
 
 # Clock tree and route read both corners (flow/BLOCK/corners.tcl). The route
 # stage saves the routed database for the ECO stage.
-$(BUILD)/$(1)/clock.sums: $(BUILD)/$(1)/4_place.odb FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/clock.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/4_place.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/clock.tcl tools/tools.mk $$(LAYOUT_HOOKS))
 
-$(BUILD)/$(1)/5_clock.odb: $(BUILD)/$(1)/clock.sums
-	$$(call run_layout,flow/$(1)/clock.tcl,$(BUILD)/$(1)/logs/5_clock.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/5_clock.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/clock.sums
+	$$(call run_layout,flow/$(1)/clock.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/5_clock.log)
 
-$(BUILD)/$(1)/route.sums: $(BUILD)/$(1)/5_clock.odb FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/route.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/5_clock.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/route.tcl tools/tools.mk $$(LAYOUT_HOOKS))
 
-$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/route.sums
-	$$(call run_layout,flow/$(1)/route.tcl,$(BUILD)/$(1)/logs/6_route.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/6_route.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/route.sums
+	$$(call run_layout,flow/$(1)/route.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/6_route.log)
 
 # ECO stage: extraction of the routed block, the last repairs in place and
 # the final views in build/BLOCK/final/
-$(BUILD)/$(1)/eco.sums: $(BUILD)/$(1)/6_route.odb FORCE
+$(BUILD)/$(1)$(GRADE_SUFFIX)/eco.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/6_route.odb FORCE
 	$$(call sums,$$@,$$< $$($(1)_SDC) $$(wildcard flow/common/*.tcl) flow/$(1)/corners.tcl flow/$(1)/eco.tcl tools/tools.mk $$(LAYOUT_HOOKS))
 
-$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.sums
-	$$(call run_layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)/logs/7_eco.log)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/7_eco.odb: $(BUILD)/$(1)$(GRADE_SUFFIX)/eco.sums
+	$$(call run_layout,flow/$(1)/eco.tcl,$(BUILD)/$(1)$(GRADE_SUFFIX)/logs/7_eco.log)
 
-$(BUILD)/$(1)/gds.sums: $(BUILD)/$(1)/7_eco.odb FORCE
-	$$(call sums,$$@,$(BUILD)/$(1)/final/$(1).def flow/$(1)/gds.py)
+$(BUILD)/$(1)$(GRADE_SUFFIX)/gds.sums: $(BUILD)/$(1)$(GRADE_SUFFIX)/7_eco.odb FORCE
+	$$(call sums,$$@,$(BUILD)/$(1)$(GRADE_SUFFIX)/final/$(1).def flow/$(1)/gds.py)
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/gds.sums
-	@mkdir -p $(BUILD)/$(1)/logs
-	$(KLAYOUT) -zz -r flow/$(1)/gds.py -rd design=$(1) -rd build=$(BUILD)/$(1) \
-	    > $(BUILD)/$(1)/logs/8_gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/8_gds.log; exit 1; }
+$(BUILD)/$(1)$(GRADE_SUFFIX)/final/$(1).gds: $(BUILD)/$(1)$(GRADE_SUFFIX)/gds.sums
+	@mkdir -p $(BUILD)/$(1)$(GRADE_SUFFIX)/logs
+	$(KLAYOUT) -zz -r flow/$(1)/gds.py -rd design=$(1) -rd build=$(BUILD)/$(1)$(GRADE_SUFFIX) \
+	    > $(BUILD)/$(1)$(GRADE_SUFFIX)/logs/8_gds.log 2>&1 || { tail -n 30 $(BUILD)/$(1)$(GRADE_SUFFIX)/logs/8_gds.log; exit 1; }
 
 .PHONY: clock-$(2) route-$(2) eco-$(2) gds-$(2) finish-$(2)
-clock-$(2): $(BUILD)/$(1)/5_clock.odb
-route-$(2): $(BUILD)/$(1)/6_route.odb
-eco-$(2): $(BUILD)/$(1)/7_eco.odb
-gds-$(2): $(BUILD)/$(1)/final/$(1).gds
+clock-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/5_clock.odb
+route-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/6_route.odb
+eco-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/7_eco.odb
+gds-$(2): $(BUILD)/$(1)$(GRADE_SUFFIX)/final/$(1).gds
 finish-$(2): gds-$(2)
 endef
 
@@ -125,7 +154,7 @@ $(eval $(call block_rules,hiu_lane,lane))
 
 # Picture of the routed lane for the documents, committed as doc/images/hiu_lane.png
 .PHONY: image-lane
-image-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
+image-lane: $(LANE_BUILD)/final/hiu_lane.gds
 	@mkdir -p doc/images
 	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_lane.png
 
@@ -157,7 +186,6 @@ check-floorplan-bad-input:
 # target that must fail on a bad input. doc/verification.rst describes them.
 include tools/equivalence.mk
 
-VERIFY := $(BUILD)/verification
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 # Scan shift
@@ -175,19 +203,19 @@ scan_shift = mkdir -p $(3) && \
     echo "every chain of $(2) shifts"
 
 .PHONY: scan-shift-lane scan-shift-top scan-shift-bad-input
-scan-shift-lane: $(BUILD)/hiu_lane/7_eco.odb
-	@$(call scan_shift,$(BUILD)/hiu_lane/final/hiu_lane.v,hiu_lane,$(VERIFY)/scan_lane,--clock core_clk)
+scan-shift-lane: $(LANE_BUILD)/7_eco.odb
+	@$(call scan_shift,$(LANE_BUILD)/final/hiu_lane.v,hiu_lane,$(VERIFY)/scan_lane,--clock core_clk)
 
 # The lanes' chains are traced and shifted through the lane's final netlist
-scan-shift-top: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
-	@$(call scan_shift,$(BUILD)/hiu_top/final/hiu_top.v,hiu_top,$(VERIFY)/scan_top,--clock core_clk --clock ring_clk \
-	    --block hiu_lane=$(BUILD)/hiu_lane/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv)
+scan-shift-top: $(LANE_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.odb
+	@$(call scan_shift,$(TOP_BUILD)/final/hiu_top.v,hiu_top,$(VERIFY)/scan_top,--clock core_clk --clock ring_clk \
+	    --block hiu_lane=$(LANE_BUILD)/final/hiu_lane.v --macro tb/models/fakeram_256x128.sv)
 
 # Must fail in simulation: the lane with one flop's scan enable tied low,
 # which the trace alone does not see
-scan-shift-bad-input: $(BUILD)/hiu_lane/7_eco.odb
+scan-shift-bad-input: $(LANE_BUILD)/7_eco.odb
 	@mkdir -p $(VERIFY)/scan_bad
-	python3 scripts/netlist_edit.py $(BUILD)/hiu_lane/final/hiu_lane.v $(VERIFY)/scan_bad/hiu_lane.v \
+	python3 scripts/netlist_edit.py $(LANE_BUILD)/final/hiu_lane.v $(VERIFY)/scan_bad/hiu_lane.v \
 	    --tie 'cfg_tolerance_q[0]$$_DFF_P_/SE[0]=0'
 	@if ( $(call scan_shift,$(VERIFY)/scan_bad/hiu_lane.v,hiu_lane,$(VERIFY)/scan_bad,--clock core_clk) ) \
 	    > $(VERIFY)/scan_bad.log 2>&1; \
@@ -225,22 +253,22 @@ four-state-bad-input:
 # command with a session for each mode and corner; all run, and any negative
 # slack fails. TOP_BUILD is build/hiu_top unless given.
 flat_timing = mkdir -p $(4) && status=0 && \
-    export FLAT_TOP_NETLIST=$(or $(5),$(BUILD)/hiu_top)/final/hiu_top.v FLAT_TOP_SPEF=$(or $(5),$(BUILD)/hiu_top)/final/hiu_top.spef \
-           FLAT_LANE_NETLIST=$(BUILD)/hiu_lane/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) && \
+    export FLAT_TOP_NETLIST=$(or $(5),$(TOP_BUILD))/final/hiu_top.v FLAT_TOP_SPEF=$(or $(5),$(TOP_BUILD))/final/hiu_top.spef \
+           FLAT_LANE_NETLIST=$(LANE_BUILD)/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) && \
     for mode in $(1); do for corner in $(2); do \
         export FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
         $(call layout_check,scripts/flat_timing.tcl,$(4)/$${mode}_$${corner}.log) || status=1; \
     done; done; exit $$status
 
 .PHONY: flat-timing flat-timing-bad-input
-flat-timing: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
-	@$(call flat_timing,func shift,SS FF,$(BUILD)/hiu_lane/final/hiu_lane.spef,$(VERIFY)/flat_timing)
+flat-timing: $(LANE_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.odb
+	@$(call flat_timing,func shift,SS FF,$(LANE_BUILD)/final/hiu_lane.spef,$(VERIFY)/flat_timing)
 
 # Must fail: the lane's parasitics with every capacitance twenty times over
-flat-timing-bad-input: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb
+flat-timing-bad-input: $(LANE_BUILD)/7_eco.odb $(TOP_BUILD)/7_eco.odb
 	@mkdir -p $(VERIFY)/flat_timing_bad
 	awk '/^\*CAP/ { scale = 1; print; next } /^\*(RES|END|CONN|D_NET)/ { scale = 0 } \
-	    scale && NF >= 3 { $$NF = $$NF * 20 } { print }' $(BUILD)/hiu_lane/final/hiu_lane.spef \
+	    scale && NF >= 3 { $$NF = $$NF * 20 } { print }' $(LANE_BUILD)/final/hiu_lane.spef \
 	    > $(VERIFY)/flat_timing_bad/hiu_lane.spef
 	@if ( $(call flat_timing,func,SS,$(VERIFY)/flat_timing_bad/hiu_lane.spef,$(VERIFY)/flat_timing_bad) ) \
 	    > $(VERIFY)/flat_timing_bad.log 2>&1; \
@@ -257,25 +285,26 @@ check_routed = ( export CHECK_DB=$(strip $(1)) CHECK_DRC="$(strip $(2))" CHECK_S
     $(call layout_check,scripts/check_routed.tcl,$(5)) )
 
 .PHONY: check-routed-lane check-routed-top check-routed-bad-input
-check-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
-	@$(call check_routed,$(BUILD)/hiu_lane/final/hiu_lane.odb,$(BUILD)/hiu_lane/reports/6_route.drc.rpt \
-	    $(wildcard $(BUILD)/hiu_lane/reports/7_eco.drc.rpt),$(BUILD)/hiu_lane/reports/7_eco.summary,,$(BUILD)/hiu_lane/logs/check_routed.log)
+check-routed-lane: $(LANE_BUILD)/7_eco.odb
+	@$(call check_routed,$(LANE_BUILD)/final/hiu_lane.odb,$(LANE_BUILD)/reports/6_route.drc.rpt \
+	    $(wildcard $(LANE_BUILD)/reports/7_eco.drc.rpt),$(LANE_BUILD)/reports/7_eco.summary,,$(LANE_BUILD)/logs/check_routed.log)
 
-check-routed-top: $(BUILD)/hiu_top/7_eco.odb
-	@$(call check_routed,$(BUILD)/hiu_top/final/hiu_top.odb,$(BUILD)/hiu_top/reports/6_route.drc.rpt \
-	    $(wildcard $(BUILD)/hiu_top/reports/7_eco.drc.rpt),$(BUILD)/hiu_top/reports/7_eco.summary, \
-	    $(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(BUILD)/hiu_top/logs/check_routed.log)
+check-routed-top: $(TOP_BUILD)/7_eco.odb
+	@$(call check_routed,$(TOP_BUILD)/final/hiu_top.odb,$(TOP_BUILD)/reports/6_route.drc.rpt \
+	    $(wildcard $(TOP_BUILD)/reports/7_eco.drc.rpt),$(TOP_BUILD)/reports/7_eco.summary, \
+	    $(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(TOP_BUILD)/logs/check_routed.log)
 
 # Must fail every item: the routed top with one net's wires and one supply
-# pin taken off and one SRAM moved onto another, a router report with a
-# short and a summary with negative slack
-check-routed-bad-input: $(BUILD)/hiu_top/7_eco.odb
+# pin taken off, one SRAM moved onto another and every cell with an SLVT
+# twin swapped to it, a router report with a short and a summary with
+# negative slack
+check-routed-bad-input: $(TOP_BUILD)/7_eco.odb
 	@mkdir -p $(BUILD)/tests
-	@if $(call check_routed,$(BUILD)/hiu_top/final/hiu_top.odb,tests/cases/check_routed/short.drc.rpt, \
+	@if $(call check_routed,$(TOP_BUILD)/final/hiu_top.odb,tests/cases/check_routed/short.drc.rpt, \
 	    tests/cases/check_routed/negative_slack.summary,$(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef, \
 	    $(BUILD)/tests/check_routed_bad.log,damage) > /dev/null; \
 	then echo "the check passed a spoiled top" >&2; exit 1; fi
-	@for item in router unrouted supplies macros placement slack; do \
+	@for item in router unrouted supplies macros placement slvt slack; do \
 	    grep -q "^FAIL $$item:" $(BUILD)/tests/check_routed_bad.log || \
 	    { echo "the check did not fail $$item" >&2; exit 1; }; done
 	@grep '^FAIL' $(BUILD)/tests/check_routed_bad.log
@@ -283,20 +312,20 @@ check-routed-bad-input: $(BUILD)/hiu_top/7_eco.odb
 
 # Stage balance of the routed lane, with its extracted parasitics and tree
 .PHONY: report-stage-balance-routed-lane
-report-stage-balance-routed-lane: export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
-report-stage-balance-routed-lane: export STAGE_SPEF = $(BUILD)/hiu_lane/final/hiu_lane.spef
+report-stage-balance-routed-lane: export STAGE_INPUT = $(LANE_BUILD)/final/hiu_lane.def
+report-stage-balance-routed-lane: export STAGE_SPEF = $(LANE_BUILD)/final/hiu_lane.spef
 report-stage-balance-routed-lane: export STAGE_CLOCK_TREE = 1
 report-stage-balance-routed-lane: export STAGE_SDC = $(hiu_lane_SDC)
-report-stage-balance-routed-lane: export STAGE_REPORT = $(BUILD)/hiu_lane/reports/final.stage_balance.rpt
-report-stage-balance-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
-	$(call layout_check,scripts/report_stage_balance.tcl,$(BUILD)/hiu_lane/logs/report_stage_balance_routed.log)
+report-stage-balance-routed-lane: export STAGE_REPORT = $(LANE_BUILD)/reports/final.stage_balance.rpt
+report-stage-balance-routed-lane: $(LANE_BUILD)/7_eco.odb
+	$(call layout_check,scripts/report_stage_balance.tcl,$(LANE_BUILD)/logs/report_stage_balance_routed.log)
 
 # Fanout of the routed lane's registers
 .PHONY: report-fanout-routed-lane
-report-fanout-routed-lane: export FANOUT_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
-report-fanout-routed-lane: export FANOUT_REPORT = $(BUILD)/hiu_lane/reports/final.fanout.rpt
-report-fanout-routed-lane: $(BUILD)/hiu_lane/7_eco.odb
-	$(call layout_check,scripts/report_fanout.tcl,$(BUILD)/hiu_lane/logs/report_fanout_routed.log)
+report-fanout-routed-lane: export FANOUT_INPUT = $(LANE_BUILD)/final/hiu_lane.def
+report-fanout-routed-lane: export FANOUT_REPORT = $(LANE_BUILD)/reports/final.fanout.rpt
+report-fanout-routed-lane: $(LANE_BUILD)/7_eco.odb
+	$(call layout_check,scripts/report_fanout.tcl,$(LANE_BUILD)/logs/report_fanout_routed.log)
 
 # Program table against the model, and the check seen to fail on a table
 # with one unit booked twice
@@ -310,8 +339,8 @@ vectors:
 
 # The top's feed points for the IR check, from its floorplan's M9 straps
 .PHONY: feed-points
-feed-points: $(BUILD)/hiu_top/2_floorplan.odb
-	python3 scripts/feed_points.py $(BUILD)/hiu_top/2_floorplan.def signoff/hiu_top.common.toml
+feed-points: $(TOP_BUILD)/2_floorplan.odb
+	python3 scripts/feed_points.py $(TOP_BUILD)/2_floorplan.def signoff/hiu_top.common.toml
 
 # Sign-off command
 # $(call signoff_run,LEVEL,OPTIONS,RUN): each run gets its own folder, since
@@ -322,11 +351,19 @@ FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 LAYOUT_CHECKS := placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions
 
 .PHONY: function-lane function-top function-top-bench function-eco early-lane early-top layout-lane layout-top
-function-lane:
-	$(call signoff_run,hiu_lane,--only $(FUNCTION_CHECKS),function)
+# The grade's configurations: signoff/hiu_lane.toml and signoff/hiu_top.toml
+# for 1.05 GHz, signoff/hiu_lane_1200.toml and signoff/hiu_top_1200.toml for
+# 1.2 GHz
+LANE_CONFIG := hiu_lane$(GRADE_SUFFIX)
+TOP_CONFIG := hiu_top$(GRADE_SUFFIX)
 
-function-top:
-	$(call signoff_run,hiu_top,--only $(FUNCTION_CHECKS),function)
+function-lane:
+	$(call signoff_run,$(LANE_CONFIG),--only $(FUNCTION_CHECKS),function)
+
+# The 1.2 GHz top's bench is release 1.1's patched bench, in its own
+# sources folder
+function-top: $(hiu_top_SRC_APPLIED)
+	$(call signoff_run,$(TOP_CONFIG),--only $(FUNCTION_CHECKS),function)
 
 # The 1.0 top's bench on the 1.0 RTL, which release 1.1 keeps buildable
 function-top-bench:
@@ -338,21 +375,57 @@ function-eco: SIGNOFF_JOBS = 7
 function-eco: $(ECO_SRC)/applied
 	$(call signoff_run,hiu_top_control_reset,--only $(FUNCTION_CHECKS),function)
 
-early-lane: $(BUILD)/hiu_lane/4_place.odb
-	$(call signoff_run,hiu_lane,--early $(BUILD)/hiu_lane/4_place.def,early)
+early-lane: $(LANE_BUILD)/4_place.odb
+	$(call signoff_run,$(LANE_CONFIG),--early $(LANE_BUILD)/4_place.def,early)
 
-early-top: $(BUILD)/hiu_top/4_place.odb
-	$(call signoff_run,hiu_top,--early $(BUILD)/hiu_top/4_place.def,early)
+early-top: $(TOP_BUILD)/4_place.odb $(hiu_top_SRC_APPLIED)
+	$(call signoff_run,$(TOP_CONFIG),--early $(TOP_BUILD)/4_place.def,early)
 
-layout-lane: $(BUILD)/hiu_lane/final/hiu_lane.gds
-	$(call signoff_run,hiu_lane,--only $(LAYOUT_CHECKS),layout)
+layout-lane: $(LANE_BUILD)/final/hiu_lane.gds
+	$(call signoff_run,$(LANE_CONFIG),--only $(LAYOUT_CHECKS),layout)
 
 layout-top: SIGNOFF_JOBS = 8
-layout-top: $(BUILD)/hiu_top/final/hiu_top.gds
-	$(call signoff_run,hiu_top,--only $(LAYOUT_CHECKS),layout)
+layout-top: $(TOP_BUILD)/final/hiu_top.gds $(hiu_top_SRC_APPLIED)
+	$(call signoff_run,$(TOP_CONFIG),--only $(LAYOUT_CHECKS),layout)
+
+# The 1.2 GHz grade's design descriptions, generated from the 1.05 GHz
+# grade's by scripts/grade_designs.py, must be current; the check must fail
+# on a description whose period was changed by hand
+.PHONY: check-designs check-designs-bad-input
+check-designs:
+	python3 scripts/grade_designs.py --check
+
+check-designs-bad-input:
+	@rm -rf $(BUILD)/tests/designs && mkdir -p $(BUILD)/tests/designs
+	cp -r designs $(BUILD)/tests/designs/
+	sed -i 's/"period_ns": 0.833/"period_ns": 0.952/' $(BUILD)/tests/designs/designs/hiu_lane_1200.json
+	@if ( cd $(BUILD)/tests/designs && python3 $(CURDIR)/scripts/grade_designs.py --check ); \
+	then echo "the check passed a stale description" >&2; exit 1; \
+	else echo "the check failed the stale description, as it must"; fi
+
+# Release 1.1's final DEFs
+# The 1.05 GHz grade is built again from every commit, and its three final
+# DEFs must stay byte for byte those of release 1.1, whose SHA-256 sums
+# runs/release_1_1.sha256 keeps.
+RELEASE_1_1_SUMS := runs/release_1_1.sha256
+
+.PHONY: check-release-1-1 check-release-1-1-bad-input
+check-release-1-1: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb $(ECO_BUILD)/7_eco.odb
+	@sed 's#  build/#  $(BUILD)/#' $(RELEASE_1_1_SUMS) | sha256sum --check --strict
+	@echo "the three final DEFs of the 1.05 GHz grade are release 1.1's"
+
+# Must fail: the lane's final DEF with one cell's x coordinate changed
+check-release-1-1-bad-input: $(BUILD)/hiu_lane/7_eco.odb
+	@mkdir -p $(BUILD)/tests/release_1_1
+	sed '0,/ PLACED ( [0-9]/s/ PLACED ( \([0-9]\)/ PLACED ( 1\1/' $(BUILD)/hiu_lane/final/hiu_lane.def \
+	    > $(BUILD)/tests/release_1_1/hiu_lane.def
+	@if grep 'hiu_lane.def' $(RELEASE_1_1_SUMS) | sed 's#  build/hiu_lane/final/#  $(BUILD)/tests/release_1_1/#' | \
+	    sha256sum --check --strict; \
+	then echo "the comparison passed a changed DEF" >&2; exit 1; \
+	else echo "the comparison failed the changed DEF, as it must"; fi
 
 # The project's own checks, each with the run on its bad input, on the lane,
-# the 1.0 top and the ECO top
+# the 1.0 top and the ECO top; in the 1.2 GHz grade, on its lane and top
 PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-floorplan-top check-top-floorplan-bad-input \
                   report-fanout-lane report-fanout-routed-lane \
@@ -362,10 +435,25 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
                   equiv-lane equiv-top equiv-bad-input \
+                  check-release-1-1 check-release-1-1-bad-input \
+                  check-designs check-designs-bad-input \
                   $(ECO_PROJECT_CHECKS)
+GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
+                        report-fanout-lane report-fanout-routed-lane \
+                        report-stage-balance-routed-lane \
+                        check-routed-lane check-routed-top \
+                        scan-shift-lane scan-shift-top \
+                        flat-timing equiv-lane equiv-top
 
-.PHONY: project-checks ci ci-targets signoff
+.PHONY: project-checks grade-finish ci ci-targets ci-grade signoff
+ifeq ($(GRADE),)
 project-checks: $(PROJECT_CHECKS)
+else
+project-checks: $(GRADE_PROJECT_CHECKS)
+endif
+
+# Both levels of a grade to GDS
+grade-finish: finish-lane finish-top
 
 # The layout flow's thread count, pinned because its results depend on it.
 # Release 1.0's databases were built with it.
@@ -373,46 +461,51 @@ FLOW_THREADS := 8
 
 # Every landing: the command's lock, design and bench checks on the 1.0 top,
 # its function checks on the lane and on the patched top that release 1.1
-# ships, every level through detailed routing with the early checks on the
-# placed layouts, the lane's layout checks, and the project's checks on all
-# three layouts, with equivalence of the last netlists. The top's layout
-# checks of the sign-off command take longer than CI's aim on their own and
-# run in make signoff; CI holds the routed tops to the router's and the
-# timer's reports instead (check-routed-*).
+# ships, every level of both grades through detailed routing with the early
+# checks on the placed layouts, the 1.05 GHz lane's layout checks, the
+# project's checks on all five layouts, with equivalence of the last netlists,
+# flat timing of both grades and the comparison with release 1.1's DEFs. The
+# tops' layout checks of the sign-off command take longer than CI's aim on
+# their own and run in make signoff; CI holds the routed tops to the router's
+# and the timer's reports instead (check-routed-*). The 1.2 GHz grade has the
+# same RTL, bench and vectors as release 1.1, so CI runs its function checks
+# (the bench at 833 ps, coverage and mutants) only in make signoff.
 CI_JOBS ?= 6
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) ci-targets
 
 ci-targets: check-program function-lane function-eco function-top-bench finish-lane early-lane layout-lane \
-    finish-top early-top finish-eco project-checks
+    finish-top early-top finish-eco project-checks ci-grade-1200
 
-# Outside CI: every level from a clean checkout to GDS, ECO included, then
-# the whole sign-off of the lane, the 1.0 top and the ECO top, one at a
-# time, beside the project's checks. The runs keep their own folders,
-# build/signoff/NAME, where the tops' levels check finds the lane's run, and
-# record their figures in runs/signoff.csv.
+# The 1.2 GHz grade's part, in one make of its own (ci-grade-1200)
+ci-grade: finish-lane early-lane finish-top early-top project-checks
+
+# Outside CI: every level of both grades from a clean checkout to GDS, the
+# ECO included, then the whole sign-off of the lane, the 1.0 top and the ECO
+# top at 1.05 GHz and of the lane and the top at 1.2 GHz, one at a time,
+# beside the project's checks of both grades. The runs keep their own
+# folders, build/signoff/NAME, where the tops' levels check finds the lane's
+# run, and record their figures in runs/signoff.csv. The runs come first in
+# the second make and need nothing more built, so they start at once.
 .PHONY: signoff-runs
 signoff:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top finish-eco
-	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks
+	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top finish-eco grade-finish-1200
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks project-checks-1200
 
-signoff-runs: finish-lane finish-top finish-eco
-	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/hiu_top_control_reset.toml -j $(SIGNOFF_JOBS) --record
+SIGNOFF_CONFIGS := hiu_lane hiu_top hiu_top_control_reset hiu_lane_1200 hiu_top_1200
+signoff-runs:
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || exit 1; done
 
-# Release: make signoff, then the three whole runs again at the release
-# bars, where an open item of the sign-off command fails, each in a folder of
-# its own, and the hand-off views. A release run compares its figures with
-# the record that make signoff has just written, and cannot write one itself.
-# The hand-off views of release 1.1 go to build/handoff/, and those of 1.0,
-# which stay buildable, to build/handoff-1.0/.
+# Release: make signoff, then the five whole runs again at the release bars,
+# where an open item of the sign-off command fails, each in a folder of its
+# own, and the hand-off views. A release run compares its figures with the
+# record that make signoff has just written, and cannot write one itself.
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0
 
-release-runs: finish-lane finish-top finish-eco
-	signoff run signoff/hiu_lane.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_lane.release
-	signoff run signoff/hiu_top.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_top.release
-	signoff run signoff/hiu_top_control_reset.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/hiu_top_control_reset.release
+release-runs:
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$$config.release || exit 1; done

@@ -8,3 +8,21 @@ patience = 4
 synth = "build/hiu_top/synth/hiu_top.v"
 def = "build/hiu_top/final/hiu_top.def"
 gds = "build/hiu_top/final/hiu_top.gds"
+
+# The constraints take the core clock's period from HIU_CORE_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/hiu_top.func.sdc"]
+vars = { HIU_CORE_PERIOD_PS = "952" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hiu_top.shift.sdc"]
+vars = { HIU_CORE_PERIOD_PS = "952" }
+
+# Lane views from the grade's routed lane, one corner a session
+[[macro]]
+name = "hiu_lane"
+lef = "build/hiu_lane/views/hiu_lane.lef"
+gds = "build/hiu_lane/final/hiu_lane.gds"
+lib = { slow = "build/hiu_lane/views/hiu_lane_SS.lib", typical = "build/hiu_lane/views/hiu_lane_TT.lib", fast = "build/hiu_lane/views/hiu_lane_FF.lib" }

@@ -40,3 +40,21 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 22
+
+# The constraints take the core clock's period from HIU_CORE_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/hiu_top.func.sdc"]
+vars = { HIU_CORE_PERIOD_PS = "952" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hiu_top.shift.sdc"]
+vars = { HIU_CORE_PERIOD_PS = "952" }
+
+# Lane views from the grade's routed lane, one corner a session
+[[macro]]
+name = "hiu_lane"
+lef = "build/hiu_lane/views/hiu_lane.lef"
+gds = "build/hiu_lane/final/hiu_lane.gds"
+lib = { slow = "build/hiu_lane/views/hiu_lane_SS.lib", typical = "build/hiu_lane/views/hiu_lane_TT.lib", fast = "build/hiu_lane/views/hiu_lane_FF.lib" }

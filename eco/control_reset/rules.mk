@@ -8,16 +8,18 @@
 ECO_NAME := hiu_top_control_reset
 ECO_PATCHES := eco/control_reset
 ECO_BUILD := $(BUILD)/$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
+# The 1.2 GHz grade synthesises the same patched sources, from a copy in its
+# own top's build folder
+ECO_SRC := $(if $(GRADE),$(TOP_BUILD)/src,$(ECO_BUILD)/src)
 
 # Patched sources
 hiu_top_eco_RTL := $(patsubst %,$(ECO_SRC)/%,$(hiu_top_RTL))
 hiu_top_eco_PATCHES := $(sort $(wildcard $(ECO_PATCHES)/*.patch))
 
-$(ECO_BUILD)/src.sums: FORCE
+$(ECO_SRC).sums: FORCE
 	$(call sums,$@,$(hiu_lane_RTL) $(hiu_top_RTL) $(sort $(wildcard tb/*/*.sv tb/*/*.f)) $(hiu_top_eco_PATCHES))
 
-$(ECO_SRC)/applied: $(ECO_BUILD)/src.sums
+$(ECO_SRC)/applied: $(ECO_SRC).sums
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(hiu_top_eco_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
