@@ -63,7 +63,8 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
     set swapped 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || ![regexp {^(.+)_L$} [$master getName] -> stem]} continue
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch] ||
+            ![regexp {^(.+)_L$} [$master getName] -> stem]} continue
         set twin [$db findMaster ${stem}_SL]
         if {$twin ne "NULL"} {
             $inst swapMaster $twin
