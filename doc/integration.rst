@@ -6,17 +6,19 @@ copies of the hardened lane tile ``hiu_lane`` and ten SRAM macros
 (``fakeram_256x128``). The chip places and connects the top only. The lane's
 views are delivered as well, because the top's netlist instantiates the lane
 and flat timing needs it. The ports and their behaviour are specified in
-*Gorlitz-HIU interface*, and the design in *Gorlitz-HIU specification*.
+*Gorlitz-HIU interface*, and the design in *Gorlitz-HIU specification*. The
+block comes in two speed grades, 1.05 GHz and 1.2 GHz, which differ only in
+the period of the core clock (see `Speed grades`_).
 
-Every figure on this page comes from the closure run of commit c158956
-(*Closure run*), which built both levels from a clean checkout and gave SIGNOFF
-PASS at both, or from a report of that build, and each figure names its
-report. "Lane sign-off" and "top sign-off" below mean the sign-off runs of the
-two levels within the closure run. The release run of commit e2617a7
-(*Release 1.0*) rebuilt both levels from a clean checkout with the same final
-DEFs and gave the same figures. Figures that rest on the SRAM's
-typical-only Liberty or on our behavioural SRAM model are estimates, and are
-marked so here (see `Estimates`_).
+Every measured figure on this page belongs to the 1.05 GHz grade and comes
+from the closure run of commit c158956 (*Closure run*), which built both
+levels from a clean checkout and gave SIGNOFF PASS at both, or from a report
+of that build, and each figure names its report. "Lane sign-off" and "top
+sign-off" below mean the sign-off runs of the two levels within the closure
+run. The release run of commit e2617a7 (*Release 1.0*) rebuilt both levels
+from a clean checkout with the same final DEFs and gave the same figures.
+Figures that rest on the SRAM's typical-only Liberty or on our behavioural
+SRAM model are estimates, and are marked so here (see `Estimates`_).
 
 Outline and pins
 ----------------
@@ -240,7 +242,7 @@ Clocks
      - Registers
    * - ``core_clk``
      - west edge, M6, y 135.504 um
-     - 952 ps (1.05 GHz)
+     - 952 ps (1.05 GHz grade), 833 ps (1.2 GHz grade)
      - 10 ns
      - 9,747 in the top, 5,309 in each lane
    * - ``ring_clk``
@@ -403,9 +405,9 @@ The constraints (``constraints/hiu_top.func.sdc`` and ``.shift.sdc``) assume
 a ``BUFx4_ASAP7_75t_L`` driving every input and a load of 4 fF on every
 output, a setup uncertainty of 30 ps and a hold uncertainty of 10 ps on both
 clocks, and 5% OCV. ``scan_en`` is held at 0 in functional mode. The raw
-resets have no budget. Each is bounded to one core period (952 ps) into the
-first stage of its synchronizer, with no hold check, because the pin may
-change at any time.
+resets have no budget. Each is bounded to one core period (952 ps, or 833 ps
+in the 1.2 GHz grade) into the first stage of its synchronizer, with no hold
+check, because the pin may change at any time.
 
 In the top sign-off the worst setup path of the whole top starts at
 ``hit_ready`` (+157.8 ps at SS), the worst output path ends at ``req_ready``
@@ -802,8 +804,9 @@ therefore, after every power-up or reset of both domains:
 A ring reset alone and a core reset alone need no write: the two domains
 reload each other's configuration as in release 1.0. Where the two resets
 overlap, the registers read exactly what the core uses, and software writes
-both again if ``CONTROL`` reads 0. The cycle counts of each case are in
-*Gorlitz-HIU interface*, sections "Configuration ring" and "Resets".
+both again if ``CONTROL`` reads 0. The cycle counts and times of each case,
+for each speed grade, are in *Gorlitz-HIU interface*, sections
+"Configuration ring" and "Resets".
 
 The layout changes by an ECO on the routed 1.0 top: four cells are added in
 filler sites and three gates removed, in the ring node and the core
@@ -814,6 +817,68 @@ floorplan, abstract and bump plan stay as they are. The timing views change
 only in the few paths through the changed registers. ``make handoff`` builds
 release 1.1's views and ``make handoff-1.0`` release 1.0's (see
 `Hand-off views`_).
+
+Speed grades
+------------
+
+Release 2.0 adds a 1.2 GHz grade beside the 1.05 GHz grade. Both run release
+1.1's RTL. The 1.2 GHz grade is synthesized and laid out again for a core
+clock of 833 ps inside the 1.05 GHz grade's footprint, so the chip can place
+either grade in the same place with the same floorplan, abstract and bump
+plan. The 1.05 GHz grade's lane and tops are left as they were released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - 1.05 GHz grade
+     - 1.2 GHz grade
+   * - ``core_clk`` period
+     - 952 ps
+     - 833 ps
+   * - ``ring_clk`` period
+     - 5 ns
+     - 5 ns
+   * - Scan shift clock
+     - 10 ns
+     - 10 ns
+
+Each grade has its own cells, wires and clock trees, so its netlists, SPEF,
+GDS and timing models are its own. The 1.2 GHz grade's Liberty models at SS,
+TT and FF are characterized with ``core_clk`` at 833 ps, its SPEF is
+extracted from its own layout, and its top is built on the 1.2 GHz lanes.
+Use one grade's views together and do not mix them with the other's. The
+constraints are the same SDC with the core period set to 833 ps, which also
+sets the one-period bounds on the crossings and the raw resets. The
+reference register of each port budget is chosen on the grade's own layout.
+
+The 1.2 GHz grade's power is expected to rise roughly with the clock,
+because each cycle does the same work. The figures in `Power at the
+workload`_ are the 1.05 GHz grade's, and the measured figures are in the
+README's table.
+
+Everything else is the same in both grades:
+
+* the footprint, with the top's outline of 520.398 by 271.35 um, the lane's
+  of 72.036 by 75.87 um and the keep-out (`Outline and pins`_, `Keep-out`_),
+* the pins, their order and their edges, which the 1.2 GHz grade's sign-off
+  compares with the 1.05 GHz grade's final layout of the same level,
+* the function and the configuration registers, because the RTL is the same,
+* the port budgets, which are absolute times (380 ps in and 430 ps out on
+  both links, 2.5 ns on the ring), so the chip keeps its own share of each
+  link and the shorter period comes out of the block's share,
+* scan, with the same ports and shift at 100 MHz, and the behaviour of both
+  resets.
+
+Crossings between the two clocks behave the same, but a count of core cycles
+that spans ring cycles is larger in the 1.2 GHz grade, because a ring cycle
+holds 6.0 core cycles in place of 5.25. After a core reset, for example,
+``req_ready`` rises 20 to 26 core edges after the start of the core's first
+cycle out of reset in the 1.05 GHz grade and 23 to 29 in the 1.2 GHz grade,
+about 19 to 25 ns in both. A controller that waits a fixed count of core cycles must use
+its grade's count. *Gorlitz-HIU interface*, section "Crossing times", gives
+every such count and time for each grade.
 
 Open items and what was not read
 ---------------------------------

@@ -12,6 +12,11 @@ Top-level ports
 ``hiu_top`` has one parameter, ``LANES`` (even, 6 to 12). The core logic runs on
 ``core_clk``. The configuration ring runs on ``ring_clk``, which is asynchronous to it.
 
+The block comes in two speed grades with the same ports and the same function. They
+differ only in the period of ``core_clk``, called T\ :sub:`c` below: 952 ps in the
+1.05 GHz grade and 833 ps in the 1.2 GHz grade. The ring period T\ :sub:`r` is 5 ns in
+both.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 6 8 14 54
@@ -25,7 +30,7 @@ Top-level ports
      - in
      - 1
      -
-     - Core clock, 952 ps.
+     - Core clock, 952 ps (1.05 GHz grade) or 833 ps (1.2 GHz grade).
    * - ``core_rst_n``
      - in
      - 1
@@ -380,12 +385,13 @@ address).
      - LANES
      - Number of lane tiles.
 
-This page describes release 1.1. Release 1.0 reset ``CONTROL`` to ``0x00000001``, so
-its block took requests from the end of its resets with the reset ``TOLERANCE``. In
-release 1.1 the block takes no request until software has written ``CONTROL`` = 1:
-after the resets, software writes ``TOLERANCE`` and then ``CONTROL`` = 1, and the first
-request is served at the written tolerance. After a ring reset, software reads
-``CONTROL`` back (see `Resets and the configuration`_).
+This page describes release 1.1, whose behaviour both speed grades ship. Release 1.0
+reset ``CONTROL`` to ``0x00000001``, so its block took requests from the end of its
+resets with the reset ``TOLERANCE``. In release 1.1 the block takes no request until
+software has written ``CONTROL`` = 1: after the resets, software writes ``TOLERANCE``
+and then ``CONTROL`` = 1, and the first request is served at the written tolerance.
+After a ring reset, software reads ``CONTROL`` back (see `Resets and the
+configuration`_).
 
 ``enable`` gates only new requests. Rays that were accepted always finish and leave as
 hit records, whatever ``enable`` does meanwhile. A change of ``TOLERANCE`` applies to
@@ -394,12 +400,16 @@ value for some iterations and the new one for the rest.
 
 The two counters are copies in the ring domain of counters in the core domain. The
 core samples both every 768 ``core_clk`` cycles, counted from the release of its reset,
-and sends the sample across as a held word with a request and acknowledge. A read
-therefore returns a value at most about 1,000 ``core_clk`` cycles old, and the
-difference between two samples is the count over an exact multiple of 768 cycles
+and sends the sample across as a held word with a request and acknowledge. While both
+domains run, a read therefore returns a sample taken less than
+768 T\ :sub:`c` + 3 T\ :sub:`r` before its response header leaves the node (see
+`Crossing times`_), which is within about 1,000 ``core_clk`` cycles in either grade.
+The difference between two samples is the count over an exact multiple of 768 cycles
 (768 is a multiple of the 96-cycle program, so a fully busy block adds exactly
 768 x LANES / 48 iterations a sample). A ring reset clears both copies, which read 0
-until the next sample arrives. Between resets of either domain neither copy ever
+until the next sample arrives. After a core reset they keep the last sample from
+before it until the first one after it arrives, which the core loads at core edge
+C\ :sub:`R` + 768 (see `Resets`_). Between resets of either domain neither copy ever
 decreases.
 
 The configuration crosses to the core domain the same way, as a held word with a
@@ -415,9 +425,13 @@ is a rising edge of ``ring_clk`` (ring edge) or ``core_clk`` (core edge). A sign
 one domain changes at an edge is seen by the other domain's logic at the second edge of
 the other clock after it, through a two-flop synchronizer. The count of the other
 clock's edges after a given edge is exact, and the clock phase decides only where they
-fall in time, which is where a time below is given as a range. The counts hold for
-``core_clk`` at 952 ps and ``ring_clk`` at 5 ns, where three core cycles fit in one ring
-cycle, so every answer of the core to a ring edge is back before the next ring edge.
+fall in time, which is where a time below is given as a range. The counts hold in
+both grades, because they need only that three core cycles fit in one ring cycle
+(3 T\ :sub:`c` < T\ :sub:`r`), so every answer of the core to a ring edge is back
+before the next ring edge. A count of core edges that spans whole ring cycles depends
+on the ratio T\ :sub:`r` / T\ :sub:`c`, which is 5.25 at 1.05 GHz and 6.00 at
+1.2 GHz. Such counts, and every time below, are given as formulas of the two periods,
+with their values for each grade in the table at the end of this section.
 In silicon a synchronizer whose input changes within its setup and hold window can see
 the change one edge later, and a case on the boundary of two outcomes can then give
 either.
@@ -436,20 +450,82 @@ header. Its data beat leaves at H + 1, and the register holds the new value from
   offers until the reload, unless the core asks (see `Resets and the configuration`_).
   With the core running the reload comes early enough to keep E within H + 8, and with
   the core in reset the offer waits for the core's ask.
-* **In use.** The core takes an offer at the third core edge after E, which is 1.904
-  to 2.856 ns after E, and uses the value from then on. With the intake idle and a slot
-  free, ``req_ready`` follows the new ``enable`` at the fourth core edge after E, 2.856
-  to 3.808 ns after E. A written value is thus in use no later than 8 ring cycles and
-  2.856 ns after H.
+* **In use.** The core takes an offer at the third core edge after E, which comes
+  2 T\ :sub:`c` to 3 T\ :sub:`c` after E, and uses the value from then on. With the
+  intake idle and a slot free, ``req_ready`` follows the new ``enable`` at the fourth
+  core edge after E, 3 T\ :sub:`c` to 4 T\ :sub:`c` after E. A written value is thus in
+  use no later than 8 T\ :sub:`r` + 3 T\ :sub:`c` after H.
 * **Ask.** After its reset the core asks for the configuration at the core edge after
   its release (C\ :sub:`R` + 1, see `Resets`_). The node raises the offer 3 ring edges
   after the first ring edge that follows the ask (or 7 after its previous offer, if that
   is later), and the core takes it at the third core edge after that offer. ``req_ready``
-  (with ``enable`` 1 in the offer) rises at the fourth core edge after it, which is 20 to
-  26 core edges after C\ :sub:`R`, by the phase. The node offers once more, with the
-  same values, 7 ring edges later, because it still sees the ask. If the node's offer
-  request is still up when the core leaves reset (a core reset that came within a
-  handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does not ask.
+  (with ``enable`` 1 in the offer) rises at the fourth core edge after it. When no
+  earlier offer holds the node back, that is core edge C\ :sub:`R` + n with
+  n = 5 + ⌊(3 T\ :sub:`r` + φ) / T\ :sub:`c`\ ⌋, where φ (0 < φ <= T\ :sub:`r`) is the
+  time from core edge C\ :sub:`R` + 1 to the next ring edge. By the phase, n is 20 to
+  26 at 1.05 GHz and 23 to 29 at 1.2 GHz. The last count of each range needs φ within
+  8 ps of T\ :sub:`r`, so it is rare in both grades. The node offers once more, with
+  the same values, 7 ring edges later, because it still sees the ask. If the node's
+  offer request is still up when the core leaves reset (a core reset that came within
+  a handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does not ask.
+* **Counter samples.** The core loads a sample at a core edge L, and the node holds it
+  from the third ring edge after L, 2 T\ :sub:`r` to 3 T\ :sub:`r` later. The next
+  sample is loaded 768 T\ :sub:`c` after L, so the sample that a read returns was
+  taken less than 768 T\ :sub:`c` + 3 T\ :sub:`r` before its response header leaves.
+
+The table gives the times above for each grade. Times are from the edge named in the
+first column, and a range is set by the phase of the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Quantity
+     - Formula
+     - 1.05 GHz
+     - 1.2 GHz
+   * - Core takes an offer, after E
+     - 2 T\ :sub:`c` to 3 T\ :sub:`c`
+     - 1.904 to 2.856 ns
+     - 1.666 to 2.499 ns
+   * - ``req_ready`` follows a new ``enable``, after E
+     - 3 T\ :sub:`c` to 4 T\ :sub:`c`
+     - 2.856 to 3.808 ns
+     - 2.499 to 3.332 ns
+   * - Written value in use, at the latest, after H
+     - 8 T\ :sub:`r` + 3 T\ :sub:`c`
+     - 42.856 ns
+     - 42.499 ns
+   * - ``req_ready`` after an enabling write, at the latest, after H
+     - 8 T\ :sub:`r` + 4 T\ :sub:`c`
+     - 43.808 ns
+     - 43.332 ns
+   * - ``req_ready`` after the ask, in core edges after C\ :sub:`R`
+     - 5 + ⌊(3 T\ :sub:`r` + φ) / T\ :sub:`c`\ ⌋
+     - 20 to 26
+     - 23 to 29
+   * - The same in time, after C\ :sub:`R`
+     - n T\ :sub:`c`
+     - 19.04 to 24.75 ns
+     - 19.16 to 24.16 ns
+   * - Age of a counter sample at a read, less than
+     - 768 T\ :sub:`c` + 3 T\ :sub:`r`
+     - 746.1 ns (about 784 core cycles)
+     - 654.7 ns (about 786 core cycles)
+   * - Overlapping resets give the reset values when ``core_rst_n`` falls less than
+       this after ``ring_rst_n`` rises
+     - 6 T\ :sub:`r` - 3 T\ :sub:`c`
+     - 27.1 ns (5.4 ring cycles)
+     - 27.5 ns (5.5 ring cycles)
+   * - Overlapping resets keep the ring's values when ``core_rst_n`` falls more than
+       this after ``ring_rst_n`` rises
+     - 7 T\ :sub:`r` - 2 T\ :sub:`c`
+     - 33.1 ns (6.6 ring cycles)
+     - 33.3 ns (6.7 ring cycles)
+
+A controller that waits a fixed number of core cycles after a core reset, instead of
+watching ``req_ready``, must therefore wait 26 cycles in the 1.05 GHz grade and 29 in
+the 1.2 GHz grade, although the two take about the same time.
 
 Resets
 ------
@@ -477,7 +553,8 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
      - The core asks the ring node for its configuration and keeps ``req_ready`` at 0
        until the configuration has arrived, and after it as long as the configuration's
        ``enable`` is 0. With ``enable`` 1, ``req_ready`` rises 20 to 26 core edges after
-       C\ :sub:`R`, by the clock phase (see `Crossing times`_).
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz, by the clock phase (see
+       `Crossing times`_).
        The lanes leave reset one after another, eight cycles apart within each bank.
        ``hit_ready`` is ignored while ``hit_valid`` is 0.
    * - ``ring_rst_n`` low
@@ -522,10 +599,11 @@ written value is in use in the core within 20 ring cycles of its response.
      - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000``, and ``req_ready`` stays 0,
        with requests offered, until a write of ``CONTROL`` = 1 has reached the core. It
        then rises at the fourth core edge after that write's offer E (`Crossing times`_),
-       so within 8 ring cycles and 3.808 ns of the write's response header. A write made
-       while the core is still in reset reaches the core when the core leaves reset, at its
-       ask or, if the offer is already up, at C\ :sub:`R` + 1. Writes made 24 ring
-       cycles or more after the later of the two releases follow the offer rule alone:
+       so no later than 8 T\ :sub:`r` + 4 T\ :sub:`c` after the write's response
+       header. A write made while the core is still in reset reaches the core when the
+       core leaves reset, at its ask or, if the offer is already up, at C\ :sub:`R` + 1.
+       Writes made 24 ring cycles or more after the later of the two releases follow
+       the offer rule alone:
        ``TOLERANCE`` then ``CONTROL`` with headers at H\ :sub:`T` and H\ :sub:`C` give
        E\ :sub:`T` = H\ :sub:`T` + 2 and E\ :sub:`C` = max(H\ :sub:`C` + 2,
        H\ :sub:`T` + 9).
@@ -538,17 +616,17 @@ written value is in use in the core within 20 ring cycles of its response.
        offer to the core until the reload, so ``req_ready`` has no gap that the intake
        would not make anyway. A read whose header is presented in cycle 5 after R or
        later returns the core's value of ``CONTROL`` and ``TOLERANCE``. When the node saw
-       its reset at 4 or more ring edges and the core has been out of reset for 30 core
-       cycles or more, the reload is at ring edge R + 7 exactly, and reads presented in
-       cycles 0 to 4 return the reset values (``CONTROL`` 0, ``TOLERANCE``
-       ``0x38800000``). A register written after the release keeps the written value,
-       and the reload sets only the other.
+       its reset at 4 or more ring edges and the core had been out of reset for 30 core
+       cycles or more at the first of them, the reload is at ring edge R + 7 exactly, in
+       both grades, and reads presented in cycles 0 to 4 return the reset values
+       (``CONTROL`` 0, ``TOLERANCE`` ``0x38800000``). A register written after the
+       release keeps the written value, and the reload sets only the other.
    * - A core reset alone
      - The ring's registers keep their values and can be read during the reset. After
        the release the core asks, the node offers its ``CONTROL`` and ``TOLERANCE``, and
        with ``CONTROL`` = 1 the block takes requests again without a write. ``req_ready``
        rises at the fourth core edge after the ask's offer, 20 to 26 core edges after
-       C\ :sub:`R`.
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
    * - The two resets overlapping: ``core_rst_n`` asserted before ``ring_rst_n`` is
        released
      - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless written
@@ -560,14 +638,18 @@ written value is in use in the core within 20 ring cycles of its response.
        resumes without a write, as after a core reset alone.
    * - ``core_rst_n`` asserted in between
      - Either outcome, and ``CONTROL`` and ``TOLERANCE`` then read exactly what the core
-       uses. For a ring reset seen at 4 or more ring edges with the core running for 30
-       core cycles or more, the outcome is set by the edge at which the core's registers
-       are cleared, the third core edge after ``core_rst_n`` falls. If that edge comes
-       before ring edge R + 5, both registers get their reset values, and if it comes
-       after, the ring's values are kept. In time this is the
-       reset values when ``core_rst_n`` falls less than 27.1 ns (5.4 ring cycles) after
-       ``ring_rst_n`` rises, the ring's values when it falls more than 33.1 ns (6.6 ring
-       cycles) after, and either in between, by the phase of the two clocks.
+       uses. For a ring reset seen at 4 or more ring edges, with the core out of reset
+       for 30 core cycles or more at the first of them, the outcome is set by the edge
+       at which the core's registers are cleared, the third core edge after
+       ``core_rst_n`` falls. If that edge comes before ring edge R + 5, both registers
+       get their reset values, and if it comes after, the ring's values are kept. The
+       clearing edge comes 2 T\ :sub:`c` to 3 T\ :sub:`c` after ``core_rst_n`` falls and
+       R + 5 comes 6 T\ :sub:`r` to 7 T\ :sub:`r` after ``ring_rst_n`` rises. So the
+       reset values follow when ``core_rst_n`` falls less than
+       6 T\ :sub:`r` - 3 T\ :sub:`c` after ``ring_rst_n`` rises, the ring's values when
+       it falls more than 7 T\ :sub:`r` - 2 T\ :sub:`c` after, and either in between, by
+       the phase of the two clocks. The table in `Crossing times`_ gives both bounds for
+       each grade.
    * - A ring reset just after a write to ``CONTROL`` or ``TOLERANCE``
      - Let F be the first ring edge at which ``ring_rst_n`` is sampled low. For F < H
        the reset catches the packet inside the node, its response does not leave whole,
@@ -619,7 +701,7 @@ Where requests meet
    * - Requests across a core reset
      - Rays in the block are dropped. After the release requests are taken again, with
        no write, once the core has the ring's configuration, 20 to 26 core edges after
-       C\ :sub:`R`.
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
    * - Requests across overlapping resets, or a ring reset just after a write
      - The block may come back disabled, with ``CONTROL`` reading 0 (see `Resets and the
        configuration`_), and then takes requests only after software writes
