@@ -486,16 +486,17 @@ ci-grade: finish-lane early-lane finish-top early-top project-checks
 # beside the project's checks of both grades. The runs keep their own
 # folders, build/signoff/NAME, where the tops' levels check finds the lane's
 # run, and record their figures in runs/signoff.csv. The runs come first in
-# the second make and need nothing more built, so they start at once.
+# the second make and need nothing more built, so they start at once, the
+# 1.2 GHz grade's first. Every run is made even when one before it fails.
 .PHONY: signoff-runs
 signoff:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top finish-eco grade-finish-1200
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks project-checks-1200
 
-SIGNOFF_CONFIGS := hiu_lane hiu_top hiu_top_control_reset hiu_lane_1200 hiu_top_1200
+SIGNOFF_CONFIGS := hiu_lane_1200 hiu_top_1200 hiu_lane hiu_top hiu_top_control_reset
 signoff-runs:
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || exit 1; done
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; exit $$status
 
 # Release: make signoff, then the five whole runs again at the release bars,
 # where an open item of the sign-off command fails, each in a folder of its
@@ -507,5 +508,6 @@ release:
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0
 
 release-runs:
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$$config.release || exit 1; done
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/signoff/$$config.release || status=1; \
+	done; exit $$status

@@ -7,7 +7,9 @@ followed on the plan as fixed. Every fix below is part of the specification,
 and no requirement was eased. Top bench runs are named by their ``+test=``
 value, and lane bench runs by ``hiu_lane_tb`` and theirs. Checks marked not
 yet run have not been run on the design. The others are part of the benches,
-the RTL and ``scripts/``.
+the RTL and ``scripts/``. Findings R6 to R10 come from the same kind of
+review of the 1.2 GHz grade's plan (release 2.0), and their fixes are in the
+specification's section "The 1.2 GHz grade".
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +281,57 @@ bench (``eco/control_reset/tb.patch``) in ``signoff/hiu_top_control_reset.toml``
        DEFs found no clock net changed (*Release 1.1 ECO*).
      - The ECO's ``[frozen]`` check (clock tree kept) and its goals in its
        sign-off run.
+   * - R6. The lane's margin for flat timing is too small. At 952 ps the lane
+       signed off at +41.2 ps and flat timing read +30.8 ps on an FMA stage 1
+       to 2 path inside a lane, 10.4 ps worse. A 1.2 GHz lane closed at +6 ps
+       would read about -4 ps flat, and the top could not sign off.
+     - serious
+     - The 1.2 GHz lane closes alone with at least 12 ps of setup slack and
+       5 ps of hold slack, and flat timing of the 1.2 GHz grade runs on every
+       landing.
+     - ``flat-timing`` in the 1.2 GHz grade (``project-checks-1200``), in CI
+       and ``make signoff``. Lane sign-off +15.5 ps setup and +6.2 ps hold,
+       flat timing +4.2 ps setup and +4.2 ps hold (*1.2 GHz grade*).
+   * - R7. The fixed lane outline has no area budget for sizing. The lane holds
+       68.1% after scan and 73.6% routed at 952 ps, and has routed at 78.2% at
+       most. Growth of 16% from scan to routing, which the kit's record allows
+       for a harder clock, would give 78.9%.
+     - serious
+     - A trial from synthesis to placement at 833 ps comes first and records
+       area and placed timing. Threshold swaps go before upsizing. The lane is
+       held to 75% placed and 78% routed, and the grade stops at the trial if
+       three trials cannot fit.
+     - The trial record (*1.2 GHz grade*, section "Trial"): 69.4% placed at
+       +40.5 ps, 74.7% routed. ``check-floorplan-lane`` in the 1.2 GHz grade.
+   * - R8. The SLVT share is checked only at placement. Clock, route and hold
+       repair and the ECO stage swap thresholds later, so a lane placed at 32%
+       SLVT could ship at 37% with every check passing.
+     - moderate
+     - The share is counted again on the final database of every level of both
+       grades, and the README quotes that figure.
+     - ``check-routed-*`` (item ``slvt``) on all five levels.
+       ``check-routed-bad-input`` swaps every cell with an SLVT twin and the
+       item fails at 99.0%.
+   * - R9. The interface gave its crossing counts and times for 952 ps only.
+       At 833 ps ``req_ready`` rises 23 to 29 core edges after a core reset,
+       not 20 to 26, so software that waits 26 cycles can be three early, and
+       the bench, which counts edges, would not see it.
+     - moderate
+     - *Gorlitz-HIU interface* gives every such count and time as a formula of
+       the two periods and for each grade. The integration notes and the
+       pending list follow.
+     - The top bench's edge checks at 833 ps in the 1.2 GHz top's sign-off
+       (bench check of ``signoff/hiu_top_1200.toml``).
+   * - R10. Making the period a setting edits the 1.05 GHz grade's constraints
+       and scripts, from which its released databases are rebuilt, so a slip
+       would change the released grade.
+     - moderate
+     - The period reaches the constraints through ``HIU_CORE_PERIOD_PS``, and
+       the build folders reach the scripts through the environment, with the
+       1.05 GHz values as defaults, in commits of their own. Each crossing
+       bound is one core period, derived again for 833 ps in the
+       constraints. The three final DEFs of the 1.05 GHz grade are compared
+       with release 1.1's SHA-256 sums on every landing.
+     - ``check-release-1-1`` in CI and ``make signoff``.
+       ``check-release-1-1-bad-input`` changes one coordinate of the lane's
+       DEF and the comparison fails on it.
