@@ -4,21 +4,34 @@
 HANDOFF_CORNERS := SS TT FF
 
 # Releases
-# Both releases ship the same lane. Release 1.1's top is the ECO on the
-# routed 1.0 top, and its netlists and SPEF come from the ECO stage. Each
-# release has its own hand-off folder, and make handoff gives the latest in
-# build/handoff.
-HANDOFF_RELEASES := 1.0 1.1
+# Every release ships its grade's lane. Release 1.0's top is the routed 1.0
+# top, and release 2.0's 1.05 GHz top is release 1.1's ECO on it, whose
+# netlists and SPEF come from the ECO stage; its files are release 1.1's.
+# Release 2.0's 1.2 GHz grade is made in the grade's own make (make
+# handoff-1200) from its lane and top. Each release and grade has its own
+# hand-off folder, and make handoff gives release 2.0's.
+ifeq ($(GRADE),)
+HANDOFF_RELEASES := 1.0 2.0
+HANDOFF_GRADE := 1.05 GHz
 
 handoff_1.0_folder := $(BUILD)/handoff-1.0
 handoff_1.0_top := $(BUILD)/hiu_top
 handoff_1.0_top_eco := flow/hiu_top/eco.tcl
-handoff_1.0_flat := $(BUILD)/verification/model_vs_flat
+handoff_1.0_flat := $(VERIFY)/model_vs_flat
 
-handoff_1.1_folder := $(BUILD)/handoff
-handoff_1.1_top := $(ECO_BUILD)
-handoff_1.1_top_eco := $(ECO_PATCHES)/eco.tcl
-handoff_1.1_flat := $(BUILD)/verification/model_vs_flat_control_reset
+handoff_2.0_folder := $(BUILD)/handoff
+handoff_2.0_top := $(ECO_BUILD)
+handoff_2.0_top_eco := $(ECO_PATCHES)/eco.tcl
+handoff_2.0_flat := $(VERIFY)/model_vs_flat_control_reset
+else
+HANDOFF_RELEASES := 2.0
+HANDOFF_GRADE := 1.2 GHz
+
+handoff_2.0_folder := $(BUILD)/handoff-$(GRADE)
+handoff_2.0_top := $(TOP_BUILD)
+handoff_2.0_top_eco := flow/hiu_top/eco.tcl
+handoff_2.0_flat := $(VERIFY)/model_vs_flat
+endif
 
 HANDOFF_TOPS := $(foreach release,$(HANDOFF_RELEASES),$(handoff_$(release)_top))
 
@@ -52,7 +65,7 @@ endef
 $(foreach top,$(HANDOFF_TOPS),$(eval $(call top_view_rules,$(top))) \
     $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_rule,$(top),$(corner)))))
 
-hiu_top_VIEW_DIR := $(BUILD)/hiu_top/views
+hiu_top_VIEW_DIR := $(TOP_BUILD)/views
 hiu_top_VIEWS := $(hiu_top_VIEW_DIR)/hiu_top.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(hiu_top_VIEW_DIR)/hiu_top_$(corner).lib)
 
@@ -113,21 +126,21 @@ $(2)/handoff/$(1).$(3).read_back.log: $(2)/handoff/$(1).$(3).written.log
 endef
 
 $(foreach mode,func shift, \
-    $(eval $(call handoff_sdc_rule,hiu_lane,$(BUILD)/hiu_lane,$(mode))) \
+    $(eval $(call handoff_sdc_rule,hiu_lane,$(LANE_BUILD),$(mode))) \
     $(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_sdc_rule,hiu_top,$(top),$(mode)))))
 
 # Lane reports
 # The FMA stage balance of the routed lane and the register fanout after
 # placement, as make report-stage-balance-routed-lane and
 # report-fanout-lane give them.
-LANE_HANDOFF := $(BUILD)/hiu_lane/handoff
+LANE_HANDOFF := $(LANE_BUILD)/handoff
 
-$(LANE_HANDOFF)/stage_balance.sums: $(BUILD)/hiu_lane/7_eco.odb FORCE
-	$(call sums,$@,$(BUILD)/hiu_lane/final/hiu_lane.def $(BUILD)/hiu_lane/final/hiu_lane.spef $(hiu_lane_SDC) \
+$(LANE_HANDOFF)/stage_balance.sums: $(LANE_BUILD)/7_eco.odb FORCE
+	$(call sums,$@,$(LANE_BUILD)/final/hiu_lane.def $(LANE_BUILD)/final/hiu_lane.spef $(hiu_lane_SDC) \
 	    flow/common/kit.tcl scripts/report_stage_balance.tcl)
 
-$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_INPUT = $(BUILD)/hiu_lane/final/hiu_lane.def
-$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_SPEF = $(BUILD)/hiu_lane/final/hiu_lane.spef
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_INPUT = $(LANE_BUILD)/final/hiu_lane.def
+$(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_SPEF = $(LANE_BUILD)/final/hiu_lane.spef
 $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_CLOCK_TREE = 1
 $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_SDC = $(hiu_lane_SDC)
 $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: private export STAGE_REPORT = $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt
@@ -135,10 +148,10 @@ $(LANE_HANDOFF)/hiu_lane.stage_balance.rpt: $(LANE_HANDOFF)/stage_balance.sums
 	$(call run_layout,scripts/report_stage_balance.tcl,$(LANE_HANDOFF)/stage_balance.log)
 	@grep -E '^(PASS|FAIL|PASSED|FAILED)' $(LANE_HANDOFF)/stage_balance.log
 
-$(LANE_HANDOFF)/fanout.sums: $(BUILD)/hiu_lane/4_place.odb FORCE
-	$(call sums,$@,$(BUILD)/hiu_lane/4_place.def flow/common/kit.tcl scripts/report_fanout.tcl)
+$(LANE_HANDOFF)/fanout.sums: $(LANE_BUILD)/4_place.odb FORCE
+	$(call sums,$@,$(LANE_BUILD)/4_place.def flow/common/kit.tcl scripts/report_fanout.tcl)
 
-$(LANE_HANDOFF)/hiu_lane.fanout.rpt: private export FANOUT_INPUT = $(BUILD)/hiu_lane/4_place.def
+$(LANE_HANDOFF)/hiu_lane.fanout.rpt: private export FANOUT_INPUT = $(LANE_BUILD)/4_place.def
 $(LANE_HANDOFF)/hiu_lane.fanout.rpt: private export FANOUT_REPORT = $(LANE_HANDOFF)/hiu_lane.fanout.rpt
 $(LANE_HANDOFF)/hiu_lane.fanout.rpt: $(LANE_HANDOFF)/fanout.sums
 	$(call run_layout,scripts/report_fanout.tcl,$(LANE_HANDOFF)/fanout.log)
@@ -151,9 +164,9 @@ $(LANE_HANDOFF)/hiu_lane.fanout.rpt: $(LANE_HANDOFF)/fanout.sums
 # ports.
 # $(call flat_boundary_rule,RELEASE,CORNER)
 define flat_boundary_rule
-$(handoff_$(1)_flat)/flat_$(2).sums: $(BUILD)/hiu_lane/7_eco.odb $(handoff_$(1)_top)/7_eco.odb \
+$(handoff_$(1)_flat)/flat_$(2).sums: $(LANE_BUILD)/7_eco.odb $(handoff_$(1)_top)/7_eco.odb \
     $(handoff_$(1)_top)/views/hiu_top_$(2).lib FORCE
-	$$(call sums,$$@,$(BUILD)/hiu_lane/final/hiu_lane.v $(BUILD)/hiu_lane/final/hiu_lane.spef \
+	$$(call sums,$$@,$(LANE_BUILD)/final/hiu_lane.v $(LANE_BUILD)/final/hiu_lane.spef \
 	    $(handoff_$(1)_top)/final/hiu_top.v $(handoff_$(1)_top)/final/hiu_top.spef \
 	    $(handoff_$(1)_top)/views/hiu_top_$(2).sdc scripts/flat_boundary.tcl scripts/boundary_arcs.tcl)
 
@@ -177,8 +190,8 @@ $(handoff_$(1)_folder)/model_vs_flat.csv: \
 endef
 
 # Copies into the hand-off folders
-$(BUILD)/hiu_lane/final/hiu_lane.v $(BUILD)/hiu_lane/final/hiu_lane.pwr.v $(BUILD)/hiu_lane/final/hiu_lane.spef: \
-    $(BUILD)/hiu_lane/7_eco.odb
+$(LANE_BUILD)/final/hiu_lane.v $(LANE_BUILD)/final/hiu_lane.pwr.v $(LANE_BUILD)/final/hiu_lane.spef: \
+    $(LANE_BUILD)/7_eco.odb
 
 # $(call handoff_copy,FILE,SOURCE[,CHECK]): CHECK is a log that must be
 # made before the copy
@@ -201,7 +214,7 @@ endef
 # $(call handoff_files,RELEASE)
 define handoff_files
 $(foreach kind,gds v pwr.v spef, \
-    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.$(kind),$(BUILD)/hiu_lane/final/hiu_lane.$(kind))) \
+    $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.$(kind),$(LANE_BUILD)/final/hiu_lane.$(kind))) \
     $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_top/hiu_top.$(kind),$(handoff_$(1)_top)/final/hiu_top.$(kind))))
 $(eval $(call handoff_copy,$(handoff_$(1)_folder)/hiu_lane/hiu_lane.lef,$(hiu_lane_VIEW_DIR)/hiu_lane.lef))
 $(eval $(call handoff_abstract,$(1)))
@@ -225,13 +238,13 @@ endef
 # and sums and logs stay in them (LEVEL_BUILD/handoff/).
 # $(call handoff_rows,RELEASE)
 handoff_rows = \
-    hiu_lane/hiu_lane.gds:flow/hiu_lane/gds.py:-:$(BUILD)/hiu_lane \
-    hiu_lane/hiu_lane.lef:flow/hiu_lane/views.tcl:SS:$(BUILD)/hiu_lane \
-    hiu_lane/hiu_lane.v:flow/hiu_lane/eco.tcl:-:$(BUILD)/hiu_lane \
-    hiu_lane/hiu_lane.pwr.v:flow/hiu_lane/eco.tcl:-:$(BUILD)/hiu_lane \
-    hiu_lane/hiu_lane.spef:flow/hiu_lane/eco.tcl:SS,TT,FF:$(BUILD)/hiu_lane \
-    $(foreach corner,$(HANDOFF_CORNERS),hiu_lane/hiu_lane_$(corner).lib:flow/hiu_lane/views.tcl:$(corner):$(BUILD)/hiu_lane) \
-    $(foreach mode,func shift,hiu_lane/hiu_lane.$(mode).sdc:scripts/handoff_sdc.tcl:$(mode):$(BUILD)/hiu_lane) \
+    hiu_lane/hiu_lane.gds:flow/hiu_lane/gds.py:-:$(LANE_BUILD) \
+    hiu_lane/hiu_lane.lef:flow/hiu_lane/views.tcl:SS:$(LANE_BUILD) \
+    hiu_lane/hiu_lane.v:flow/hiu_lane/eco.tcl:-:$(LANE_BUILD) \
+    hiu_lane/hiu_lane.pwr.v:flow/hiu_lane/eco.tcl:-:$(LANE_BUILD) \
+    hiu_lane/hiu_lane.spef:flow/hiu_lane/eco.tcl:SS,TT,FF:$(LANE_BUILD) \
+    $(foreach corner,$(HANDOFF_CORNERS),hiu_lane/hiu_lane_$(corner).lib:flow/hiu_lane/views.tcl:$(corner):$(LANE_BUILD)) \
+    $(foreach mode,func shift,hiu_lane/hiu_lane.$(mode).sdc:scripts/handoff_sdc.tcl:$(mode):$(LANE_BUILD)) \
     hiu_top/hiu_top.gds:flow/hiu_top/gds.py:-:$(handoff_$(1)_top) \
     hiu_top/hiu_top.lef:flow/hiu_top/views.tcl:SS:$(handoff_$(1)_top) \
     hiu_top/hiu_top.v:$(handoff_$(1)_top_eco):-:$(handoff_$(1)_top) \
@@ -239,16 +252,16 @@ handoff_rows = \
     hiu_top/hiu_top.spef:$(handoff_$(1)_top_eco):SS,TT,FF:$(handoff_$(1)_top) \
     $(foreach corner,$(HANDOFF_CORNERS),hiu_top/hiu_top_$(corner).lib:flow/hiu_top/views.tcl:$(corner):$(handoff_$(1)_top)) \
     $(foreach mode,func shift,hiu_top/hiu_top.$(mode).sdc:scripts/handoff_sdc.tcl:$(mode):$(handoff_$(1)_top)) \
-    hiu_lane/hiu_lane.stage_balance.rpt:scripts/report_stage_balance.tcl:SS,func:$(BUILD)/hiu_lane \
-    hiu_lane/hiu_lane.fanout.rpt:scripts/report_fanout.tcl:-:$(BUILD)/hiu_lane \
-    model_vs_flat.csv:scripts/model_vs_flat.py:SS,FF:$(BUILD)/hiu_lane,$(handoff_$(1)_top)
+    hiu_lane/hiu_lane.stage_balance.rpt:scripts/report_stage_balance.tcl:SS,func:$(LANE_BUILD) \
+    hiu_lane/hiu_lane.fanout.rpt:scripts/report_fanout.tcl:-:$(LANE_BUILD) \
+    model_vs_flat.csv:scripts/model_vs_flat.py:SS,FF:$(LANE_BUILD),$(handoff_$(1)_top)
 
 # $(call handoff_manifest,RELEASE)
 define handoff_manifest
 $(handoff_$(1)_folder)/MANIFEST.csv: \
     $(foreach row,$(call handoff_rows,$(1)),$(handoff_$(1)_folder)/$(firstword $(subst :, ,$(row)))) \
     scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --root $(handoff_$(1)_folder) --release $(1) --out $$@ \
+	python3 scripts/handoff_manifest.py --root $(handoff_$(1)_folder) --release $(1) --grade "$(HANDOFF_GRADE)" --out $$@ \
 	    $(call handoff_rows,$(1))
 
 .PHONY: handoff-$(1)
@@ -260,4 +273,4 @@ $(foreach release,$(HANDOFF_RELEASES), \
     $(eval $(call handoff_manifest,$(release))))
 
 .PHONY: handoff
-handoff: handoff-1.1
+handoff: handoff-2.0

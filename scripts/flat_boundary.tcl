@@ -8,6 +8,8 @@ set output $::env(BOUNDARY_OUT)
 set platform $::env(PLATFORM_DIR)
 set top_build build/hiu_top
 if {[info exists ::env(BOUNDARY_TOP_BUILD)]} { set top_build $::env(BOUNDARY_TOP_BUILD) }
+set lane_build build/hiu_lane
+if {[info exists ::env(HIU_LANE_BUILD)]} { set lane_build $::env(HIU_LANE_BUILD) }
 
 # Cells and SRAM at the corner
 set vt_names {L LVT SL SLVT}
@@ -21,7 +23,7 @@ foreach flavour {L SL} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # Both levels' netlists and parasitics
-read_verilog build/hiu_lane/final/hiu_lane.v
+read_verilog $lane_build/final/hiu_lane.v
 read_verilog $top_build/final/hiu_top.v
 link_design hiu_top
 set ::clock_tree_built 1
@@ -29,7 +31,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $top_build/final/hiu_top.spef
 foreach lane [get_cells -filter "ref_name == hiu_lane" *] {
-    read_spef -path [get_full_name $lane] build/hiu_lane/final/hiu_lane.spef
+    read_spef -path [get_full_name $lane] $lane_build/final/hiu_lane.spef
 }
 
 source scripts/boundary_arcs.tcl

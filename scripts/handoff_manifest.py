@@ -10,8 +10,13 @@ from pathlib import Path
 
 
 def commit():
+    """HEAD, marked dirty where a file that the build reads differs from it.
+    Run records under runs/ are read by no build step, and sign-off's --record
+    rewrites runs/signoff.csv before the hand-off is made, so they are left
+    out of the comparison."""
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-    status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True).stdout
+    status = subprocess.run(["git", "status", "--porcelain", "--", ".", ":(exclude)runs"],
+                            capture_output=True, text=True, check=True).stdout
     return head + ("-dirty" if status.strip() else "")
 
 
@@ -28,6 +33,7 @@ def main():
     parser.add_argument("--root", required=True, help="the hand-off folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", help="adds the release and each file's build folders to every row")
+    parser.add_argument("--grade", help="adds the speed grade to every row")
     parser.add_argument("rows", nargs="+", metavar="FILE:SCRIPT:CORNERS[:BUILD]",
                         help="BUILD, one or more folders joined by commas, with --release only")
     arguments = parser.parse_args()
@@ -58,15 +64,21 @@ def main():
                     print(f"no build folder {build} for {name}", file=sys.stderr)
                     return 1
             rows[-1] += [arguments.release, " ".join(builds)]
+        if arguments.grade:
+            rows[-1].append(arguments.grade)
 
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
         header = ["file", "bytes", "sha256", "commit", "made by", "corner or mode"]
         if arguments.release:
             header += ["release", "built from"]
+        if arguments.grade:
+            header.append("grade")
         writer.writerow(header)
         writer.writerows(rows)
     release = f" of release {arguments.release}" if arguments.release else ""
+    if arguments.grade:
+        release += f", {arguments.grade} grade"
     print(f"{len(rows)} files{release} at commit {revision}, listed in {arguments.out}")
     return 0
 
