@@ -1298,3 +1298,117 @@ top), and the chip's floorplan and power budget should count from it. Each
 level is well within the roughly 110,000 synthesized cells that sign-off
 handles in one level (19,034 synthesized cells for the lane and 30,993 for
 the top).
+
+The 1.2 GHz grade
+-----------------
+
+The block has a second speed grade with ``core_clk`` at 833 ps (1.2 GHz) at SS
+0.63 V 100 C, built from release 1.1's RTL in the 1.05 GHz grade's outlines,
+pins, keep-out and macro places, so the chip can take either grade in the
+same hole. Only the core period changes. The uncertainties, 5% OCV, hold at
+FF, ``ring_clk`` at 5 ns, scan shift at 10 ns, the top's port budgets in
+absolute time, the IR split (1.0% lane, 2.0% top), the layers, the 35% SLVT
+cap, the fanout limit of 24 and the 48-cycle iteration interval stay. Stage
+balance is held to 10% of the new period, 83 ps, and throughput rises with
+the clock to 300 million iterations a second at 12 lanes.
+
+The same scripts and constraints build both grades. The constraints read the
+period from ``HIU_CORE_PERIOD_PS`` (952 ps when it is unset), and the flow's
+environment and the sign-off modes set it. ``make GRADE=1200`` (or a target
+name ending in ``-1200``) builds the grade into ``build/hiu_lane_1200`` and
+``build/hiu_top_1200``, and its top reads its own lane's views. The 1.05 GHz
+grade's three final DEFs must stay those of release 1.1, which
+``make check-release-1-1`` compares on every landing.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Each figure below is the slack or delay in the flow's own timing at SS after
+extraction (``7_eco``), for the 1.05 GHz grade's build and the first build of
+the 1.2 GHz grade (*1.2 GHz grade*, both from the same commit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Budget at 833 ps
+     - 1.05 GHz
+     - 1.2 GHz
+   * - Worst FMA stage (data arrival from the launching clock)
+     - 773 ps
+     - 856.4 ps
+     - 771.1 ps
+   * - Spread of the four FMA stages
+     - 83 ps
+     - 48.9 ps
+     - 66.4 ps
+   * - Operand file read into the FMA's operand registers
+     - 803 ps less setup
+     - +452.1 ps
+     - +325.0 ps
+   * - Lane reset input into the operand file's clock gates
+     - 400 ps outside
+     - +69.0 ps
+     - +68.6 ps
+   * - SRAM read into the hit engine
+     - 803 ps less setup
+     - +206.8 ps
+     - +135.0 ps
+   * - Intake into the SRAM write data
+     - 803 ps less the SRAM's setup
+     - +172.1 ps
+     - +102.5 ps
+   * - Lane returns into the return arbiter's clock gates
+     - 833 ps less the lane's 400 ps
+     - +417.5 ps
+     - +262.0 ps
+   * - ``hit_ready`` into the hit buffer's pointers
+     - 423 ps inside
+     - +155.8 ps
+     - +62.5 ps
+   * - ``req_data`` into the beat registers
+     - 423 ps inside
+     - +176.3 ps
+     - +66.4 ps
+   * - ``req_ready`` and ``hit_data`` outputs
+     - 373 ps inside
+     - +189.9, +206.7 ps
+     - +126.4, +136.0 ps
+
+The worst FMA stage must come down by about 10%, from 856 ps to under
+773 ps (833 ps less 30 ps of uncertainty and about 30 ps of setup), so every
+FMA stage is near-critical. The lane gets this from synthesis mapped for
+833 ps, which takes SLVT onto the FMA's critical cones (10.5% of the
+synthesized cells, against 5.2% at 952 ps), and from placement and repair
+for the new paths. No cell is upsized ahead of the threshold swaps.
+
+The lane-boundary budgets follow the period. Each side gets half of the
+period less the 30 ps uncertainty, rounded down to 10 ps: 400 ps for the
+top and 403 ps for the lane at 833 ps, against 460 and 462 ps at 952 ps.
+The top's side still needs only its 212 ps estimate (*Timing budgets*,
+section "Lane ports"). The top's port budgets are absolute, so the inside of
+the block loses the whole 119 ps: 423 ps for ``req_*`` and ``hit_ready``
+inputs and 373 ps for outputs. The crossings between ``core_clk`` and
+``ring_clk`` and the raw resets keep their bound of one core period, 833 ps,
+because the capture comes two synchronizer periods later in either grade.
+
+Margins, area and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing read 10.4 ps worse inside a lane than the lane alone at 952 ps,
+so the 1.2 GHz lane must close alone with at least 12 ps of setup slack and
+5 ps of hold slack. Hold is repaired at FF after every stage that swaps
+thresholds, because SLVT makes short paths faster too. Each lane input
+keeps its -6 ps minimum delay (*Hold at FF*).
+
+The outline is fixed, so the lane's area is the first risk. Threshold swaps
+cost no area and come first. The lane is held to at most 75% placed and 78%
+routed, and the SLVT share is counted on every level's final database. The
+first trial placed at 69.4% with +40.5 ps (ideal clocks) and routed at
+74.7%, with 2.5% SLVT in the final lane.
+
+Power was expected to rise by the clock ratio (1.14) and with SLVT leakage,
+to about 260 to 280 mW at the top in the workload, and the top's drop from
+1.15% to about 1.4%, within its 2.0%. The measured figures of both grades
+are in the README's table.
