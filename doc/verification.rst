@@ -373,6 +373,43 @@ wires removed, one supply pin disconnected, one SRAM moved onto another) and
 gives it a router report with a short and a summary with negative slack;
 every item must fail.
 
+Release 2.0 checks
+------------------
+
+The 1.2 GHz grade runs the same project checks as the 1.05 GHz grade on its
+own lane and top (``make project-checks-1200``): the floorplan and scan
+checks, register fanout after placement and routing, stage balance of the
+routed lane against 83 ps, the routed-level checks, scan shift through every
+chain, flat timing in both modes at SS and FF, and equivalence of both final
+netlists with their RTL (the top against release 1.1's patched RTL). The bad
+inputs of these checks are not repeated in that grade, since the scripts are
+the same.
+
+Three checks were added for the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``check-routed-*`` (item ``slvt``)
+     - At most 35% SLVT among the level's own cells in the final database of
+       every level of both grades. Taps, fill and macros do not count.
+     - ``check-routed-bad-input`` swaps every cell with an SLVT twin (99.0%)
+   * - ``check-release-1-1``
+     - The final DEFs of the 1.05 GHz lane, 1.0 top and 1.1 ECO top, rebuilt
+       from the commit, against the SHA-256 sums of release 1.1 in
+       ``runs/release_1_1.sha256``
+     - ``check-release-1-1-bad-input`` changes one x coordinate in a copy of
+       the lane's DEF
+   * - ``check-designs``
+     - The 1.2 GHz grade's design descriptions equal what
+       ``scripts/grade_designs.py`` makes from the 1.05 GHz grade's
+     - ``check-designs-bad-input`` sets the period back to 952 ps in a copy
+
+
 RTL assertions and the mutant check
 -----------------------------------
 
@@ -422,7 +459,8 @@ What changed in the eleven runs:
 * ``directed`` checks the written values where it checked the reset values.
 * ``core_reset_odd`` and ``core_reset_even``: with no write after the core reset,
   ``req_ready`` must rise at the fourth core edge after the ask's offer (20 to 26 core
-  edges after C\ :sub:`R`).
+  edges after C\ :sub:`R` at 952 ps, 23 to 29 at 833 ps). The bench checks the edge
+  against the offer, so the same check holds in both grades.
 * ``ring_reset_odd`` and ``ring_reset_even``: reads back to back through the reload
   window, in cycles 0, 2, 4, 6 and 8 after R (``ID``, then ``CONTROL`` and
   ``TOLERANCE`` twice) and in cycles 1, 3, 5 and 7. Those before cycle 5 must return
