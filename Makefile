@@ -152,11 +152,12 @@ endef
 
 $(eval $(call block_rules,hiu_lane,lane))
 
-# Picture of the routed lane for the documents, committed as doc/images/hiu_lane.png
+# Picture of the routed lane for the documents, committed as
+# doc/images/hiu_lane.png (hiu_lane_1200.png in the 1.2 GHz grade)
 .PHONY: image-lane
 image-lane: $(LANE_BUILD)/final/hiu_lane.gds
 	@mkdir -p doc/images
-	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_lane.png
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_lane$(GRADE_SUFFIX).png
 
 # Lane views and the top level
 include flow/hiu_top/rules.mk

@@ -126,7 +126,7 @@ $(TOP_BUILD)/final/hiu_top.gds: $(TOP_BUILD)/gds.sums
 .PHONY: image-top
 image-top: $(TOP_BUILD)/final/hiu_top.gds
 	@mkdir -p doc/images
-	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_top.png \
+	$(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$< -rd png=doc/images/hiu_top$(GRADE_SUFFIX).png \
 	    > $(TOP_BUILD)/logs/image.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/image.log; exit 1; }
 
 .PHONY: clock-top route-top eco-top gds-top finish-top
