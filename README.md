@@ -97,41 +97,53 @@ The test command, which CI runs from a clean checkout:
 It checks the program table against the model, runs the sign-off command's
 lock, design, bench, coverage and mutant checks on the lane and on the patched
 top that release 1.1 ships, and the lock, design and bench checks on the 1.0
-top, takes the lane, the 1.0 top and the ECO top through the flow at full
-size to GDS, runs the early sign-off on each placed layout and the lane's
-layout checks, and runs the project's own checks on all three layouts, among
-them equivalence of each last netlist with its RTL and `check-routed-*`,
-which holds each routed level to the router's and the timer's own reports (no
-router violation, no net without wires, every supply pin on its rail, macros
-legal, no negative slack). The sign-off command's layout checks of the top
-took 38 minutes on their own (2,289 s, `--only` all layout and timing checks
-but routing, 8 jobs) and its routing check 61 minutes in a whole run, more
-than CI's aim of 30 minutes, so they run in `make signoff` and not in CI.
-Targets run six at a time at pinned thread counts, and the layout flow at 8
-threads, the count that built release 1.0.
-A complete `.ci/run` of commit b7764a3 (code as in 85277f2) on a clean clone,
-with the machine otherwise idle, passed in 1,025 s (17 minutes), within the
-aim of 30 minutes; the patched top's mutant check ended last, at 1,014 s of
-its own run. Earlier measurements, with the top's sign-off layout checks in
-CI: 3,043 s (9b441c2), 3,397 s (6d42933) and 3,956 s (e2617a7, beside the
-release runs) ([runs/release_1_1.rst](runs/release_1_1.rst)).
+top, takes the lane, the 1.0 top and the ECO top of the 1.05 GHz grade and
+the lane and top of the 1.2 GHz grade through the flow at full size to GDS,
+runs the early sign-off on each placed layout and the 1.05 GHz lane's layout
+checks, and runs the project's own checks on all five layouts, among them
+equivalence of each last netlist with its RTL, flat timing of both grades,
+and `check-routed-*`, which holds each routed level to the router's and the
+timer's own reports (no router violation, no net without wires, every supply
+pin on its rail, macros legal, at most 35% SLVT, no negative slack). It also
+compares the 1.05 GHz grade's three final DEFs with release 1.1's SHA-256 sums
+(`check-release-1-1`). The 1.2 GHz grade has the same RTL, bench and vectors
+as release 1.1, so its bench, coverage and mutant checks at 833 ps run only in
+`make signoff`. The sign-off command's layout checks of the tops took 38
+minutes on their own (2,289 s at 952 ps, `--only` all layout and timing
+checks but routing, 8 jobs) and the routing check 61 minutes in a whole run,
+more than CI's aim of 30 minutes, so they run in `make signoff` and not in
+CI. Targets run six at a time at pinned thread counts, and the layout flow at
+8 threads, the count that built release 1.0. The measured CI times are in
+[runs/release_2_0.rst](runs/release_2_0.rst).
 
-`make signoff` rebuilds every level to GDS, the ECO included, and runs the
-whole sign-off of the lane, the 1.0 top and the ECO top, one after another
-and each with `--record`, beside the project's checks. `make release` runs
-`make signoff`, then the three whole runs again at the release bars, each in
-its own folder (`build/signoff/NAME.release`), beside `make handoff` and
-`make handoff-1.0`. `make handoff` collects release 1.1's GDS, abstracts,
-netlists, per-corner Liberty, SPEF and self-contained SDC of the lane and of
-the ECO top, with the lane's stage-balance and fanout reports, in
-`build/handoff/`, with a manifest that names the release. `make handoff-1.0`
-writes release 1.0's set, with the 1.0 top, in `build/handoff-1.0/`
+Both speed grades come from the same scripts and constraints. `GRADE=1200`,
+or a target name ending in `-1200` (`finish-lane-1200`, `grade-finish-1200`,
+`project-checks-1200`, `handoff-1200`), builds the 1.2 GHz grade into
+`build/hiu_lane_1200` and `build/hiu_top_1200`; the constraints take the
+period from `HIU_CORE_PERIOD_PS`, which make and the sign-off modes set. Put
+every 1.2 GHz target of one call into one such name, because two makes must
+never share a build folder.
+
+`make signoff` rebuilds every level of both grades to GDS, the ECO included,
+and runs the whole sign-off of the 1.2 GHz lane and top and of the 1.05 GHz
+lane, 1.0 top and ECO top, one after another and each with `--record`,
+beside the project's checks of both grades. `make release` runs `make
+signoff`, then the five whole runs again at the release bars, each in its own
+folder (`build/signoff/NAME.release`), beside `make handoff`, `make
+handoff-1200` and `make handoff-1.0`. `make handoff` collects release 2.0's
+1.05 GHz views (release 1.1's files): GDS, abstracts, netlists, per-corner
+Liberty, SPEF and self-contained SDC of the lane and of the ECO top, with the
+lane's stage-balance and fanout reports, in `build/handoff/`, with a manifest
+that names the release and the grade. `make handoff-1200` writes the 1.2 GHz
+grade's set in `build/handoff-1200/`, and `make handoff-1.0` release 1.0's,
+with the 1.0 top, in `build/handoff-1.0/`
 ([doc/integration.rst](doc/integration.rst), [runs/handoff.rst](runs/handoff.rst)).
 Other targets: `make vectors` (the model's test vectors), `make synth-lane`,
 `place-lane`, `route-lane`, `eco-lane`, `finish-lane`, `views-lane`,
-`place-top`, `route-top`, `eco-top`, `finish-top`, and for release 1.1
+`place-top`, `route-top`, `eco-top`, `finish-top`, for release 1.1
 `eco-sources` (the patched copy of the sources), `synth-eco`, `eco-eco` and
-`finish-eco`.
+`finish-eco`, and `check-designs`, which holds the 1.2 GHz grade's design
+descriptions to `scripts/grade_designs.py`.
 
 The project needs the machine's `signoff` command (version 1.6d), OpenROAD, Yosys,
 Verilator, KLayout and Python 3, and the four flow tools that
@@ -196,9 +208,10 @@ open items above stay listed in `signoff/pending`.
 | `tb/` | the lane and top benches, simulation models of the SRAM and clock gate |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO stage and its make rules |
 | `tests/cases/` | generated vectors and the deliberately bad inputs of the project's checks |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, with the core period as a setting |
+| `designs/` | design descriptions for the sign-off command; the 1.2 GHz grade's (`*_1200.json`) are generated by `scripts/grade_designs.py` |
 | `flow/` | the layout flow, per level, in OpenROAD Tcl |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations of both grades, the locked limits and the open items |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/`, `runs/` | specification, integration notes, run records |
