@@ -576,3 +576,27 @@ Not checked
 - The GDS was compared by counts of instances, vias and shapes, not by an
   XOR of the layouts. The 1.1 GDS was not run through DRC or LVS here.
 - The open items of the 1.0 hand-off above apply to 1.1 unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 ships both speed grades. ``make handoff`` now writes the 1.05 GHz
+grade's set to ``build/handoff/`` and ``make handoff-1200`` the 1.2 GHz
+grade's to ``build/handoff-1200/``, from the grade's own lane and top, with
+the same 23 files in each. Each manifest row carries the release (``2.0``)
+and the grade (``1.05 GHz`` or ``1.2 GHz``). The commit in a manifest is
+marked dirty only where a file that the build reads differs from it, and
+run records under ``runs/`` are left out of that comparison, because
+sign-off's ``--record`` rewrites ``runs/signoff.csv`` before the hand-off is
+made.
+
+Both sets were made in the development build of commit 859f3ef with
+uncommitted changes (so both manifests name ``859f3ef...-dirty``). The
+1.05 GHz set's 22 view files were compared with release 1.1's hand-off by
+SHA-256: 21 are equal, and the top's GDS differs in 708 bytes, which we took
+to be the dates that KLayout writes into each cell of a GDS it streams
+again. We did not compare the two GDS by XOR; the DEF it comes from is byte
+for byte release 1.1's (``check-release-1-1``).
+
+The 1.2 GHz grade's timing models against flat timing (``model_vs_flat.csv``)
+agree within 0.9 ps on every port group of both levels, at SS and FF.
