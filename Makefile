@@ -506,7 +506,7 @@ signoff-runs:
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0 handoff-1200
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0
 
 release-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \

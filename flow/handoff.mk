@@ -9,7 +9,7 @@ HANDOFF_CORNERS := SS TT FF
 # netlists and SPEF come from the ECO stage; its files are release 1.1's.
 # Release 2.0's 1.2 GHz grade is made in the grade's own make (make
 # handoff-1200) from its lane and top. Each release and grade has its own
-# hand-off folder, and make handoff gives release 2.0's.
+# hand-off folder, and make handoff gives release 2.0's, both grades.
 ifeq ($(GRADE),)
 HANDOFF_RELEASES := 1.0 2.0
 HANDOFF_GRADE := 1.05 GHz
@@ -272,5 +272,11 @@ $(foreach release,$(HANDOFF_RELEASES), \
     $(eval $(call handoff_files,$(release))) \
     $(eval $(call handoff_manifest,$(release))))
 
+# make handoff writes release 2.0's views of both grades: the 1.2 GHz grade's
+# in a make of its own
 .PHONY: handoff
+ifeq ($(GRADE),)
+handoff: handoff-2.0 handoff-1200
+else
 handoff: handoff-2.0
+endif

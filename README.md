@@ -129,14 +129,14 @@ and runs the whole sign-off of the 1.2 GHz lane and top and of the 1.05 GHz
 lane, 1.0 top and ECO top, one after another and each with `--record`,
 beside the project's checks of both grades. `make release` runs `make
 signoff`, then the five whole runs again at the release bars, each in its own
-folder (`build/signoff/NAME.release`), beside `make handoff`, `make
-handoff-1200` and `make handoff-1.0`. `make handoff` collects release 2.0's
-1.05 GHz views (release 1.1's files): GDS, abstracts, netlists, per-corner
-Liberty, SPEF and self-contained SDC of the lane and of the ECO top, with the
-lane's stage-balance and fanout reports, in `build/handoff/`, with a manifest
-that names the release and the grade. `make handoff-1200` writes the 1.2 GHz
-grade's set in `build/handoff-1200/`, and `make handoff-1.0` release 1.0's,
-with the 1.0 top, in `build/handoff-1.0/`
+folder (`build/signoff/NAME.release`), beside `make handoff` and `make
+handoff-1.0`. `make handoff` writes release 2.0's views of both grades:
+GDS, abstracts, netlists, per-corner Liberty, SPEF and self-contained SDC of
+the lane and the top, with the lane's stage-balance and fanout reports, and a
+manifest that names the release and the grade. The 1.05 GHz set (release
+1.1's lane and ECO top) goes to `build/handoff/` and the 1.2 GHz set to
+`build/handoff-1200/` (alone, `make handoff-1200`). `make handoff-1.0` writes
+release 1.0's set, with the 1.0 top, in `build/handoff-1.0/`
 ([doc/integration.rst](doc/integration.rst), [runs/handoff.rst](runs/handoff.rst)).
 Other targets: `make vectors` (the model's test vectors), `make synth-lane`,
 `place-lane`, `route-lane`, `eco-lane`, `finish-lane`, `views-lane`,
