@@ -105,9 +105,10 @@ The top's one placed miss ran from ``u_intake.second_data_q[219]`` through a
 chain of seven buffers to bank 1's ``state_data_q[27]``, and the tree
 stage's repair took it away. As at 952 ps (61 ps), setup read about 73 ps worse at
 global route than after the tree and came back after extraction. Global
-routing ended 6 tracks over on 6 edges after its repair, at the same channel
-as the 1.05 GHz top (pending row ``top-route-overflow``), and detailed
-routing was clean.
+routing ended 6 tracks over the derated capacity on 6 edges, at the first
+route and after the repair, one track each and spread along the spine (x 68
+to 353 um), where the 1.05 GHz top had 2 edges in bank 0's west channel
+(pending row ``top-route-overflow``). Detailed routing was clean.
 
 Worst paths, 1.05 GHz against 1.2 GHz, at SS after extraction:
 

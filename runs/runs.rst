@@ -207,3 +207,33 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,771.7
      - ``release_1_1.rst``
      - 85277f2
+   * - 1.2 GHz lane trial (synthesis mapped for 833 ps)
+     - placed
+     - +40.5
+     - 0
+     - -16.1 (SS only)
+     - not run
+     - not run
+     - 3,552.0
+     - ``grade_1200.rst``
+     - 859f3ef
+   * - 1.2 GHz lane, first build to GDS
+     - GDS, ECO stage
+     - +9.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,821.7
+     - ``grade_1200.rst``
+     - 859f3ef
+   * - 1.2 GHz top, first build to GDS
+     - GDS, ECO stage
+     - +62.5
+     - 0
+     - +4.4
+     - 6
+     - 0
+     - 6,861.6
+     - ``grade_1200.rst``
+     - 859f3ef
