@@ -237,3 +237,13 @@ the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
      - 6,861.6
      - ``grade_1200.rst``
      - 859f3ef
+   * - release 2.0 (make signoff of both grades, five configurations, one commit), 1.2 GHz top
+     - sign-off
+     - +65.0
+     - 0
+     - +5.3
+     - 6
+     - 0
+     - 6,863.2
+     - ``release_2_0.rst``
+     - 859f3ef

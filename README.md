@@ -7,7 +7,8 @@ one phantom-ray iteration per visit (curve and derivative, the cone around the t
 a Newton step on the distance). A segment leaves as a 128-bit hit record once it has
 converged, missed or used its 16 iterations. Each lane runs two rays on a hardwired
 96-step program over two binary32 FMA pipelines, so twelve lanes retire one
-iteration every four cycles at 1.05 GHz on ASAP7.
+iteration every four cycles on ASAP7, at 1.05 GHz or, in the second speed grade
+with the same footprint and pins, at 1.2 GHz.
 
 ![Placed and routed top](doc/images/hiu_top.png)
 
@@ -19,71 +20,62 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 1.1 (commit 85277f2) is signed off at the specification's targets:
-one run of `make signoff` on a clean checkout gave SIGNOFF PASS for the lane
-(`signoff/hiu_lane.toml`), the 1.0 top (`signoff/hiu_top.toml`) and the 1.1
-top, which is the 1.0 top with an ECO that makes `CONTROL` reset to 0
-(`signoff/hiu_top_control_reset.toml`, with its `[frozen]` table against the
-1.0 database and its own goals), each whole run with `--record`, and the
-project's own checks on all three layouts (flat timing, scan shift,
-four-state, equivalence, floorplan, abstract, fanout, stage balance and the
-routed-level check), which all pass ([runs/release_1_1.rst](runs/release_1_1.rst)).
-The lane and the 1.0 top are built from the 1.0 sources, and their final DEFs
-are byte for byte those of release 1.0. Every figure below comes from that
-run unless the row names another; where release 1.0's top differs, its
-figure follows in parentheses. Of `make release`, the lane's run at the
-release bars and both hand-off sets were done, the ECO top's release run was
-run on its own in the same build and passed, and the 1.0 top's release run
-was not run at this commit (below). One item of the closure work is still open, the
-top's global-route overflow in the last row, which is no limit of the
-sign-off and stays listed in `signoff/pending`. The project's own checks are
-described in [doc/verification.rst](doc/verification.rst), and the ECO in
-[runs/eco_control_reset.rst](runs/eco_control_reset.rst).
+Release 2.0 (commit 859f3ef) adds a 1.2 GHz speed grade beside the 1.05 GHz
+grade, in the same footprint and with release 1.1's function. One run of
+`make signoff` on a clean checkout of 859f3ef gave SIGNOFF PASS for all five
+configurations, each whole run with `--record`: the 1.2 GHz lane and top
+(`signoff/hiu_lane_1200.toml`, `signoff/hiu_top_1200.toml`, each with a
+`[frozen]` table that keeps the 1.05 GHz level's pins, pin order and
+outline), and the 1.05 GHz lane, 1.0 top and release 1.1's ECO top, whose
+three final DEFs were rebuilt byte for byte equal to release 1.1's. The
+project's own checks passed on all five layouts, and every bad input failed
+as it must ([runs/release_2_0.rst](runs/release_2_0.rst)). Each figure below
+comes from that run unless the row names another. The 1.05 GHz grade's
+figures are those of its lane and ECO top (release 1.1's, unchanged); where
+the 1.0 top differs it follows in parentheses. Of `make release`, only what
+[runs/release_2_0.rst](runs/release_2_0.rst) lists was run (below). The
+1.2 GHz grade's trial and closure are in [runs/grade_1200.rst](runs/grade_1200.rst).
 
-| Target (specification) | Limit | Measured, release 1.1 | Source in the make signoff run | State |
-|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 ps | setup slack: lane +41.2 ps, top +157.8 ps (1.0 the same), flat +30.8 ps | lane and ECO top sign-off; flat timing of the ECO top | closed |
-| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.8 ps; top +9.2 ps (1.0 the same); flat +6.1 ps (inside a lane), +16.2 ps across the lane boundary | lane and ECO top sign-off; flat timing of the ECO top | closed |
-| Slew, capacitance, fanout limits | Liberty's and the SDC's | clean at both levels | lane and top sign-off | closed |
-| Ring clock 200 MHz, asynchronous | 5 ns | timed in both modes, every crossing listed with its scheme | top sign-off | closed |
-| Scan shift 100 MHz | 10 ns | shift mode timed at both levels; every chain shifts in the lane, the 1.0 top and the ECO netlist | lane and top sign-off; `make scan-shift-lane scan-shift-top scan-shift-eco` | closed |
-| Port budgets: requests 380 ps in, hits 430 ps out, ring 2.5 ns | locked | sdc and constrained checks pass | top sign-off | closed |
-| Throughput, window_cycles x lanes / iterations | at most 48 | 48.0 (576 iterations in 2,304 cycles, 12 lanes) | ECO top sign-off, bench run workload | closed |
-| Outline near 2:1, long side east-west, fixed at RTL freeze | lane 5,460-5,470 um2, top 141,100-141,300 um2 | lane 72.036 x 75.87 um (5,465.4 um2), top 520.398 x 271.35 um (141,210 um2, 1.92:1) | goals check of both runs | closed |
-| Utilization at RTL freeze | lanes 68%, top 62% | lane 68.1% and top 62.0% after scan insertion | scan stage of the closure build, whose layouts the release rebuilt unchanged ([runs/rtl_freeze.rst](runs/rtl_freeze.rst) derives them) | closed |
-| Channels between lanes | at most 12 um | 8.03 um | `make check-floorplan-top` | closed |
-| Keep-out 40 x 40 um north-east, no cells or signal routing | none inside | none inside | `make check-floorplan-top`; route stage | closed |
-| Edges: links west, ring north | as stated | as stated | `make check-floorplan-top` | closed |
-| Layers: lanes M1-M6, top M1-M7, M8-M9 power | as stated | as stated | routing check of both runs | closed |
-| Static IR drop, 3% per rail (1.0% lane, 2.0% top) | 1.0% / 2.0% | lane 0.39%; top 1.15% VDD, 0.97% VSS at 221.1 mW (1.0: the same drop at 221.3 mW) | lane and ECO top sign-off | closed |
-| DRC, LVS | kit's rules | no judged marker; LVS traced | lane, 1.0 top and ECO top sign-off, and further draws of 1.0 (below) | closed on the windows drawn |
-| Mutants caught, all and control logic | at least 85% and 70% | lane 100% and 90%; top 90% (27 of 30) and 90% (18 of 20), the same survivors in 1.0 and 1.1 | lane and ECO top sign-off | closed, survivors listed |
-| SLVT share | at most 35% | lane 1.4%, top 0.2% | ECO stage reports of the closure build, whose layouts the release rebuilt unchanged | closed |
-| FMA stage balance, worst routed paths | within 95 ps | spread 38.7 ps (FMA 0), 48.9 ps (FMA 1) | `make report-stage-balance-routed-lane` | closed |
-| Lane register fanout after placement | at most 24 sinks | 23 | `make report-fanout-lane` | closed |
-| Coverage, lines and branches | at least 90% | lane 100% and 100%; top 99.3% and 98.8% (1.0 the same) | lane and ECO top sign-off | closed |
-| Lane cells (planned 25,000; limit 50,000) | 50,000 | 19,034 synthesized, 22,248 placed | lane sign-off | closed |
-| Top cells (planned 30,000; limit 60,000) | 60,000 | 45,574 placed (1.0: 45,573); 30,993 synthesized from the 1.0 RTL, whose netlist the ECO edits, and 32,314 from the patched RTL, the equivalence reference | ECO and 1.0 top sign-off | closed |
-| Placed instances, LANES = 12 | about 330,000 | 12 x 22,248 + 45,573 = 312,549, the planned size in [doc/plan.rst](doc/plan.rst) | size check of both runs | LANES at its largest value |
-| Release 1.1 ECO: pins, pin order, outline, placement and clock tree of 1.0 kept | `[frozen]` | 0 changes; 3 gates removed, each named under `except` | ECO top sign-off, frozen check | closed |
-| Release 1.1 ECO: its own goals | 4 cells added, 3 removed, 0 resized or moved, 22 nets rerouted | 4, 3, 0, 0, 22 | ECO top sign-off, goals check | closed |
-| Release 1.1: CONTROL resets to 0, both copies | interface specification | bench of 12 runs passes on the patched RTL and fails on 1.0; equivalence of the ECO netlist with the patched RTL proved | ECO top sign-off; `make equiv-eco` | closed |
-| Global routing of the top | no overflow | 2 tracks over the derated capacity on 2 edges, in bank 0's west channel; detailed routing clean | route stage | open, listed as `top-route-overflow` ([runs/top_closure.rst](runs/top_closure.rst)) |
+| Target (specification) | Limit | 1.05 GHz grade | 1.2 GHz grade | Source in the make signoff run | State |
+|---|---|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 ps / 833 ps | setup slack: lane +41.2 ps, top +157.8 ps, flat +30.8 ps | lane +15.5 ps, top +65.0 ps, flat +4.2 ps | lane and top sign-off; flat timing of each grade | closed |
+| Lane alone, margin for flat timing (1.2 GHz) | 12 ps setup, 5 ps hold | | +15.5 ps, +6.2 ps | 1.2 GHz lane sign-off | closed |
+| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.8 ps; top +9.2 ps; flat +6.1 ps inside a lane, +16.2 ps across the boundary | lane +6.2 ps; top +5.3 ps; flat +4.2 ps inside a lane, +19.2 ps across the boundary | lane and top sign-off; flat timing | closed |
+| Slew, capacitance, fanout limits | Liberty's and the SDC's | clean at both levels | clean at both levels | electrical check | closed |
+| Ring clock 200 MHz, asynchronous | 5 ns | timed in both modes, every crossing listed | the same; crossing bounds of one core period, 833 ps | top sign-off | closed |
+| Scan shift 100 MHz | 10 ns | shift timed; every chain shifts in the lane, 1.0 top and ECO netlist | shift timed; every chain shifts in the lane and top | sign-off; `scan-shift-*` | closed |
+| Port budgets: requests 380 ps in, hits 430 ps out, ring 2.5 ns, absolute | locked | sdc and constrained checks pass | the same (423 ps and 373 ps left inside) | top sign-off | closed |
+| Throughput, window_cycles x lanes / iterations | at most 48 | 48.0 | 48.0, so 300 million iterations a second at 12 lanes | top sign-off, bench run workload | closed |
+| Footprint: outline, pins, pin order | the 1.05 GHz grade's | lane 72.036 x 75.87 um, top 520.398 x 271.35 um | the same: `[frozen]` pins, pin order and outline kept at both levels | goals and frozen checks | closed |
+| Lane utilization (1.2 GHz) | 75% placed, 78% routed | 68.7% placed, 73.6% routed | 69.4% placed, 74.7% routed | lane flow reports; sign-off utilisation | closed |
+| Channels, keep-out, pin edges, layers | as stated | as stated | as stated | `check-floorplan-top` of each grade; routing check | closed |
+| Static IR drop, 3% per rail (1.0% lane, 2.0% top) | 1.0% / 2.0% | lane 0.39%; top 1.15% at 221.1 mW | lane 0.45% at 14.7 mW; top 1.34% at 251.7 mW | lane and top sign-off | closed |
+| DRC, LVS | kit's rules | no judged marker; LVS traced | no judged marker; LVS traced | sign-off, windows drawn | closed on the windows drawn |
+| Mutants caught, all and control logic | at least 85% and 70% | lane 100% and 90%; top 90% and 90% | lane 100% and 90%; top 90% and 90% | sign-off | closed, survivors listed |
+| Coverage, lines and branches | at least 90% | lane 100% and 100%; top 99.3% and 98.8% | the same | sign-off (bench at each grade's period) | closed |
+| SLVT share, final database of every level | at most 35% | lane 1.4%; 1.0 top 0.2%; ECO top 0.2% | lane 2.5%; top 4.9% | `check-routed-*` | closed |
+| FMA stage balance, routed lane | 10% of the period (95 ps / 83 ps) | spread 38.7 and 48.9 ps | spread 55.3 and 66.4 ps (worst stage 771.1 ps) | `report-stage-balance-routed-lane` | closed |
+| Lane register fanout after placement | at most 24 sinks | 23 | 23 | `report-fanout-lane` | closed |
+| Lane cells (limit 50,000) | 50,000 | 19,034 synthesized, 22,248 placed | 19,125 synthesized, 22,727 placed | lane sign-off | closed |
+| Top cells (limit 60,000) | 60,000 | 45,574 placed | 46,096 placed, 31,163 synthesized from the patched RTL | top sign-off | closed |
+| Placed instances, LANES = 12 | about 330,000 | 312,549 | 12 x 22,727 + 46,096 = 318,820 | size check | LANES at its largest value |
+| 1.05 GHz grade unchanged | release 1.1's final DEFs | lane, 1.0 top and ECO top byte for byte equal | | `check-release-1-1` | closed |
+| Release 1.1: CONTROL resets to 0 | interface specification | ECO top: bench of 12 runs, equivalence proved | synthesized from the patched RTL: the same bench at 833 ps, equivalence proved | top sign-off; `equiv-eco`, `equiv-top-1200` | closed |
+| Global routing of the top | no overflow | 2 tracks over on 2 edges, bank 0's west channel | 6 tracks over on 6 edges, along the spine | route stage; detailed routing clean in both | open, listed as `top-route-overflow` |
 
-Open and listed: the top's global routing ends 2 tracks over its derated
-capacity on 2 edges (above). Fourteen trials over two rounds moved the
-overflow but did not remove it. The cause is the spine's east-west capacity at
-the west end of bank 0, where the dispatcher, the return arbiter and the
-request beats meet and only M6 crosses the SRAMs, and a taller spine needs a
-new outline. The overflow is not a limit of the sign-off command, so the
-verdicts stand with it. The DRC deck checks a draw of windows in each run.
-Further draws on the same layouts (`--only drc --seed N`) have checked all 64
-of the lane's windows (nine draws) and, with seeds 2 and 3, about 513 of the
-top's 1,484 windows (three draws), with no judged marker. `signoff/pending`
-lists the bench's limits, the bench's run time, the mutants that no run
-can reach and a reading of the RTL on single-edge ring resets that no run
-exercises, each with its reason. Figures that rest on the SRAM's typical-only
-Liberty or on the project's behavioural SRAM model are estimates.
+The 1.05 GHz grade's sign-off figures were measured again in this run on
+DEFs unchanged from release 1.1, with the period now a setting of the
+constraints, and equal release 1.1's. Open and listed: the tops' global
+routing ends a few tracks over its derated capacity (above). Fourteen trials
+on the 1.05 GHz top moved the overflow but did not remove it, the cause is
+the spine's height, fixed with the outline, and detailed routing is clean.
+The overflow is not a limit of the sign-off command, so the verdicts stand
+with it. The DRC deck checks a draw of windows in each run. `signoff/pending`
+lists the bench's limits, the bench's run time, the mutants that no run can
+reach and a reading of the RTL on single-edge ring resets that no run
+exercises, each with its reason. Figures that rest on the SRAM's
+typical-only Liberty or on the project's behavioural SRAM model are
+estimates.
 
 RTL freeze: the RTL of commit 817c18c, unchanged since. From then on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -151,6 +143,32 @@ Verilator, KLayout and Python 3, and the four flow tools that
 one runs. The flow reads the ASAP7 platform of OpenROAD-flow-scripts from
 `$FLOW_HOME` (default `/opt/orfs/flow`). `build/` holds every result and is never
 committed.
+
+## Release 2.0
+
+Release 2.0 is commit 859f3ef for the sign-off; later commits change the
+hand-off and picture rules, documents and records. It adds the 1.2 GHz
+grade: release 1.1's RTL synthesized and laid out again for an 833 ps core
+clock in the 1.05 GHz grade's footprint, so the chip can take either grade
+in the same place with the same pins ([doc/plan.rst](doc/plan.rst), section
+"The 1.2 GHz grade"; [doc/integration.rst](doc/integration.rst), section
+"Speed grades"). Crossing counts and times for each grade are in
+[doc/interface.rst](doc/interface.rst). `make signoff SIGNOFF_JOBS=10` ran on
+a clean checkout of 859f3ef ([runs/release_2_0.rst](runs/release_2_0.rst)):
+
+| Run | Verdict |
+|---|---|
+| 1.2 GHz lane, whole run with `--record` | SIGNOFF PASS, 27 passed |
+| 1.2 GHz top, whole run with `--record` | SIGNOFF PASS, 29 passed |
+| 1.05 GHz lane, whole run with `--record` | SIGNOFF PASS, 26 passed |
+| 1.05 GHz 1.0 top, whole run with `--record` | SIGNOFF PASS, 28 passed |
+| 1.05 GHz ECO top (release 1.1), whole run with `--record` | SIGNOFF PASS, 29 passed |
+| the project's checks of both grades | all pass, and each fails its bad input |
+| `--release` runs of `make release` | not run at 859f3ef: the five whole runs took 3 hours 13 minutes, and the release runs, which take as long, did not fit the session; see [runs/release_2_0.rst](runs/release_2_0.rst) |
+
+The clone lay outside the folder that holds the source of the locked limits,
+so each run's `lock` check read N/A (hence one check fewer than in release
+1.1); `signoff lock` passes in the working tree.
 
 ## Release 1.1
 
