@@ -31,8 +31,8 @@ three final DEFs were rebuilt byte for byte equal to release 1.1's. The
 project's own checks passed on all five layouts, and every bad input failed
 as it must ([runs/release_2_0.rst](runs/release_2_0.rst)). Each figure below
 comes from that run unless the row names another. The 1.05 GHz grade's
-figures are those of its lane and ECO top (release 1.1's, unchanged); where
-the 1.0 top differs it follows in parentheses. Of `make release`, only what
+figures are those of its lane and ECO top (release 1.1's, unchanged), and
+the 1.0 top's are the same except where a row names it. Of `make release`, only what
 [runs/release_2_0.rst](runs/release_2_0.rst) lists was run (below). The
 1.2 GHz grade's trial and closure are in [runs/grade_1200.rst](runs/grade_1200.rst).
 
