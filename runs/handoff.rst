@@ -590,8 +590,13 @@ run records under ``runs/`` are left out of that comparison, because
 sign-off's ``--record`` rewrites ``runs/signoff.csv`` before the hand-off is
 made.
 
-Both sets were made in the development build of commit 859f3ef with
-uncommitted changes (so both manifests name ``859f3ef...-dirty``). The
+Both sets were first made in the development build of commit 859f3ef with
+uncommitted changes (so both manifests named ``859f3ef...-dirty``). With
+``make handoff handoff-1.0`` again in the same build at commit 1713e20, on a
+clean tree, every view was current and only the three manifests were
+written, each naming 1713e20 with no dirty mark. The sets were not made from
+a clean checkout; the development build's layouts are those of the same
+scripts, and its 1.05 GHz DEFs are release 1.1's. The
 1.05 GHz set's 22 view files were compared with release 1.1's hand-off by
 SHA-256: 21 are equal, and the top's GDS differs in 708 bytes, which we took
 to be the dates that KLayout writes into each cell of a GDS it streams

@@ -129,5 +129,6 @@ Not run
 The ``--release`` runs of ``make release`` were not made by make release at
 859f3ef. The five whole runs of make signoff took 3 hours 13 minutes, and
 the five release runs would take about as long again, which did not fit
-the time left. The hand-off sets were made in the development build
+the time left. The hand-off sets of both grades and of release 1.0 were made in the
+development build, with manifests naming commit 1713e20 on a clean tree
 (*Hand-off views*, section "Release 2.0"), not from the clean checkout.
