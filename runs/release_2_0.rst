@@ -133,7 +133,7 @@ ran the 1.2 GHz grade's two release runs by hand, with make release's
 command line and 12 jobs, in the same build from a checkout of 859f3ef that
 holds make signoff's ``runs/signoff.csv``. The 1.2 GHz lane's gave SIGNOFF
 PASS, 29 passed (its ``lock`` and ``record`` checks passed there); not
-applicable: macros, antenna, rebuilt, levels, faults. The 1.2 GHz top's release run was still running when this record was written. The
+applicable: macros, antenna, rebuilt, levels, faults. The 1.2 GHz top's gave SIGNOFF PASS, 31 passed, in about 55 minutes (lock, levels and record among them); not applicable: antenna, rebuilt, faults. The
 1.05 GHz grade's three release runs were not run at this commit; release
 1.1's lane and ECO top passed theirs on the same DEFs. The hand-off sets of both grades and of release 1.0 were made in the
 development build, with manifests naming commit 1713e20 on a clean tree

@@ -165,7 +165,7 @@ a clean checkout of 859f3ef ([runs/release_2_0.rst](runs/release_2_0.rst)):
 | 1.05 GHz ECO top (release 1.1), whole run with `--record` | SIGNOFF PASS, 29 passed |
 | the project's checks of both grades | all pass, and each fails its bad input |
 | 1.2 GHz lane, whole run with `--release` (run on its own after make signoff, same build) | SIGNOFF PASS, 29 passed |
-| 1.2 GHz top, whole run with `--release` | started after the lane's, not finished when this record was written |
+| 1.2 GHz top, whole run with `--release` (the same way) | SIGNOFF PASS, 31 passed |
 | 1.05 GHz lane, 1.0 top and ECO top, whole runs with `--release` | not run at 859f3ef: the five whole runs of make signoff took 3 hours 13 minutes, and these did not fit the time left; see [runs/release_2_0.rst](runs/release_2_0.rst) |
 
 The clone lay outside the folder that holds the source of the locked limits,
