@@ -162,9 +162,6 @@ image-lane: $(LANE_BUILD)/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
-# Release 1.1: the ECO on the 1.0 top
-include eco/control_reset/rules.mk
-
 # Hand-off views of both levels, one folder a release
 include flow/handoff.mk
 
@@ -351,7 +348,7 @@ signoff_run = signoff run signoff/$(1).toml $(2) --out $(BUILD)/signoff/$(1).$(3
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 LAYOUT_CHECKS := placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions
 
-.PHONY: function-lane function-top function-top-bench function-eco early-lane early-top layout-lane layout-top
+.PHONY: function-lane function-top early-lane early-top layout-lane layout-top
 # The grade's configurations: signoff/hiu_lane.toml and signoff/hiu_top.toml
 # for 1.05 GHz, signoff/hiu_lane_1200.toml and signoff/hiu_top_1200.toml for
 # 1.2 GHz
@@ -361,32 +358,23 @@ TOP_CONFIG := hiu_top$(GRADE_SUFFIX)
 function-lane:
 	$(call signoff_run,$(LANE_CONFIG),--only $(FUNCTION_CHECKS),function)
 
-# The 1.2 GHz top's bench is release 1.1's patched bench, in its own
-# sources folder
-function-top: $(hiu_top_SRC_APPLIED)
+# The top's bench, coverage and mutants. The mutant check sets CI's length,
+# so it gets the most cores.
+function-top: SIGNOFF_JOBS = 7
+function-top:
 	$(call signoff_run,$(TOP_CONFIG),--only $(FUNCTION_CHECKS),function)
-
-# The 1.0 top's bench on the 1.0 RTL, which release 1.1 keeps buildable
-function-top-bench:
-	$(call signoff_run,hiu_top,--only lock$(comma)design$(comma)bench,bench)
-
-# What release 1.1 ships: the patched top's bench, coverage and mutants.
-# The mutant check sets CI's length, so it gets the most cores.
-function-eco: SIGNOFF_JOBS = 7
-function-eco: $(ECO_SRC)/applied
-	$(call signoff_run,hiu_top_control_reset,--only $(FUNCTION_CHECKS),function)
 
 early-lane: $(LANE_BUILD)/4_place.odb
 	$(call signoff_run,$(LANE_CONFIG),--early $(LANE_BUILD)/4_place.def,early)
 
-early-top: $(TOP_BUILD)/4_place.odb $(hiu_top_SRC_APPLIED)
+early-top: $(TOP_BUILD)/4_place.odb
 	$(call signoff_run,$(TOP_CONFIG),--early $(TOP_BUILD)/4_place.def,early)
 
 layout-lane: $(LANE_BUILD)/final/hiu_lane.gds
 	$(call signoff_run,$(LANE_CONFIG),--only $(LAYOUT_CHECKS),layout)
 
 layout-top: SIGNOFF_JOBS = 8
-layout-top: $(TOP_BUILD)/final/hiu_top.gds $(hiu_top_SRC_APPLIED)
+layout-top: $(TOP_BUILD)/final/hiu_top.gds
 	$(call signoff_run,$(TOP_CONFIG),--only $(LAYOUT_CHECKS),layout)
 
 # The 1.2 GHz grade's design descriptions, generated from the 1.05 GHz
@@ -404,29 +392,8 @@ check-designs-bad-input:
 	then echo "the check passed a stale description" >&2; exit 1; \
 	else echo "the check failed the stale description, as it must"; fi
 
-# Release 1.1's final DEFs
-# The 1.05 GHz grade is built again from every commit, and its three final
-# DEFs must stay byte for byte those of release 1.1, whose SHA-256 sums
-# runs/release_1_1.sha256 keeps.
-RELEASE_1_1_SUMS := runs/release_1_1.sha256
-
-.PHONY: check-release-1-1 check-release-1-1-bad-input
-check-release-1-1: $(BUILD)/hiu_lane/7_eco.odb $(BUILD)/hiu_top/7_eco.odb $(ECO_BUILD)/7_eco.odb
-	@sed 's#  build/#  $(BUILD)/#' $(RELEASE_1_1_SUMS) | sha256sum --check --strict
-	@echo "the three final DEFs of the 1.05 GHz grade are release 1.1's"
-
-# Must fail: the lane's final DEF with one cell's x coordinate changed
-check-release-1-1-bad-input: $(BUILD)/hiu_lane/7_eco.odb
-	@mkdir -p $(BUILD)/tests/release_1_1
-	sed '0,/ PLACED ( [0-9]/s/ PLACED ( \([0-9]\)/ PLACED ( 1\1/' $(BUILD)/hiu_lane/final/hiu_lane.def \
-	    > $(BUILD)/tests/release_1_1/hiu_lane.def
-	@if grep 'hiu_lane.def' $(RELEASE_1_1_SUMS) | sed 's#  build/hiu_lane/final/#  $(BUILD)/tests/release_1_1/#' | \
-	    sha256sum --check --strict; \
-	then echo "the comparison passed a changed DEF" >&2; exit 1; \
-	else echo "the comparison failed the changed DEF, as it must"; fi
-
-# The project's own checks, each with the run on its bad input, on the lane,
-# the 1.0 top and the ECO top; in the 1.2 GHz grade, on its lane and top
+# The project's own checks of the grade's lane and top; in the 1.05 GHz
+# grade's make, also each check's run on its bad input
 PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-floorplan-top check-top-floorplan-bad-input \
                   report-fanout-lane report-fanout-routed-lane \
@@ -436,9 +403,7 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
                   equiv-lane equiv-top equiv-bad-input \
-                  check-release-1-1 check-release-1-1-bad-input \
-                  check-designs check-designs-bad-input \
-                  $(ECO_PROJECT_CHECKS)
+                  check-designs check-designs-bad-input
 GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         report-fanout-lane report-fanout-routed-lane \
                         report-stage-balance-routed-lane \
@@ -460,30 +425,30 @@ grade-finish: finish-lane finish-top
 # Release 1.0's databases were built with it.
 FLOW_THREADS := 8
 
-# Every landing: the command's lock, design and bench checks on the 1.0 top,
-# its function checks on the lane and on the patched top that release 1.1
-# ships, every level of both grades through detailed routing with the early
-# checks on the placed layouts, the 1.05 GHz lane's layout checks, the
-# project's checks on all five layouts, with equivalence of the last netlists,
-# flat timing of both grades and the comparison with release 1.1's DEFs. The
-# tops' layout checks of the sign-off command take longer than CI's aim on
-# their own and run in make signoff; CI holds the routed tops to the router's
-# and the timer's reports instead (check-routed-*). The 1.2 GHz grade has the
-# same RTL, bench and vectors as release 1.1, so CI runs its function checks
-# (the bench at 833 ps, coverage and mutants) only in make signoff.
+# Every landing: the command's function checks (lock, design, bench,
+# coverage, mutants) on the 1.05 GHz lane and top, every level of both grades
+# through detailed routing with the early checks on the placed layouts, the
+# 1.05 GHz lane's layout checks, and the project's checks on all four
+# layouts, with equivalence of the last netlists with rtl/ and flat timing of
+# both grades. The tops' layout checks of the sign-off command take longer
+# than CI's aim on their own and run in make signoff; CI holds the routed tops
+# to the router's and the timer's reports instead (check-routed-*). Both
+# grades have the same RTL, bench and vectors, so CI runs the 1.2 GHz
+# grade's function checks (the bench at 833 ps, coverage and mutants) only in
+# make signoff.
 CI_JOBS ?= 6
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) ci-targets
 
-ci-targets: check-program function-lane function-eco function-top-bench finish-lane early-lane layout-lane \
-    finish-top early-top finish-eco project-checks ci-grade-1200
+ci-targets: check-program function-lane function-top finish-lane early-lane layout-lane \
+    finish-top early-top project-checks ci-grade-1200
 
 # The 1.2 GHz grade's part, in one make of its own (ci-grade-1200)
 ci-grade: finish-lane early-lane finish-top early-top project-checks
 
-# Outside CI: every level of both grades from a clean checkout to GDS, the
-# ECO included, then the whole sign-off of the lane, the 1.0 top and the ECO
-# top at 1.05 GHz and of the lane and the top at 1.2 GHz, one at a time,
+# Outside CI: every level of both grades from a clean checkout to GDS, then
+# the whole sign-off of the lane and the top at 1.2 GHz and at 1.05 GHz, one
+# at a time,
 # beside the project's checks of both grades. The runs keep their own
 # folders, build/signoff/NAME, where the tops' levels check finds the lane's
 # run, and record their figures in runs/signoff.csv. The runs come first in
@@ -491,22 +456,22 @@ ci-grade: finish-lane early-lane finish-top early-top project-checks
 # 1.2 GHz grade's first. Every run is made even when one before it fails.
 .PHONY: signoff-runs
 signoff:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top finish-eco grade-finish-1200
+	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top grade-finish-1200
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks project-checks-1200
 
-SIGNOFF_CONFIGS := hiu_lane_1200 hiu_top_1200 hiu_lane hiu_top hiu_top_control_reset
+SIGNOFF_CONFIGS := hiu_lane_1200 hiu_top_1200 hiu_lane hiu_top
 signoff-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; exit $$status
 
-# Release: make signoff, then the five whole runs again at the release bars,
+# Release: make signoff, then the four whole runs again at the release bars,
 # where an open item of the sign-off command fails, each in a folder of its
 # own, and the hand-off views. A release run compares its figures with the
 # record that make signoff has just written, and cannot write one itself.
 .PHONY: release release-runs
 release:
 	$(MAKE) signoff
-	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff handoff-1.0
+	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) release-runs handoff
 
 release-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \

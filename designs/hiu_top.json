@@ -88,7 +88,8 @@
       "+test=counters",
       "+test=enable",
       "+test=tolerance_in_flight",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,37 +1,20 @@
-# Hand-off views of the lane and the top of each release, included by the
-# Makefile after the ECO rules
+# Hand-off views of the lane and the top of each grade, included by the
+# Makefile after the top's rules
 
 HANDOFF_CORNERS := SS TT FF
 
-# Releases
-# Every release ships its grade's lane. Release 1.0's top is the routed 1.0
-# top, and release 2.0's 1.05 GHz top is release 1.1's ECO on it, whose
-# netlists and SPEF come from the ECO stage; its files are release 1.1's.
-# Release 2.0's 1.2 GHz grade is made in the grade's own make (make
-# handoff-1200) from its lane and top. Each release and grade has its own
-# hand-off folder, and make handoff gives release 2.0's, both grades.
-ifeq ($(GRADE),)
-HANDOFF_RELEASES := 1.0 2.0
-HANDOFF_GRADE := 1.05 GHz
+# Release
+# Release 2.1 ships both grades, each from its own lane and top: the
+# 1.05 GHz grade into build/handoff, the 1.2 GHz grade, in a make of its own
+# (make handoff-1200), into build/handoff-1200. Earlier releases are built
+# from their own commits.
+HANDOFF_RELEASES := 2.1
+HANDOFF_GRADE := $(if $(GRADE),1.2 GHz,1.05 GHz)
 
-handoff_1.0_folder := $(BUILD)/handoff-1.0
-handoff_1.0_top := $(BUILD)/hiu_top
-handoff_1.0_top_eco := flow/hiu_top/eco.tcl
-handoff_1.0_flat := $(VERIFY)/model_vs_flat
-
-handoff_2.0_folder := $(BUILD)/handoff
-handoff_2.0_top := $(ECO_BUILD)
-handoff_2.0_top_eco := $(ECO_PATCHES)/eco.tcl
-handoff_2.0_flat := $(VERIFY)/model_vs_flat_control_reset
-else
-HANDOFF_RELEASES := 2.0
-HANDOFF_GRADE := 1.2 GHz
-
-handoff_2.0_folder := $(BUILD)/handoff-$(GRADE)
-handoff_2.0_top := $(TOP_BUILD)
-handoff_2.0_top_eco := flow/hiu_top/eco.tcl
-handoff_2.0_flat := $(VERIFY)/model_vs_flat
-endif
+handoff_2.1_folder := $(BUILD)/handoff$(if $(GRADE),-$(GRADE))
+handoff_2.1_top := $(TOP_BUILD)
+handoff_2.1_top_eco := flow/hiu_top/eco.tcl
+handoff_2.1_flat := $(VERIFY)/model_vs_flat
 
 HANDOFF_TOPS := $(foreach release,$(HANDOFF_RELEASES),$(handoff_$(release)_top))
 
@@ -69,9 +52,8 @@ hiu_top_VIEW_DIR := $(TOP_BUILD)/views
 hiu_top_VIEWS := $(hiu_top_VIEW_DIR)/hiu_top.lef \
                  $(foreach corner,$(HANDOFF_CORNERS),$(hiu_top_VIEW_DIR)/hiu_top_$(corner).lib)
 
-.PHONY: views-top views-eco
+.PHONY: views-top
 views-top: $(hiu_top_VIEWS)
-views-eco: $(ECO_BUILD)/views/hiu_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/views/hiu_top_$(corner).lib)
 
 # Must fail: an abstract with an obstruction on M3 in the keep-out and VSS
 # on M8
@@ -272,11 +254,11 @@ $(foreach release,$(HANDOFF_RELEASES), \
     $(eval $(call handoff_files,$(release))) \
     $(eval $(call handoff_manifest,$(release))))
 
-# make handoff writes release 2.0's views of both grades: the 1.2 GHz grade's
+# make handoff writes release 2.1's views of both grades: the 1.2 GHz grade's
 # in a make of its own
 .PHONY: handoff
 ifeq ($(GRADE),)
-handoff: handoff-2.0 handoff-1200
+handoff: handoff-2.1 handoff-1200
 else
-handoff: handoff-2.0
+handoff: handoff-2.1
 endif

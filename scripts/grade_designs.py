@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 """Design descriptions of the 1.2 GHz grade, generated from the 1.05 GHz
 grade's: designs/hiu_lane_1200.json from designs/hiu_lane.json, and
-designs/hiu_top_1200.json from release 1.1's designs/hiu_top_control_reset.json.
-Only the core clock's period changes, and the top's patched sources move to
-the 1.2 GHz top's own build folder. With --check, the committed files must
-equal what would be written, and nothing is written."""
+designs/hiu_top_1200.json from designs/hiu_top.json. Both grades read the
+same sources, and only the core clock's period changes. With --check, the
+committed files must equal what would be written, and nothing is written."""
 import argparse
 import json
 import pathlib
@@ -14,8 +13,7 @@ PERIOD_NS = 0.833
 GRADES = [
     # (source, generated, sources folder of the source, of the grade)
     ("designs/hiu_lane.json", "designs/hiu_lane_1200.json", None, None),
-    ("designs/hiu_top_control_reset.json", "designs/hiu_top_1200.json",
-     "build/hiu_top_control_reset/src/", "build/hiu_top_1200/src/"),
+    ("designs/hiu_top.json", "designs/hiu_top_1200.json", None, None),
 ]
 
 

@@ -1,4 +1,5 @@
-# hiu_top: the top with its twelve hardened lanes and ten SRAMs, release 1.0
+# hiu_top, 1.05 GHz grade: the top with its twelve hardened lanes and ten
+# SRAMs
 include = ["signoff/hiu_top.limits.toml", "signoff/hiu_top.common.toml"]
 design = "designs/hiu_top.json"
 patience = 4

@@ -1,11 +1,10 @@
-# hiu_top, 1.2 GHz grade: release 1.1's top, synthesised and laid out again
-# for an 833 ps core clock in the 1.05 GHz grade's footprint, with the
-# 1.2 GHz lanes
+# hiu_top, 1.2 GHz grade: the top synthesised and laid out for an 833 ps
+# core clock in the 1.05 GHz grade's footprint, with the 1.2 GHz lanes
 include = ["signoff/hiu_top_1200.limits.toml", "signoff/hiu_top.common.toml"]
 design = "designs/hiu_top_1200.json"
 patience = 4
 
-# The patched RTL's synthesis and the layout tool's database read as DEF
+# The layout tool's database is read as DEF
 [files]
 synth = "build/hiu_top_1200/synth/hiu_top.v"
 def = "build/hiu_top_1200/final/hiu_top.def"

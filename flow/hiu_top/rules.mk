@@ -36,18 +36,14 @@ hiu_top_RTL := $(sort $(wildcard rtl/top/*_pkg.sv)) \
                $(sort $(wildcard rtl/common/*.sv))
 hiu_top_SDC := constraints/hiu_top.func.sdc
 
-# The 1.05 GHz grade's 1.0 top synthesises rtl/. The 1.2 GHz grade
-# synthesises release 1.1's RTL: rtl/ with the patches of eco/control_reset/,
-# applied into its own build folder by eco/control_reset/rules.mk.
-hiu_top_SRC_APPLIED := $(if $(GRADE),$(TOP_BUILD)/src/applied)
-hiu_top_SYNTH_RTL := $(if $(GRADE),$(patsubst %,$(TOP_BUILD)/src/%,$(hiu_top_RTL)),$(hiu_top_RTL))
+hiu_top_SYNTH_RTL := $(hiu_top_RTL)
 hiu_top_MACRO_LIBS := $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib \
                       $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 hiu_top_LAYOUT := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl \
                   flow/hiu_top/setup.tcl flow/hiu_top/utilization.tcl $(hiu_lane_VIEWS)
 
 # Synthesis
-$(TOP_BUILD)/synth.sums: $(hiu_lane_VIEWS) $(hiu_top_SRC_APPLIED) FORCE
+$(TOP_BUILD)/synth.sums: $(hiu_lane_VIEWS) FORCE
 	$(call sums,$@,$(hiu_top_SYNTH_RTL) $(hiu_top_SDC) $(hiu_top_MACRO_LIBS) tools/synth.tcl tools/tools.mk)
 
 $(TOP_BUILD)/synth/hiu_top.v: private export SYNTH_MACRO_LIBS = $(hiu_top_MACRO_LIBS)

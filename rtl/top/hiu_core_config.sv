@@ -39,7 +39,7 @@ module hiu_core_config
   output logic [31:0]                   iterations
 );
 
-  localparam logic [32:0] CONFIG_RESET = {1'b1, TOLERANCE_RESET};
+  localparam logic [32:0] CONFIG_RESET = {1'b0, TOLERANCE_RESET};
 
   // Synchronizers
   logic offer_request_sync;

@@ -167,7 +167,7 @@ module hiu_ring_node
   // Register updates: a write wins over a reload in the same cycle
   always_ff @(posedge ring_clk) begin
     if (reset) begin
-      control_q <= 1'b1;
+      control_q <= 1'b0;
     end else if (control_write) begin
       control_q <= in_data_q[0];
     end else if (fresh_capture && reload_control_q) begin
