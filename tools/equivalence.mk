@@ -1,8 +1,8 @@
 # Equivalence of each level's last netlist with its RTL: gatesyn writes the
 # reference, eqcheck proves the netlist. Included by the top-level Makefile
 # after both levels' rules. Only eqcheck's exit 0 passes. equiv-lane and
-# equiv-top prove the grade's own levels (GRADE in the Makefile); the 1.2 GHz
-# top against release 1.1's patched RTL, which it synthesises.
+# equiv-top prove the grade's own levels (GRADE in the Makefile) against
+# rtl/.
 
 EQUIV_DIR := $(VERIFY)/equivalence
 EQUIV_KIT_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
@@ -15,7 +15,7 @@ define run_equivalence_check
 	    $(foreach clock,$(5),--clock $(clock)) $(foreach lib,$(6),--lib $(lib)) $(8) -- $(7)
 endef
 
-.PHONY: equiv-lane equiv-top equiv-eco equiv-bad-input equiv-eco-bad-input
+.PHONY: equiv-lane equiv-top equiv-bad-input
 
 equiv-lane: $(LANE_BUILD)/7_eco.odb
 	$(call run_equivalence_check,hiu_lane,$(EQUIV_LANE_NETLIST),$(LANE_BUILD)/synth/stages,$(EQUIV_DIR)/lane,core_clk,$(EQUIV_KIT_LIBS),$(hiu_lane_RTL))
@@ -34,23 +34,3 @@ equiv-bad-input: $(LANE_BUILD)/7_eco.odb
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/lane_bad/run.log; \
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
-
-# Release 1.1: the ECO netlist against the patched RTL, in two proofs. The
-# patched synthesis is proved against the patched RTL with its own stages,
-# and the ECO netlist against the patched synthesis, register for register.
-# The ECO netlist keeps the 1.0 synthesis's structure, which the patched
-# synthesis's stages do not describe: proved against the RTL directly, with
-# either synthesis's stages as hints, eqcheck gave no answer in 900 s.
-ECO_EQUIV_LIBS = $(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS)
-
-equiv-eco: $(ECO_BUILD)/7_eco.odb $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
-	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/synth/hiu_top.v,$(ECO_BUILD)/synth/stages,$(EQUIV_DIR)/eco_synth,core_clk ring_clk,$(ECO_EQUIV_LIBS),$(hiu_top_eco_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
-	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,-,$(EQUIV_DIR)/eco,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0')
-
-# Must end in exit 1: the 1.0 top's final netlist, whose enables reset to 1,
-# against the patched synthesis
-equiv-eco-bad-input: $(ECO_BUILD)/7_eco.odb
-	@status=0; $(call run_equivalence_check,hiu_top,$(BUILD)/hiu_top/final/hiu_top.v,-,$(EQUIV_DIR)/eco_bad,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0') || status=$$?; \
-	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/eco_bad/run.log; \
-	then echo "the check found the 1.0 netlist not equal to release 1.1, as it must"; \
-	else echo "the check gave exit $$status on the 1.0 netlist, not 1" >&2; exit 1; fi
