@@ -10,6 +10,28 @@ source $platform/setRC.tcl
 set swapped [swap_scan_flops scan_en]
 puts "scan flops: $swapped"
 
+# Spare cells
+# Groups on a grid over the whole core at about 15 um, each fixed at its
+# point before placement, with its flop on core_clk's root net, ahead of
+# every clock gate (flow/common/spares.tcl)
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set columns [expr {max(1, round(double([$core dx]) / $dbu / 15.0))}]
+set rows [expr {max(1, round(double([$core dy]) / $dbu / 15.0))}]
+set x_pitch [expr {double([$core dx]) / $columns}]
+set y_pitch [expr {double([$core dy]) / $rows}]
+set points [spare_grid [expr {[$core xMin] + $x_pitch / 2}] $x_pitch $columns \
+                       [expr {[$core yMin] + $y_pitch / 2}] $y_pitch $rows]
+puts [format "spare grid: %d x %d points at %.2f x %.2f um" $columns $rows \
+    [expr {$x_pitch / $dbu}] [expr {$y_pitch / $dbu}]]
+set spares [spare_groups $points [[$block findBTerm core_clk] getNet] [$block findNet scan_en] \
+    [expr {round(3 * $dbu)}] 0 0]
+if {[llength $spares] != [llength $points]} {
+    error "spare groups: only [llength $spares] of [llength $points] grid points had room"
+}
+
 # First placement, for the chain order only
 global_placement -density 0.72
 

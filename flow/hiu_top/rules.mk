@@ -39,7 +39,7 @@ hiu_top_SDC := constraints/hiu_top.func.sdc
 hiu_top_SYNTH_RTL := $(hiu_top_RTL)
 hiu_top_MACRO_LIBS := $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib \
                       $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-hiu_top_LAYOUT := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl \
+hiu_top_LAYOUT := flow/common/kit.tcl flow/common/stage.tcl flow/common/scan.tcl flow/common/spares.tcl \
                   flow/hiu_top/setup.tcl flow/hiu_top/utilization.tcl $(hiu_lane_VIEWS)
 
 # Synthesis

@@ -16,8 +16,86 @@ set synchronizer_first_stages {*.u_sync.sync_first_q* *.u_reset_sync.sync_first_
 set swapped [swap_scan_flops scan_en $synchronizer_first_stages]
 puts "scan flops: $swapped"
 
+# Spare cells
+# Groups over the spine, where all of the top's own cells lie, and not in
+# the lane rows, their channels, the SRAMs' halos or beside the keep-out.
+# The columns follow the SRAMs' pitch, about 30 um, one column down the
+# middle of every SRAM channel, and four rows at a quarter of the spine's
+# height, so every group stands clear of the macros and their halos. Each
+# group is fixed at its point before placement (flow/common/spares.tcl).
+source flow/common/spares.tcl
+set core [$block getCoreArea]
+set die_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set spine_bottom [$core yMin]
+set spine_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hiu_lane"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $die_middle} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    }
+}
+set srams [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    list [[$inst getBBox] xMin] [[$inst getBBox] dx]
+}]]
+set sram_pitch {}
+foreach a [lrange $srams 0 end-1] b [lrange $srams 1 end] {
+    set step [expr {[lindex $b 0] - [lindex $a 0]}]
+    if {$sram_pitch eq {} || $step < $sram_pitch} { set sram_pitch $step }
+}
+lassign [lindex $srams 0] sram_x sram_width
+set channel_middle [expr {$sram_x - ($sram_pitch - $sram_width) / 2}]
+set margin [expr {round(3 * $dbu)}]
+set x0 [expr {$channel_middle - (($channel_middle - [$core xMin] - $margin) / $sram_pitch) * $sram_pitch}]
+set columns [expr {([$core xMax] - $margin - $x0) / $sram_pitch + 1}]
+set rows 4
+set y_pitch [expr {double($spine_top - $spine_bottom) / $rows}]
+set points [spare_grid $x0 $sram_pitch $columns [expr {$spine_bottom + $y_pitch / 2}] $y_pitch $rows]
+puts [format "spare grid: %d x %d points at %.2f x %.2f um over the spine" $columns $rows \
+    [expr {double($sram_pitch) / $dbu}] [expr {$y_pitch / $dbu}]]
+set spares [spare_groups $points [[$block findBTerm core_clk] getNet] [$block findNet scan_en] \
+    $margin [expr {round(2.0 * $dbu)}] [expr {round(0.54 * $dbu)}]]
+
 # First placement, for the chain order only
 global_placement -density 0.7
+
+# Spare flops on ring_clk
+# The group nearest the middle of the ring node's placed cells, and the next
+# one if it lies among them, move their flops to ring_clk's root net, so a
+# later fix in the ring node finds a register on its own clock.
+set ring_xs {}
+set ring_ys {}
+foreach inst [$block getInsts] {
+    if {![string match u_ring_node.* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend ring_xs $x
+    lappend ring_ys $y
+}
+set ring_x [expr {([tcl::mathfunc::min {*}$ring_xs] + [tcl::mathfunc::max {*}$ring_xs]) / 2}]
+set ring_y [expr {([tcl::mathfunc::min {*}$ring_ys] + [tcl::mathfunc::max {*}$ring_ys]) / 2}]
+set by_distance {}
+foreach group $spares {
+    lassign [spare_group_centre $group] x y
+    lappend by_distance [list $group [expr {hypot($x - $ring_x, $y - $ring_y)}] $x $y]
+}
+set by_distance [lsort -real -index 1 $by_distance]
+set ring_groups [list [lindex $by_distance 0 0]]
+lassign [lindex $by_distance 1] group distance x y
+if {$x >= [tcl::mathfunc::min {*}$ring_xs] && $x <= [tcl::mathfunc::max {*}$ring_xs] &&
+    $y >= [tcl::mathfunc::min {*}$ring_ys] && $y <= [tcl::mathfunc::max {*}$ring_ys]} {
+    lappend ring_groups $group
+}
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+foreach group $ring_groups {
+    set clock_pin [[$block findInst spare_${group}_flop] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $ring_clock_net
+}
+puts [format "spare groups on ring_clk: %s, the ring node's cells centred at %.1f %.1f um" \
+    $ring_groups [expr {double($ring_x) / $dbu}] [expr {double($ring_y) / $dbu}]]
 
 # Top flops by clock
 # The ring node's flops are the ones on ring_clk; every other scan flop is
