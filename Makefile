@@ -308,6 +308,9 @@ check-routed-bad-input: $(TOP_BUILD)/7_eco.odb
 	@grep '^FAIL' $(BUILD)/tests/check_routed_bad.log
 	@echo "the check failed the spoiled top on every item, as it must"
 
+# Spare cells of the routed levels
+include flow/spares.mk
+
 # Stage balance of the routed lane, with its extracted parasitics and tree
 .PHONY: report-stage-balance-routed-lane
 report-stage-balance-routed-lane: export STAGE_INPUT = $(LANE_BUILD)/final/hiu_lane.def
@@ -399,6 +402,7 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   report-fanout-lane report-fanout-routed-lane \
                   report-stage-balance-routed-lane check-abstract-bad-input \
                   check-routed-lane check-routed-top check-routed-bad-input \
+                  check-spares-lane check-spares-top check-spares-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
@@ -408,6 +412,7 @@ GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         report-fanout-lane report-fanout-routed-lane \
                         report-stage-balance-routed-lane \
                         check-routed-lane check-routed-top \
+                        check-spares-lane check-spares-top \
                         scan-shift-lane scan-shift-top \
                         flat-timing equiv-lane equiv-top
 
