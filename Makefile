@@ -165,6 +165,9 @@ include flow/hiu_top/rules.mk
 # Hand-off views of both levels, one folder a release
 include flow/handoff.mk
 
+# Footprint contract: release 2.0's die area, rows and pins
+include flow/footprint.mk
+
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
 .PHONY: check-floorplan-bad-input
@@ -403,6 +406,7 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   report-stage-balance-routed-lane check-abstract-bad-input \
                   check-routed-lane check-routed-top check-routed-bad-input \
                   check-spares-lane check-spares-top check-spares-bad-input \
+                  check-footprint-lane check-footprint-top check-footprint-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
@@ -413,6 +417,7 @@ GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         report-stage-balance-routed-lane \
                         check-routed-lane check-routed-top \
                         check-spares-lane check-spares-top \
+                        check-footprint-lane check-footprint-top \
                         scan-shift-lane scan-shift-top \
                         flat-timing equiv-lane equiv-top
 

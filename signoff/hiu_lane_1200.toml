@@ -20,8 +20,10 @@ name = "shift"
 sdc = ["constraints/hiu_lane.shift.sdc"]
 vars = { HIU_CORE_PERIOD_PS = "833" }
 
-# The 1.05 GHz grade's footprint: its lane's final DEF, whose outline, pins
-# and pin order this grade keeps
+# The 1.05 GHz grade's lane, whose outline, pins and pin order this grade
+# keeps. Both grades are held to the footprint contract by
+# check-footprint-lane, since the command cannot start from the contract's
+# pins-only DEF (signoff/pending, footprint-frozen).
 [frozen]
 start = "build/hiu_lane/final/hiu_lane.def"
 keep = ["pins", "pin_order", "outline"]

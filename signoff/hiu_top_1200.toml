@@ -10,10 +10,12 @@ synth = "build/hiu_top_1200/synth/hiu_top.v"
 def = "build/hiu_top_1200/final/hiu_top.def"
 gds = "build/hiu_top_1200/final/hiu_top.gds"
 
-# The 1.05 GHz grade's footprint: release 1.1's final DEF, whose outline,
-# pins and pin order this grade keeps
+# The 1.05 GHz grade's top, whose outline, pins and pin order this grade
+# keeps. Both grades are held to the footprint contract by
+# check-footprint-top, since the command cannot start from the contract's
+# pins-only DEF (signoff/pending, footprint-frozen).
 [frozen]
-start = "build/hiu_top_control_reset/final/hiu_top.def"
+start = "build/hiu_top/final/hiu_top.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the 1.2 GHz top takes the 1.05 GHz top's place in the chip, so its outline and pins must be the same; its cells, wires and trees are its own"
 
