@@ -9,7 +9,10 @@ value, and lane bench runs by ``hiu_lane_tb`` and theirs. Checks marked not
 yet run have not been run on the design. The others are part of the benches,
 the RTL and ``scripts/``. Findings R6 to R10 come from the same kind of
 review of the 1.2 GHz grade's plan (release 2.0), and their fixes are in the
-specification's section "The 1.2 GHz grade".
+specification's section "The 1.2 GHz grade". Findings R11 to R13 come from
+the review of release 2.1's plan, which adds spare cells and moves release
+1.1's patches into the RTL and the bench. Their fixes are in the
+specification's sections "Spare cells" and "Scan".
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +202,10 @@ resets through the RTL cycle by cycle. The outcomes at the pins, with their cycl
 counts, are in the interface specification (Gorlitz-HIU interface, sections Crossing
 times and Resets and the configuration). Top bench runs are those of the patched
 bench (``eco/control_reset/tb.patch``) in ``signoff/hiu_top_control_reset.toml``.
+The patches, the ECO and that configuration are those of releases 1.1 and
+2.0, built from commits 85277f2 and 859f3ef, and the checks that R4, R5 and
+R10 name went with them. From release 2.1 the patched RTL and bench are
+``rtl/`` and ``tb/``.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +342,50 @@ bench (``eco/control_reset/tb.patch``) in ``signoff/hiu_top_control_reset.toml``
      - ``check-release-1-1`` in CI and ``make signoff``.
        ``check-release-1-1-bad-input`` changes one coordinate of the lane's
        DEF and the comparison fails on it.
+   * - R11. A spare flop that is not a scan flop breaks full scan once a
+       later fix uses it. The plan had ``DFFHQNx1`` spares off the chains and
+       a scan check that passed any instance named ``spare_*``. A metal-only
+       fix that wires a spare's D and QN into the logic then gives a working
+       register on no chain, and no check fails. Keeping scan in metal alone
+       would need a scan multiplexer built from the group's only ``AO22x1``
+       and an inverter, and a cut chain, more spares than a group holds.
+     - serious
+     - The spare flop is an ``SDFHx1`` created in the scan stage, with SE on
+       ``scan_en`` and D tied low, and the chains take it in by placement. No
+       flop other than a synchronizer's first stage is left off a chain, and
+       none by a spare's name.
+     - The project's scan checks, in which every flop of every level is on a
+       chain with no exemption by name but the synchronizers' first stages
+       at the top, and the scan shift through every chain on the layouts of
+       both grades (``make scan-shift-lane scan-shift-top``). The spare
+       check's chains item (``check-spares-lane``, ``check-spares-top``).
+   * - R12. No spare flop is on ``ring_clk``. The ring node runs on
+       ``ring_clk`` and has an open hazard listed, a ring reset just after a
+       write. A later fix there that needs a register would have to use a
+       ``core_clk`` spare fed by ring logic without a synchronizer, which the
+       crossings check fails, or move its clock pin onto ``ring_clk``'s tree,
+       which is new clock wiring.
+     - moderate
+     - The flops of the one or two groups in the ring node's area are on
+       ``ring_clk``, ahead of any gate.
+     - The spare check, which counts the spare flops on each clock. The
+       sign-off crossings check on the tops of both grades.
+   * - R13. Moving the bench patch into ``tb/`` fails the lock. Release 2.0
+       locked ``tb/`` unpatched and the ECO's bench patch. Release 2.1
+       patches ``tb/`` and deletes the patch, so the lock check would report
+       the ``tb/`` files as changed and the patch as missing.
+     - moderate
+     - The locked ``tb/`` holds the bench with the patch applied, and the
+       patch file is no longer locked.
+     - The sign-off command's lock check (``signoff lock``) and the lock
+       check of each configuration.
+
+Three smaller notes of the release 2.1 review need no row. The shortened README
+keeps the pointer to the tools' notes, what stands in place of a named tool
+or model, and every target that is not signed off. A grid of spare groups
+over the whole top put groups in the channels between the lanes and in the
+strip beside the keep-out, where no top logic lies, so the top's groups
+cover only the spine, where its own cells are. The 1.2 GHz lane's 12 ps
+margin leaves 0.7 ps over the 11.3 ps that release 2.0 measured between the
+lane alone and flat timing at 833 ps, so flat timing at zero or better is
+the figure that binds.

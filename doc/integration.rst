@@ -20,6 +20,16 @@ from a clean checkout with the same final DEFs and gave the same figures.
 Figures that rest on the SRAM's typical-only Liberty or on our behavioural
 SRAM model are estimates, and are marked so here (see `Estimates`_).
 
+Release 2.1 synthesizes both grades from one RTL, with release 1.1's
+``CONTROL`` reset in it, and lays them out again with spare cells for later
+metal-only fixes (*Gorlitz-HIU specification*, section "Spare cells"). Its
+footprint and pins are release 2.0's (see `Footprint contract`_), and its
+function and configuration registers are release 1.1's. Its cells, wires,
+clock trees, timing, power and drop are its own. Figures on this page that
+come from a closure run name their release and run, most of them release
+2.0's 1.05 GHz grade, and release 2.1's sign-off figures of both grades are
+in *Release 2.1* (``runs/release_2_1.rst``).
+
 Outline and pins
 ----------------
 
@@ -123,6 +133,31 @@ which is the only layer on which the top crosses the lanes.
      - whole tile
      - M6
      - y 1.449 to 72.321
+
+Footprint contract
+~~~~~~~~~~~~~~~~~~
+
+The outline and pins above are release 2.0's, and every later release keeps
+them. They are written down as two pins-only DEFs, ``footprint/hiu_top.def``
+and ``footprint/hiu_lane.def``, each with the die area, the rows and the pins
+of its level and no components or nets. ``scripts/footprint_def.py`` wrote
+them from release 2.0's final DEFs of the 1.05 GHz lane and top (built from
+commit 859f3ef, byte for byte those of release 1.1, whose top kept the pins
+of release 1.0), and they are committed with it. They are the footprint that
+the chip holds, not a routed database, and the chip's floorplan and bump
+plan can be drawn from them. Every span in the two tables above agrees with
+the contract: the top's 494 pins with ``footprint/hiu_top.def``
+(``core_clk`` at y 135.504 um, ``ring_clk`` at x 8.016 um, ``scan_en`` at
+x 260.176 um, for example) and the lane's 305 with
+``footprint/hiu_lane.def``.
+
+The project's footprint check (``check-footprint-lane``,
+``check-footprint-top``) compares each level's final DEF of both grades with
+its contract, die area, rows, pins and the pin order along each edge, so a
+layout whose pins or outline moved fails it. The sign-off command cannot
+start its own ``[frozen]`` comparison from a pins-only DEF, which is listed
+in ``signoff/pending`` (``footprint-frozen``), so in sign-off only the
+1.2 GHz grade is compared, against the 1.05 GHz grade's final layout.
 
 Keep-out
 --------
@@ -451,8 +486,9 @@ The full behaviour is in *Gorlitz-HIU interface*, section "Resets". The top
 bench's runs ``core_reset_odd``, ``core_reset_even``, ``ring_reset_odd`` and
 ``ring_reset_even`` reset one domain alone and passed in the top sign-off.
 
-In release 1.1 ``CONTROL`` resets to 0, so after both resets the block takes
-no request until software has written ``CONTROL`` = 1 (see `Release 1.1`_).
+From release 1.1 on, ``CONTROL`` resets to 0, so after both resets the block
+takes no request until software has written ``CONTROL`` = 1 (see `Release
+1.1`_).
 
 Configuration registers
 -----------------------
@@ -574,6 +610,15 @@ A lane's chains 0 to 2 hold 1,327 flops each and invert, and its chain 3
 holds 1,328 and does not. The block has 73,662 scan flops, and a full load
 takes 4,607 shift cycles, 46.1 us at 100 MHz.
 
+Release 2.1 adds the spare flops to the chains (*Gorlitz-HIU
+specification*, section "Spare cells"): 25 in each lane and 64 in the top,
+364 in all. Each top chain then holds four more top flops, and each lane
+chain six or seven more, so a full load takes about two dozen more shift
+cycles. In release 2.1 a lane's chains hold 1,333, 1,334, 1,333 and 1,334
+flops, the top's chains 4,625 to 4,629, and the block 74,026 scan flops, so
+a full load takes 4,629 shift cycles, 46.3 us at 100 MHz, in both grades
+(the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
+
 Chain 0 starts with the ring node's 221 ``ring_clk`` flops. They are followed
 by the lockup latch ``scan_lockup_ring`` (``DLLx1_ASAP7_75t_L`` on
 ``ring_clk``, open while ``ring_clk`` is low) and then by lane 0's first
@@ -677,37 +722,40 @@ SRAM.
 Hand-off views
 --------------
 
-Each release is handed off as one folder with the lane's views and the top's
-views in ``hiu_lane/`` and ``hiu_top/``. The file names are the same in every
-release. Both releases ship the same lane. Release 1.1's top is release 1.0's
-routed top with the ECO that makes ``CONTROL.enable`` reset to 0, and it is
-still the module ``hiu_top``.
+Each release is handed off as one folder a grade, with the lane's views and
+the top's views in ``hiu_lane/`` and ``hiu_top/``. The file names are the same
+in every release and grade, and the top is always the module ``hiu_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 24 44
+   :widths: 30 30 40
 
    * - Make target
-     - Release
      - Folder
-     - Top built in
-   * - ``make handoff`` or ``make handoff-1.1``
-     - 1.1
-     - ``build/handoff/``
-     - ``build/hiu_top_control_reset/``, by the ECO stage on the 1.0 top
-   * - ``make handoff-1.0``
-     - 1.0
-     - ``build/handoff-1.0/``
-     - ``build/hiu_top/``
+     - Built from
+   * - ``make handoff``
+     - ``build/handoff/`` and ``build/handoff-1200/``
+     - both grades of release 2.1, each from its own lane and top
+   * - ``make handoff-1200``
+     - ``build/handoff-1200/``
+     - the 1.2 GHz grade alone
+
+Earlier releases are built from their own commits. Release 1.0's set comes
+from ``make handoff`` at e2617a7, or ``make handoff-1.0`` at later commits up
+to release 2.0. Release 1.1's comes from ``make handoff`` at 85277f2, where
+the top is release 1.0's routed top with the ECO that makes
+``CONTROL.enable`` reset to 0. Release 2.0's sets were made with the
+hand-off rules that followed 859f3ef (*Hand-off views*, section "Release
+2.0").
 
 ``MANIFEST.csv`` in each folder lists every file with its size, SHA-256, the
 commit it was built from (marked ``-dirty`` where the checkout had changes),
-the script that made it, its corner or mode, the release and the build folders
-it came from. The release and build columns are new in release 1.1, and the
-manifest delivered with release 1.0 ends after the corner or mode. The targets
-start from the routed levels, so from an empty ``build/`` they first lay out
-the lane and the release's top, which for release 1.1 is the 1.0 top and then
-its ECO. On a finished build each took about two minutes in the run record
+the script that made it, its corner or mode, the release, the build folders
+it came from and the grade. The release and build columns are new in release
+1.1 and the grade column in release 2.0, and the manifest delivered with
+release 1.0 ends after the corner or mode. The targets start from the routed
+levels, so from an empty ``build/`` they first lay out the grade's lane and
+top. On a finished build each took about two minutes in the run record
 *Hand-off views*.
 
 .. list-table::
@@ -750,12 +798,12 @@ its ECO. On a finished build each took about two minutes in the run record
 The views come from the ECO stage after routing (``flow/LEVEL/eco.tcl``),
 which extracts the routed level and repairs any setup, hold, slew,
 capacitance or fanout miss in place before it writes ``build/LEVEL/final/``.
-In release 1.1 the top's netlists and SPEF come from the release's own ECO
-stage (``eco/control_reset/eco.tcl``), which edits the final 1.0 database, and
-its abstract, Liberty and constraints are written from that database by the
-same scripts as in 1.0. Against release 1.0 only the top's netlists, SPEF,
-GDS and Liberty differ, as the run record *Hand-off views* (section *Release
-1.1*) shows file by file.
+In releases 1.1 and 2.0 the 1.05 GHz top's netlists and SPEF came from
+release 1.1's own ECO stage, which edited the final 1.0 database. Against
+release 1.0 only the top's netlists, SPEF, GDS and Liberty differed, as the
+run record *Hand-off views* (section *Release 1.1*) shows file by file. From
+release 2.1 both grades' tops come from ``flow/hiu_top/eco.tcl`` like the
+lanes.
 Each timing model is written with only its own corner loaded and from the
 functional constraints without ``set_driving_cell``, because the driver would
 be counted into every arc. Its delays carry no derate, so the chip's own
@@ -808,24 +856,25 @@ both again if ``CONTROL`` reads 0. The cycle counts and times of each case,
 for each speed grade, are in *Gorlitz-HIU interface*, sections
 "Configuration ring" and "Resets".
 
-The layout changes by an ECO on the routed 1.0 top: four cells are added in
-filler sites and three gates removed, in the ring node and the core
-configuration, and 22 nets are routed again (*Release 1.1 ECO*). The outline,
-pins, pin order, supply straps, every other cell and the clock tree are
-those of release 1.0, as the ECO's sign-off run checks, so the chip's
-floorplan, abstract and bump plan stay as they are. The timing views change
-only in the few paths through the changed registers. ``make handoff`` builds
-release 1.1's views and ``make handoff-1.0`` release 1.0's (see
-`Hand-off views`_).
+In releases 1.1 and 2.0 the 1.05 GHz top carried the change as an ECO on
+the routed 1.0 top: four cells added in filler sites and three gates
+removed, in the ring node and the core configuration, and 22 nets routed
+again (*Release 1.1 ECO*). The outline, pins, pin order, supply straps,
+every other cell and the clock tree were those of release 1.0. From release
+2.1 the change is part of the RTL, and both grades are synthesized and laid
+out from it in release 2.0's footprint (see `Footprint contract`_). The
+software sequence above holds for every release from 1.1 on.
 
 Speed grades
 ------------
 
-Release 2.0 adds a 1.2 GHz grade beside the 1.05 GHz grade. Both run release
-1.1's RTL. The 1.2 GHz grade is synthesized and laid out again for a core
-clock of 833 ps inside the 1.05 GHz grade's footprint, so the chip can place
-either grade in the same place with the same floorplan, abstract and bump
-plan. The 1.05 GHz grade's lane and tops are left as they were released.
+Release 2.0 added a 1.2 GHz grade beside the 1.05 GHz grade, and release
+2.1 ships both from one RTL, with release 1.1's function. The 1.2 GHz grade
+is synthesized and laid out for a core clock of 833 ps inside the same
+footprint, so the chip can place either grade in the same place with the
+same floorplan, abstract and bump plan. In release 2.0 the 1.05 GHz grade's
+lane and top were release 1.1's. In release 2.1 both grades are laid out
+again, with spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -862,14 +911,16 @@ Everything else is the same in both grades:
 
 * the footprint, with the top's outline of 520.398 by 271.35 um, the lane's
   of 72.036 by 75.87 um and the keep-out (`Outline and pins`_, `Keep-out`_),
-* the pins, their order and their edges, which the 1.2 GHz grade's sign-off
-  compares with the 1.05 GHz grade's final layout of the same level,
+* the pins, their order and their edges, which the project's footprint check
+  compares with the contract in both grades,
 * the function and the configuration registers, because the RTL is the same,
 * the port budgets, which are absolute times (380 ps in and 430 ps out on
   both links, 2.5 ns on the ring), so the chip keeps its own share of each
   link and the shorter period comes out of the block's share,
 * scan, with the same ports and shift at 100 MHz, and the behaviour of both
-  resets.
+  resets,
+* the spare cells' grids, although the groups whose flops are on
+  ``ring_clk`` follow each grade's placement of the ring node.
 
 Crossings between the two clocks behave the same, but a count of core cycles
 that spans ring cycles is larger in the 1.2 GHz grade, because a ring cycle

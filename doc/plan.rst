@@ -786,7 +786,7 @@ Because ``enable`` gates only new requests and a ring reset leaves the core's
 configuration alone, rays in flight never see a ring reset. A core reset drops
 every ray without a hit record.
 
-In release 1.1 both copies of ``enable`` reset to 0: the ring node's
+From release 1.1 on, both copies of ``enable`` reset to 0: the ring node's
 ``control_q`` and bit 32 of the core's ``config_q`` (``CONFIG_RESET``). Both
 must change. With the core's copy still at 1, a core that leaves reset before
 the ring sends a snapshot with ``enable`` 1, the node's reload copies it into
@@ -795,14 +795,18 @@ both resets the block therefore waits for software to write ``CONTROL`` = 1,
 and the first request is served with the ``TOLERANCE`` written before it. The
 reload after a ring reset, the core's ask after a core reset and the offer
 after every write are those of release 1.0. The outcomes at the pins, with
-their cycle counts, are in *Gorlitz-HIU interface*. The change was made as an
-ECO on the signed-off 1.0 top (``eco/control_reset/``, *Release 1.1 ECO*).
+their cycle counts, are in *Gorlitz-HIU interface*. Releases 1.1 and 2.0
+carried the change as an ECO on the signed-off 1.0 top (*Release 1.1 ECO*).
+From release 2.1 it is part of the RTL and of the top bench, and both grades
+synthesize their tops from it.
 
 Scan
 ~~~~
 
-Every flop is a scan flop except the first stages of the synchronizers. The
-clocks, the raw resets and the scan ports have no register at the pin, so no
+Every flop is a scan flop except the first stages of the synchronizers, and
+these are the only flops that the flow and the checks leave off the chains.
+The spare flops (see `Spare cells`_) are scan flops like the rest and take
+their place on the chains by placement. The clocks, the raw resets and the scan ports have no register at the pin, so no
 scan flop ever sits on ``scan_en``. ``scan_en`` is a buffered net that is
 timed in shift mode, where it is 1 and both clocks run at 10 ns. Shift runs at
 100 MHz.
@@ -835,6 +839,15 @@ followed by a lockup latch on ``ring_clk``, which hands their last bit to the
 lane flops half a period later whatever the skew between the two trees. Chain
 0 takes that many fewer core flops, so every chain holds the same number of
 top flops.
+
+The spare flops follow the same rules. In a lane the 25 spare flops fall into
+the four stripes where their groups stand, which adds about six flops to a
+chain. At the top the spare flops on ``ring_clk`` go with the ring node's
+flops at the head of chain 0, ahead of the lockup latch, and those on
+``core_clk`` go into the 16 core stripes, so the 64 spare flops add four top
+flops to each chain. In release 2.1 a lane's chains hold 1,333, 1,334,
+1,333 and 1,334 flops and every top chain 626 or 627 top flops, in both
+grades (the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
 
 Clock gates
 ~~~~~~~~~~~
@@ -1303,7 +1316,7 @@ The 1.2 GHz grade
 -----------------
 
 The block has a second speed grade with ``core_clk`` at 833 ps (1.2 GHz) at SS
-0.63 V 100 C, built from release 1.1's RTL in the 1.05 GHz grade's outlines,
+0.63 V 100 C, built from the same RTL in the 1.05 GHz grade's outlines,
 pins, keep-out and macro places, so the chip can take either grade in the
 same hole. Only the core period changes. The uncertainties, 5% OCV, hold at
 FF, ``ring_clk`` at 5 ns, scan shift at 10 ns, the top's port budgets in
@@ -1316,9 +1329,11 @@ The same scripts and constraints build both grades. The constraints read the
 period from ``HIU_CORE_PERIOD_PS`` (952 ps when it is unset), and the flow's
 environment and the sign-off modes set it. ``make GRADE=1200`` (or a target
 name ending in ``-1200``) builds the grade into ``build/hiu_lane_1200`` and
-``build/hiu_top_1200``, and its top reads its own lane's views. The 1.05 GHz
-grade's three final DEFs must stay those of release 1.1, which
-``make check-release-1-1`` compares on every landing.
+``build/hiu_top_1200``, and its top reads its own lane's views. In release
+2.0 the 1.05 GHz grade's three final DEFs had to stay those of release 1.1,
+which that release's ``check-release-1-1`` compared on every landing. Release
+2.1 lays out both grades again, with spare cells, and both keep the footprint
+of release 2.0 (see `Footprint contract`_).
 
 Budgets at 833 ps
 ~~~~~~~~~~~~~~~~~
@@ -1402,6 +1417,12 @@ so the 1.2 GHz lane must close alone with at least 12 ps of setup slack and
 thresholds, because SLVT makes short paths faster too. Each lane input
 keeps its -6 ps minimum delay (*Hold at FF*).
 
+Release 2.0 then measured 11.3 ps between the 1.2 GHz lane alone (+15.5 ps)
+and flat timing (+4.2 ps), more than at 952 ps. The 12 ps margin leaves only
+0.7 ps over that, so it is no proof that the grade closes flat. Flat timing at
+zero or better is the figure that binds, and the lane's own margin is a
+guide for the lane's closure (*Release 2.0*).
+
 The outline is fixed, so the lane's area is the first risk. Threshold swaps
 cost no area and come first. The lane is held to at most 75% placed and 78%
 routed, and the SLVT share is counted on every level's final database. The
@@ -1412,3 +1433,199 @@ Power was expected to rise by the clock ratio (1.14) and with SLVT leakage,
 to about 260 to 280 mW at the top in the workload, and the top's drop from
 1.15% to about 1.4%, within its 2.0%. The measured figures of both grades
 are in the README's table.
+
+Spare cells
+-----------
+
+From release 2.1 every level of both grades carries spare cells, so that a
+later function fix can be made in the metal layers alone, on the same base
+layers. The cells come in groups, and the groups stand on a regular grid
+over the area where the level's own logic lies, so that a fix anywhere finds
+a group a short wire away. ``flow/common/spares.tcl`` creates them in the
+scan stage of each level.
+
+Groups
+~~~~~~
+
+A group is one row of 12 LVT cells, 4.8 um wide and about 1.3 um². A TIELO
+and a TIEHI tie every data input of the group, and every gate output is left
+unconnected, so the gates never switch and cost only leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Members
+     - Cell
+     - Inputs
+   * - ``tielo``
+     - ``TIELOx1``
+     - drives ``spare_rRRcCC_lo``
+   * - ``inv0``, ``inv1``
+     - ``INVx2``
+     - low
+   * - ``buf``
+     - ``BUFx2``
+     - low
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1``
+     - low
+   * - ``xor``
+     - ``XOR2x1``
+     - low
+   * - ``flop``
+     - ``SDFHx1``
+     - D low, SE on ``scan_en``, SI and QN on a chain, CLK on its clock's root
+       net
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1``
+     - high
+   * - ``ao22``
+     - ``AO22x1``
+     - high
+   * - ``tiehi``
+     - ``TIEHIx1``
+     - drives ``spare_rRRcCC_hi``
+
+The members stand along the row in the order of the table. Every instance is
+named ``spare_rRRcCC_`` and its member, where ``RR`` and ``CC`` are the
+group's row and column on its level's grid, counted from the south-west
+(``spare_r02c13_nand1``). The gates, the ties and the two tie nets are
+dont_touch, so repair neither sizes, buffers nor removes them.
+
+The flop is a scan flop like every other flop (see `Scan`_). It is not
+dont_touch, because a dont_touch flop stops the tree builder. Its clock pin
+is joined to its clock's root net, ahead of every clock gate, so that the
+tree builder reaches it and a later fix needs no new clock wiring. Every
+spare flop is on ``core_clk``, except at the top those of the one or two
+groups nearest the middle of the ring node's placed cells, which are on
+``ring_clk``. That is the nearest group, and the next one too if it stands
+among the ring node's cells. A fix in the ring node's logic then finds a
+register on its own clock and adds no crossing.
+
+Grid
+~~~~
+
+Each group is placed in the row nearest its grid point that has room within
+3 um of it, and fixed there (FIRM) before global placement. Unfixed, the
+placer would pull a group towards the logic that its ties and its chain
+connect it to, and the grid would be lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level
+     - Area covered
+     - Grid
+   * - lane
+     - the whole core, 69.876 by 73.71 um
+     - 5 x 5 groups at 13.98 by 14.74 um, each point at the middle of its
+       cell of the grid
+   * - top
+     - the spine only, 117.45 um tall, where all of the top's own cells lie
+     - 16 columns at the SRAM pitch (32.4 um), one down the middle of every
+       SRAM channel, and 4 rows at a quarter of the spine's height (about
+       29.4 um), each at the middle of its quarter
+
+A lane grid point is at most half a grid cell's diagonal, 10.2 um, from any
+point of its cell, so no lane cell should lie further than about 10 um from
+a group, or 3 um more where a group had to move off its point. At the top
+no group stands in the channels between lanes, in the SRAMs' halos, in the
+strip beside the keep-out or in the keep-out. A grid over the whole top
+would have put groups in the channels and in the strip, where no top logic
+lies. The largest distance from any of a level's own
+cells to a group, as the spare check measures it, is 10.5 um in the
+1.05 GHz lane and 10.6 um in the 1.2 GHz lane, and 30.75 um at both tops,
+where the output buffers at the west edge of the spine lie 27 um west of the
+first column (the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Lane
+     - Top
+   * - Groups
+     - 25
+     - 64
+   * - Cells
+     - 25 x 12 = 300
+     - 64 x 12 = 768
+   * - Area
+     - about 32 um², 0.6% of the core
+     - about 83 um², 0.06% of the core less the keep-out
+   * - Flops on the chains
+     - 25, on ``core_clk``
+     - 64, one or two groups' on ``ring_clk``
+   * - Utilization, measured
+     - 69.4% placed and 74.3% routed at 1.05 GHz, 69.9% and 75.3% at
+       1.2 GHz (release 2.0: 68.7% and 73.6%, 69.4% and 74.7%)
+     - 63.1% placed at 1.05 GHz and 63.3% at 1.2 GHz, of the core less
+       the keep-out
+   * - Power, estimated
+     - 0.041 mW at 1.05 GHz and 0.046 mW at 1.2 GHz, 95% of it in the
+       flops, 0.003 mW leakage
+     - 0.104 mW at 1.05 GHz and 0.111 mW at 1.2 GHz, 0.008 mW leakage
+
+At ``LANES`` = 12 the block gains 12 x 300 + 768 = 4,368 placed instances.
+The flops sit on the root nets, ahead of the clock gates, so each takes the
+clock in every cycle, which should be most of the spare cells' power. The 1.2 GHz lane routed at 74.7% of its 78%
+in release 2.0, and the spare cells add about 0.6 points to that.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal-only fix takes the cells that it needs from the nearest groups. A
+gate is taken by cutting its inputs off the tie net and wiring them and its
+output in the metal layers. A missing term in an enable, for example, takes
+a ``NAND2x1`` and an ``INVx2`` of one group to make the AND.
+
+The flop is taken by wiring its D and its QN, while its clock, its scan
+enable and its place on the chain stay as they are. The kit's scan flop has
+only QN and no reset pin, so a register whose true output is wanted takes
+one of the group's inverters as well, and one that must reset takes a
+``NAND2x1`` and an ``INVx2`` in front of D for the block's synchronous
+active-low reset. Its QN already
+drives the next flop's scan input, so the fix adds loads to that net, and
+the chain shifts through the flop as before. The flop is clocked in every
+cycle, so a register that loads only when enabled, as most of the block's
+registers do behind their clock gates, takes the ``AO22x1`` as a hold
+multiplexer on D, with QN fed back through an inverter.
+
+Footprint contract
+------------------
+
+The chip holds one footprint for the block, that of release 2.0, and both
+grades of release 2.1 must fit it exactly, although every cell, wire and
+tree of both is laid out again. The contract is two pins-only DEFs,
+``footprint/hiu_lane.def`` and ``footprint/hiu_top.def``, with the die area,
+the rows and the pins of each level, and no components or nets. They are the
+footprint that the chip holds, not a routed database.
+
+``scripts/footprint_def.py`` writes them from release 2.0's final DEFs of the
+1.05 GHz lane and top, built from commit 859f3ef, which are byte for byte
+those of release 1.1. The script compares the SHA-256 of each source with
+the sum recorded for release 1.1 (``runs/release_1_1.sha256``), refuses any
+other DEF, and names its source and that sum in the file's first lines. The
+DEFs are committed with their generator. Only the final DEFs of release
+1.1, which a build of 859f3ef makes again, can regenerate them, with ``make
+footprint FOOTPRINT_BUILD=DIR`` and the build folder of such a checkout.
+
+Both grades are held to the contract by ``scripts/check_footprint.py``
+(``check-footprint-lane``, ``check-footprint-top``), which compares each
+level's final DEF with it: design, units, die area, rows, every pin's
+direction, use, layers, shapes, placement and orientation, and the pin order
+along each edge. The plan was a ``[frozen]`` table against the contract in
+each of the four sign-off configurations, but the sign-off command cannot
+start one from a pins-only DEF (it stops with "start.v holds no cell",
+although no kept item needs a cell). That is listed in ``signoff/pending``
+with its reason, and no configuration carries such a table. The 1.2 GHz
+configurations keep their ``[frozen]`` tables against the 1.05 GHz grade's
+final DEFs, which from release 2.1 are built again with spare cells, so in
+sign-off the two grades are held to each other, and only the project's
+check holds them to the released footprint.

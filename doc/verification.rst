@@ -5,9 +5,9 @@ Gorlitz-HIU is signed off level by level: the lane tile as a hardened block,
 and the top with its twelve lanes and ten SRAMs as macros. Sign-off does not
 trace scan chains, does not time paths across the lane boundary, and does not
 run the RTL in four states, and CI needs an equivalence proof after every run
-of the flow. The four checks on this page cover that. Each has a make target,
-and a second target that feeds it a bad input and passes only when the check
-fails on it.
+of the flow. The first four checks on this page cover that. Each has a make
+target, and a second target that feeds it a bad input and passes only when
+the check fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,10 @@ fails on it.
      - 114 s
      - 28 s
 
-Release 1.1 adds the same checks on what it ships, and a check of every
-routed level against the flow's own reports (both described below):
+Later releases added a check of every routed level against the flow's own
+reports (release 1.1), a check of the 1.2 GHz grade's design descriptions
+(release 2.0), and the spare and footprint checks (release 2.1), each
+described below:
 
 .. list-table::
    :header-rows: 1
@@ -51,36 +53,26 @@ routed level against the flow's own reports (both described below):
      - Bad input
      - Time
      - Time, bad input
-   * - Equivalence, release 1.1
-     - ``equiv-eco``
-     - ``equiv-eco-bad-input``
-     - 64 s
-     - 52 s
-   * - Scan shift, ECO netlist
-     - ``scan-shift-eco``
-     - ``scan-shift-eco-bad-input``
-     - 23 s
-     - 20 s
-   * - Four-state run, patched RTL
-     - ``four-state-eco``
-     - ``four-state-bad-input`` (same script)
-     - 2 s
-     -
-   * - Flat timing, ECO top
-     - ``flat-timing-eco``
-     - ``flat-timing-bad-input`` (same script)
-     - 260 s
-     -
-   * - ECO edit
-     - ``edit-eco`` (part of the ECO stage)
-     - ``eco-cones-bad-input``
-     - 80 s
-     - 80 s
    * - Routed levels
-     - ``check-routed-lane``, ``check-routed-top``, ``check-routed-eco``
+     - ``check-routed-lane``, ``check-routed-top``
      - ``check-routed-bad-input``
      - 3 to 5 s
      - 5 s
+   * - Design descriptions
+     - ``check-designs``
+     - ``check-designs-bad-input``
+     - not recorded
+     - not recorded
+   * - Spare cells
+     - ``check-spares-lane``, ``check-spares-top``
+     - ``check-spares-bad-input``
+     - 1 to 3 s
+     - 3 s
+   * - Footprint contract
+     - ``check-footprint-lane``, ``check-footprint-top``
+     - ``check-footprint-bad-input``
+     - 1 to 4 s
+     - 1 s
 
 The times are wall-clock times of the targets on the routed lane and top, with
 ``THREADS=4``, once the flow was up to date. Every target except
@@ -89,8 +81,8 @@ brings the flow up to date first. Everything they write goes to
 ``build/verification/``. The command lines of the tools stand in
 ``tools/`` (see ``tools/README.rst``).
 
-The testbenches that sign-off runs are described in Testbenches, and the top bench of
-release 1.1 in `Release 1.1 top bench`_ below. At the lane,
+The testbenches that sign-off runs are described in Testbenches, and the top bench
+that release 1.1 brought in `Top bench from release 1.1`_ below. At the lane,
 the seed unit is judged there only through the returns of iterations whose g
 and h are the seed inputs, so a seed error that the refinements absorb goes
 unseen. The sign of a reciprocal seed input is never exercised, because g is a
@@ -191,6 +183,12 @@ SRAM is the project's model in ``tb/models``.
        chain. Each chain passes three lane chains of its bank, and chain 0
        also the ring node's flops and the lockup latch. Chains 3, 11 do not
        invert, the others do. Every chain shifts.
+
+The table gives the layouts that the check first ran on, before release
+2.1. From release 2.1 the chains also hold the spare flops, 25 in each lane
+and 64 at the top. In the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``) the lane's
+chains held 1,333, 1,334, 1,333 and 1,334 flops and the top's 4,625 to
+4,629, in both grades, and every chain of both levels shifted.
 
 What it does not check: capture and the switch of ``scan_en`` between shift
 and capture, any timing (shift timing is in flat timing's shift mode and in
@@ -331,33 +329,8 @@ written under ``build/`` by ``flat-timing-bad-input``, which passes only when
 the functional SS session fails. It does, with setup WNS -3,354.3 ps and hold
 WNS -325.5 ps.
 
-Release 1.1 checks
-------------------
-
-The ECO netlist of release 1.1 (``build/hiu_top_control_reset/final/hiu_top.v``)
-is proved against the patched RTL in two eqcheck runs, both of which must end
-with exit 0. The first proves the patched synthesis against the patched RTL,
-with that synthesis's stages as hints, as ``equiv-top`` does for 1.0. The
-second proves the ECO netlist against the patched synthesis, gate netlist
-against gate netlist with no hints. One run of the ECO netlist against the
-RTL gave no answer within its 900 s budget with either synthesis's stages as
-hints (*Release 1.1 ECO*): the ECO netlist keeps the 1.0 synthesis's
-structure, which the patched stages do not describe, and the 1.0 stages lead
-from the 1.0 RTL. The bad input is the 1.0 top's final netlist against the
-patched synthesis, which must end NOT-EQUIVALENT (exit 1), so the check tells
-the two releases apart.
-
-``scan-shift-eco``, ``four-state-eco`` and ``flat-timing-eco`` run the scan
-shift, four-state and flat timing scripts above on the ECO netlist, the
-patched RTL and the ECO top's netlist and SPEF. The scripts' own bad inputs
-stand for them, and ``scan-shift-eco-bad-input`` adds the case of review R4:
-a copy of the ECO netlist with ``control_q``'s scan input tied to 0, on which
-the trace stops at the cut of chain 0.
-
-``scripts/eco_cones.py`` plans the ECO's edit, and the ECO stage stops unless
-exactly the two enable registers differ between the routed 1.0 netlist and
-the patched synthesis. ``eco-cones-bad-input`` gives it the unpatched
-synthesis, where no register differs, and the plan must fail.
+Routed levels
+-------------
 
 ``check-routed-*`` holds each routed level to what the flow's tools report:
 every router violation report empty, no signal net with two or more pins
@@ -381,11 +354,14 @@ own lane and top (``make project-checks-1200``): the floorplan and scan
 checks, register fanout after placement and routing, stage balance of the
 routed lane against 83 ps, the routed-level checks, scan shift through every
 chain, flat timing in both modes at SS and FF, and equivalence of both final
-netlists with their RTL (the top against release 1.1's patched RTL). The bad
-inputs of these checks are not repeated in that grade, since the scripts are
-the same.
+netlists with their RTL. In release 2.0 the 1.2 GHz top was proved against
+release 1.1's patched RTL, and from release 2.1 both grades' tops are proved
+against ``rtl/``. The bad inputs of these checks are not repeated in that
+grade, since the scripts are the same.
 
-Three checks were added for the release:
+Three checks were added for the release. ``check-release-1-1`` left with
+release 2.0, because release 2.1 lays out the 1.05 GHz grade again, and it
+is built from commit 859f3ef.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +374,7 @@ Three checks were added for the release:
      - At most 35% SLVT among the level's own cells in the final database of
        every level of both grades. Taps, fill and macros do not count.
      - ``check-routed-bad-input`` swaps every cell with an SLVT twin (99.0%)
-   * - ``check-release-1-1``
+   * - ``check-release-1-1`` (release 2.0 only)
      - The final DEFs of the 1.05 GHz lane, 1.0 top and 1.1 ECO top, rebuilt
        from the commit, against the SHA-256 sums of release 1.1 in
        ``runs/release_1_1.sha256``
@@ -409,6 +385,178 @@ Three checks were added for the release:
        ``scripts/grade_designs.py`` makes from the 1.05 GHz grade's
      - ``check-designs-bad-input`` sets the period back to 952 ps in a copy
 
+Release 2.1 checks
+------------------
+
+Release 2.1 adds spare cells to every level (*Gorlitz-HIU specification*,
+section "Spare cells") and holds both grades to the footprint contract
+(section "Footprint contract"). It adds these checks, which run in the
+project's checks of both grades, in CI and in ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``check-spares-lane``, ``check-spares-top``
+     - The spare cells in the final database of each level
+       (``build/LEVEL/final/LEVEL.odb``), item by item (below)
+     - ``check-spares-bad-input``, on the routed top, must fail all seven
+       items
+   * - ``check-footprint-lane``, ``check-footprint-top``
+     - Each level's final DEF against its contract, ``footprint/hiu_lane.def``
+       or ``footprint/hiu_top.def``: design, units, die area, rows, every
+       pin's direction, use, layers, shapes, placement and orientation, and
+       the pin order along each edge
+     - ``check-footprint-bad-input``: the lane's contract with
+       ``scan_out[3]`` three M5 tracks east, and with the die 216 nm wider,
+       each of which must fail its item
+   * - ``scripts/footprint_def.py``
+     - The source DEF's SHA-256 against release 1.1's sum before the
+       contract is written
+     - A final lane DEF of release 2.1 given in place of release 2.0's was
+       refused, because its SHA-256 is not the recorded one. No make target
+       repeats that case.
+
+The contract was meant to be the start of a ``[frozen]`` table in each of
+the four configurations. The sign-off command cannot start one from a
+pins-only DEF: with ``keep = ["pins", "pin_order", "outline"]`` it read the
+contract's pins and die and then stopped with "start.v holds no cell",
+although no kept item needs a cell. This is listed in ``signoff/pending``
+(``footprint-frozen``), no configuration carries a ``[frozen]`` table
+against the contract, and ``check-footprint-*`` holds both grades to it in
+its place. The 1.2 GHz configurations keep their ``[frozen]`` tables against
+the 1.05 GHz grade's final DEFs, so in sign-off the two grades are compared
+with each other and not with the released footprint.
+
+``scripts/check_spares.tcl`` fails on any of these items, which must all
+pass on both levels of both grades. The limits are settings of the make
+rules (``flow/spares.mk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Item
+     - Rule
+   * - ``groups``
+     - 25 groups in a lane and 64 at the top, each with its 12 members of
+       the right cells, and no other instance named ``spare_*``
+   * - ``grid``
+     - The least-squares pitch of the group centres in x and y within 20% of
+       the nominal 15 um (lane) or 30 um (top), and no group more than 3 um
+       off the fitted grid
+   * - ``distance``
+     - The largest distance from any of the level's own logic cells (taps,
+       fill, decaps, macros and the spares aside) to the nearest group
+       centre, at most 13 um in a lane and 31.5 um at the top
+   * - ``ties``
+     - Two dont_touch tie nets a group, each driven by its own tie cell,
+       reaching no port and loading only the group's data inputs. Every data
+       input on the tie that its member needs, and every member but the
+       flop dont_touch
+   * - ``outputs``
+     - Every gate output of a group with no other pin on its net
+   * - ``clocks``
+     - Every spare flop's clock traced back to ``core_clk`` or ``ring_clk``
+       through buffers and inverters alone, never a clock gate, with no
+       spare flop on ``ring_clk`` in a lane and one or two groups' at the
+       top, each within one pitch of the box of the ring node's cells
+   * - ``chains``
+     - Every spare flop's SE from ``scan_en`` through buffers alone, its SI
+       from a scan input, another scan flop, the lockup latch or a lane, and
+       its QN reaching the next scan input, the lockup latch, a lane or a
+       scan output
+
+The limits of ``distance`` lie between the largest distance in final
+databases of both grades and the smallest that one missing row or column of
+groups gave in the same databases (the make rules give the figures). The bad
+input spoils a copy of the routed top in memory: its first row of groups
+removed, one XOR gone and another cell renamed ``spare_stray``, one group
+moved 8 um, one NAND input on the low tie, one inverter output joined to a
+loaded net, one flop behind a clock gate and three more on ``ring_clk``, and
+one SI open.
+
+In the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``) every item passed on all
+four layouts. The lanes had 25 groups at a fitted pitch of 13.86 by
+14.74 um (largest residual 1.08 um), a largest distance of 10.54 um
+(1.05 GHz) and 10.60 um (1.2 GHz) and their 25 flops on ``core_clk``. The
+tops had 64 groups at 32.39 by 29.32 um (largest residual 1.67 um), a
+largest distance of 30.75 um, and 63 flops on ``core_clk`` and one, group
+``r03c00``, on ``ring_clk``. The spoiled top failed all seven items, and the
+footprint check passed on all four final DEFs and failed both bad
+footprints.
+
+The spare flops need no exemption in the other checks. The floorplan checks
+(``check-floorplan-lane``, ``check-floorplan-top``) hold every flop to be a
+scan flop on a chain (items ``scan_flops`` and ``chained_flops``), apart
+from the synchronizers' first stages at the top, and the scan shift walks
+every chain through them, so a spare flop off a chain fails both (review
+R11). Equivalence holds ``scan_en`` at 0 and takes ``scan_out`` out of both
+designs, so the spare flops, which drive only the next flop's scan input,
+and the spare gates, which drive nothing, lie in no compared cone. Whether
+the checker accepts them is seen in the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``): both levels of both grades were
+proved equivalent with registers left free, not paired one to one, and the
+bad lane's run lists the 25 spare flops among the registers without a
+partner in its diagnosis.
+
+From release 2.1 ``tb/`` holds the top bench with release 1.1's patch
+applied, and the lock holds it so (review R13). Four-state runs and
+equivalence read ``rtl/``, which now carries release 1.1's ``CONTROL``
+reset. ``signoff lock`` passed in the working tree after the lock was
+copied (20 locked files, none missing or changed), and the lock check of
+every whole run is in *Release 2.1*.
+
+Checks of earlier releases
+--------------------------
+
+Release 1.1's ECO and the 1.0 top left the main line with release 2.1, and
+their checks with them. They are release 1.1's and release 2.0's, and are
+built from those commits, 85277f2 and 859f3ef.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it did
+   * - ``equiv-eco``, ``equiv-eco-bad-input``
+     - Proved the ECO netlist against the patched RTL in two steps, the
+       patched synthesis against the patched RTL with that synthesis's
+       stages as hints, and the ECO netlist against the patched synthesis
+       with no hints. One run of the ECO netlist against the RTL gave no
+       answer within its 900 s budget with either synthesis's stages as
+       hints (*Release 1.1 ECO*), because the ECO netlist keeps the 1.0
+       synthesis's structure. The bad input was the 1.0 top's netlist
+       against the patched synthesis, which had to end not equivalent, so
+       the check told the two releases apart. 64 s, bad input 52 s.
+   * - ``scan-shift-eco``, ``scan-shift-eco-bad-input``
+     - Scan shift on the ECO netlist. The bad input tied ``control_q``'s scan
+       input to 0 in a copy (review R4), and the trace stopped at the cut of
+       chain 0. 23 s, bad input 20 s.
+   * - ``four-state-eco``
+     - The four-state run on the patched RTL, with the script's own bad input.
+       2 s.
+   * - ``flat-timing-eco``
+     - Flat timing of the ECO top's netlist and SPEF, with the script's own
+       bad input. 260 s.
+   * - ``check-routed-eco``
+     - The routed-level check on the ECO top
+   * - ``edit-eco``, ``eco-cones-bad-input``
+     - ``scripts/eco_cones.py`` planned the ECO's edit and stopped unless
+       exactly the two enable registers differed between the routed 1.0
+       netlist and the patched synthesis. The bad input was the unpatched
+       synthesis, where no register differs. 80 s each.
+   * - ``function-eco``
+     - The sign-off command's lock, design, bench, coverage and mutant checks
+       of ``signoff/hiu_top_control_reset.toml``, the ECO top's configuration
+   * - ``function-top-bench``
+     - The lock, design and bench checks of the 1.0 top's bench on the 1.0
+       RTL
+   * - ``check-release-1-1``, ``check-release-1-1-bad-input``
+     - Release 2.0 only, in the table above
 
 RTL assertions and the mutant check
 -----------------------------------
@@ -429,20 +577,23 @@ specification keeps slot allocation out of sight and leaves the order free
 (Gorlitz-HIU interface, sections Request and Hit record), so the mutant stays
 on the pending list with its reason.
 
-Release 1.1 top bench
----------------------
+Top bench from release 1.1
+--------------------------
 
-Release 1.1 resets ``CONTROL`` to 0. Its top bench is the 1.0 bench with
-``eco/control_reset/tb.patch`` applied: ``make eco-sources`` copies ``rtl/`` and
-``tb/`` to ``build/hiu_top_control_reset/src/`` and applies every patch of
-``eco/control_reset/`` there, so ``tb/`` stays the 1.0 bench. The sign-off
-configuration ``signoff/hiu_top_control_reset.toml`` runs it on the patched RTL, with the
-eleven runs of 1.0 and a twelfth, ``reset_overlap``. Every check below is exact, in the
-edge counts of the interface specification (sections Crossing times and Resets and the
-configuration). The bench works out each offer edge from the responses it sees
-(E = max(H + 2, previous offer + 7), and the ask's offer 3 ring edges after the first
-ring edge that follows C\ :sub:`R` + 1), and keeps the core cycle count at every ring
-edge to find the core edges after it.
+Release 1.1 resets ``CONTROL`` to 0. In releases 1.1 and 2.0 its top bench
+was the 1.0 bench with ``eco/control_reset/tb.patch`` applied: ``make
+eco-sources`` copied ``rtl/`` and ``tb/`` to
+``build/hiu_top_control_reset/src/`` and applied every patch there, so
+``tb/`` stayed the 1.0 bench, and ``signoff/hiu_top_control_reset.toml`` ran
+it on the patched RTL. From release 2.1 ``tb/top/hiu_top_tb.sv`` is that
+bench, and the top configurations of both grades run it on ``rtl/``. It has
+the eleven runs of 1.0 and a twelfth, ``reset_overlap``. Every check below is
+exact, in the edge counts of the interface specification (sections Crossing
+times and Resets and the configuration). The bench works out each offer edge
+from the responses it sees (E = max(H + 2, previous offer + 7), and the
+ask's offer 3 ring edges after the first ring edge that follows
+C\ :sub:`R` + 1), and keeps the core cycle count at every ring edge to find
+the core edges after it.
 
 What changed in the eleven runs:
 
@@ -499,8 +650,8 @@ followed by 60 ring cycles with a beat offered. Then, without enabling first:
        block, and 16 requests return the model's records at the reset tolerance
        (2^-14), so the core used the value that ``TOLERANCE`` read
 
-The patched bench was also run on the 1.0 RTL (``rtl/``, through a scratch design
-file under ``build/``). Every one of the twelve runs fails there. The first error of
+The patched bench was also run on the 1.0 RTL (then ``rtl/``, through a scratch
+design file under ``build/``). Every one of the twelve runs fails there. The first error of
 each is the power-up read of ``CONTROL``, at ring cycle 14 or 16::
 
   ERROR at 81.300 ns, core cycle 84, ring cycle 16: register 01 reads 00000001, expected 00000000
@@ -520,9 +671,10 @@ the core's snapshot has just reloaded::
 
   ERROR at 546.300 ns, core cycle 573, ring cycle 109: req_ready rose at core cycle 113 with only TOLERANCE written since the resets, CONTROL never
 
-On the patched RTL all twelve runs pass. The sign-off runs of
-``signoff/hiu_top_control_reset.toml`` with ``--only lock,design,bench,coverage,mutants``,
-at commits 3d8a7ed and 50acd59 of the patch, gave the same figures. Coverage
+On the patched RTL all twelve runs pass. The sign-off runs of release 1.1's
+configuration ``signoff/hiu_top_control_reset.toml`` with ``--only
+lock,design,bench,coverage,mutants``, at commits 3d8a7ed and 50acd59 of the
+patch, gave the same figures. Coverage
 reached 99.3% of lines (861 of 867) and 98.8% of branches (241 of 244). The mutant
 check, with the default draw, caught 27 of 30 mutants (one more was proved equivalent)
 and 18 of 20 in control logic. The five survivors are those of the 1.0 top (draw

@@ -14,6 +14,10 @@ route 5* belong to an earlier history of this repository, which was not kept.
 The present history starts from the same files (the RTL of commit 817c18c is
 the frozen RTL unchanged), and the runs from *Top grid* on name its commits.
 
+The targets, results and verdicts of releases 1.0 to 2.0 are gathered in
+*Releases 1.0 to 2.0* (``releases.rst``), with a pointer to each release's
+own record.
+
 .. list-table::
    :header-rows: 1
 
