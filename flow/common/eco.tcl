@@ -23,8 +23,8 @@ proc extract_routed {build block_name corners} {
 }
 
 # Misses on extracted wires
-# Setup below 0, hold below the margin (ps, the libraries' unit), and slew,
-# capacitance and fanout over their limits.
+# Setup below 0, hold below the margin (ps, the libraries' unit), slew,
+# capacitance and fanout over their limits, and ports without a buffer.
 proc eco_misses {hold_margin} {
     set misses [dict create]
     dict set misses setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
@@ -34,7 +34,55 @@ proc eco_misses {hold_margin} {
     dict set misses slew [sta::max_slew_violation_count]
     dict set misses capacitance [sta::max_capacitance_violation_count]
     dict set misses fanout [sta::max_fanout_violation_count]
+    dict set misses port_buffers [llength [unbuffered_ports]]
     return $misses
+}
+
+# Ports whose net meets a cell other than a buffer or inverter
+# Setup repair can rebuild a cone up to an input pin and drop the port's
+# buffer, which leaves the port on logic.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# A buffer at each such port, beside its pin, with every cell of the port's
+# net moved behind it (in front of it for an output)
+proc buffer_ports_again {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    foreach bterm [unbuffered_ports] {
+        set net [$bterm getNet]
+        set base [string map {[ _ ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $master port_buffer_$base]
+        set inner [odb::dbNet_create $block ${base}_port_buffered]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        lassign [$bterm getFirstPinLocation] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "port buffer [$buffer getName] at [$bterm getName]"
+    }
 }
 
 # Cells of the block by name, with master and origin
@@ -63,6 +111,7 @@ proc eco_repair {build block_name hold_margin hold_cells top_layer threads} {
     if {[llength $hold_cells]} { unset_dont_use $hold_cells }
     repair_timing -hold -hold_margin $hold_margin
     if {[llength $hold_cells]} { set_dont_use $hold_cells }
+    buffer_ports_again
 
     set locked {}
     foreach inst [$block getInsts] {
