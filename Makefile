@@ -457,19 +457,18 @@ ci-targets: check-program function-lane function-top finish-lane early-lane layo
 ci-grade: finish-lane early-lane finish-top early-top project-checks
 
 # Outside CI: every level of both grades from a clean checkout to GDS, then
-# the whole sign-off of the lane and the top at 1.2 GHz and at 1.05 GHz, one
-# at a time,
-# beside the project's checks of both grades. The runs keep their own
-# folders, build/signoff/NAME, where the tops' levels check finds the lane's
-# run, and record their figures in runs/signoff.csv. The runs come first in
-# the second make and need nothing more built, so they start at once, the
-# 1.2 GHz grade's first. Every run is made even when one before it fails.
+# the whole sign-off of the lane and the top at 1.05 GHz and at 1.2 GHz, one
+# at a time, beside the project's checks of both grades. The runs keep their
+# own folders, build/signoff/NAME, where the tops' levels check finds the
+# lane's run, and record their figures in runs/signoff.csv. The runs come
+# first in the second make and need nothing more built, so they start at
+# once. Every run is made even when one before it fails.
 .PHONY: signoff-runs
 signoff:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top grade-finish-1200
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks project-checks-1200
 
-SIGNOFF_CONFIGS := hiu_lane_1200 hiu_top_1200 hiu_lane hiu_top
+SIGNOFF_CONFIGS := hiu_lane hiu_top hiu_lane_1200 hiu_top_1200
 signoff-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; exit $$status
