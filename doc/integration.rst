@@ -236,32 +236,38 @@ computed with the supply ideal on its 14 M6 pin shapes of each rail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 22 22 20
+   :widths: 26 10 16 16 16 16
 
    * - Level (report)
      - Share
-     - VDD
-     - VSS
-     - Worst place
+     - VDD, 1.05 GHz
+     - VSS, 1.05 GHz
+     - VDD, 1.2 GHz
+     - VSS, 1.2 GHz
    * - lane (lane sign-off, ir)
      - 1.0%
-     - 0.37% (2.58 mV)
-     - 0.39% (2.75 mV)
-     - east side of the tile
+     - 0.41% (2.88 mV)
+     - 0.36% (2.52 mV)
+     - 0.59% (4.10 mV)
+     - 0.67% (4.66 mV)
    * - top (top sign-off, ir), estimate
      - 2.0%
-     - 1.15% (8.07 mV)
-     - 0.97% (6.81 mV)
-     - over ``g_lane[7]`` (VDD), ``g_lane[10]`` (VSS)
+     - 1.16% (8.11 mV)
+     - 0.98% (6.84 mV)
+     - 1.35% (9.47 mV)
+     - 1.14% (7.99 mV)
    * - both levels added
      - 3.0%
-     - 1.52%
-     - 1.37%
-     -
+     - 1.57%
+     - 1.34%
+     - 1.94%
+     - 1.81%
 
-The top's drop is an estimate because it is computed at the top's power of
-221.3 mW, which includes the SRAMs' estimated power (see `Power at the
-workload`_).
+The figures are those of release 2.1's release run (*Release 2.1*). The
+top's worst points lie over ``g_lane[7]`` (VDD) and ``g_lane[10]`` (VSS) in
+both grades. The top's drop is an estimate because it is computed at the
+top's workload power, 221.7 mW at 1.05 GHz and 253.9 mW at 1.2 GHz, which
+includes the SRAMs' estimated power (see `Power at the workload`_).
 
 Clocks
 ------
@@ -617,7 +623,7 @@ chain six or seven more, so a full load takes about two dozen more shift
 cycles. In release 2.1 a lane's chains hold 1,333, 1,334, 1,333 and 1,334
 flops, the top's chains 4,625 to 4,629, and the block 74,026 scan flops, so
 a full load takes 4,629 shift cycles, 46.3 us at 100 MHz, in both grades
-(the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
+(project checks of release 2.1's ``make signoff`` run, *Release 2.1*).
 
 Chain 0 starts with the ring node's 221 ``ring_clk`` flops. They are followed
 by the lockup latch ``scan_lockup_ring`` (``DLLx1_ASAP7_75t_L`` on
@@ -668,6 +674,11 @@ glitch power is left out) and averaged over the whole run.
      - ``workload`` of the top bench
      - 5,981.3 ns
      - 1,323.9 nJ
+
+The table and the split below are the 1.05 GHz grade's of release 1.0.
+In release 2.1's release run (*Release 2.1*) the lane takes 12.66 mW and the
+top 221.7 mW at 1.05 GHz, and 14.8 mW and 253.9 mW at 1.2 GHz, on the same
+bench runs.
 
 The top's workload keeps all twelve lanes at their full rate. In its
 measured window of 2,304 core cycles, from 2,276.3 ns, the lanes returned 576

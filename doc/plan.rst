@@ -847,7 +847,7 @@ flops at the head of chain 0, ahead of the lockup latch, and those on
 ``core_clk`` go into the 16 core stripes, so the 64 spare flops add four top
 flops to each chain. In release 2.1 a lane's chains hold 1,333, 1,334,
 1,333 and 1,334 flops and every top chain 626 or 627 top flops, in both
-grades (the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
+grades (project checks of release 2.1's ``make signoff`` run, *Release 2.1*).
 
 Clock gates
 ~~~~~~~~~~~
@@ -1538,7 +1538,7 @@ lies. The largest distance from any of a level's own
 cells to a group, as the spare check measures it, is 10.5 um in the
 1.05 GHz lane and 10.6 um in the 1.2 GHz lane, and 30.75 um at both tops,
 where the output buffers at the west edge of the spine lie 27 um west of the
-first column (the project's checks of release 2.1's ``make signoff`` run (*Release 2.1*, ``runs/release_2_1.rst``)).
+first column (project checks of release 2.1's ``make signoff`` run, *Release 2.1*).
 
 Cost
 ~~~~

@@ -251,3 +251,53 @@ own record.
      - 6,863.2
      - ``release_2_0.rst``
      - 859f3ef
+   * - release 2.1, 1.05 GHz lane with spare cells, first build to GDS
+     - GDS, ECO stage
+     - +43.3
+     - 0
+     - +5.8
+     - 1
+     - 0
+     - 3,805.1
+     - ``release_2_1.rst``
+     - 7120753
+   * - release 2.1, 1.2 GHz lane with spare cells, first build to GDS
+     - GDS, ECO stage
+     - +8.3
+     - 0
+     - +6.8
+     - 1 (2 at the first route)
+     - 0
+     - 3,857.0
+     - ``release_2_1.rst``
+     - 7120753
+   * - release 2.1, 1.05 GHz top from ``rtl/`` with spare cells, first build to GDS
+     - GDS, ECO stage
+     - +137.4
+     - 0
+     - +5.2
+     - 28 (1 at the first route)
+     - 0
+     - 6,906.0
+     - ``release_2_1.rst``
+     - 7120753
+   * - release 2.1, 1.2 GHz top with spare cells, first build to GDS
+     - GDS, ECO stage
+     - +29.3
+     - 0
+     - +6.6
+     - 5
+     - 0
+     - 6,982.8
+     - ``release_2_1.rst``
+     - 7120753
+   * - release 2.1 (make release of both grades, four configurations, one commit), 1.2 GHz top
+     - sign-off
+     - +30.9
+     - 0
+     - +5.4
+     - 5
+     - 0
+     - 6,982.8
+     - ``release_2_1.rst``
+     - 171ede2
