@@ -216,7 +216,15 @@ to whole picoseconds.
 The four release runs followed, each in ``build/signoff/NAME.release``,
 beside ``make handoff``, which wrote both grades' views by 01:57::
 
-{RELEASE_RUNS}
+  hiu_lane.release: SIGNOFF PASS, 28 passed (02:00)
+  hiu_top.release: SIGNOFF PASS, 30 passed (02:34)
+  hiu_lane_1200.release: SIGNOFF PASS, 29 passed (02:39)
+  hiu_top_1200.release: SIGNOFF PASS, 31 passed (03:14)
+
+Each release run also passed ``record``, its figures within 2% of those
+that ``make signoff`` had just recorded. ``make release`` ended with exit 0
+at 03:14, 2 hours 42 minutes after the start, with SIGNOFF PASS for all four
+configurations in the whole runs and the release runs.
 
 Each manifest lists 23 files of release 2.1 with its grade (1.05 GHz and
 1.2 GHz) and names the clean commit 171ede27c966. ``runs/signoff.csv`` of
