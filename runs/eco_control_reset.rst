@@ -119,15 +119,16 @@ Equivalence
 -----------
 
 The sign-off command's equiv check compares the ECO netlist with the patched
-synthesis and passes. eqcheck proved the ECO netlist against the patched RTL
-in two runs (``make equiv-eco``): the patched synthesis against the patched
-RTL with the synthesis's stages as hints (12 s), and the ECO netlist against
-the patched synthesis (40 s). A single run of the ECO netlist against the
-patched RTL gave no answer within its 900 s budget, once with the patched
-synthesis's stages as hints and once with the 1.0 synthesis's (INCONCLUSIVE,
-exit 2), because the ECO netlist has the 1.0 synthesis's structure, which
-neither ladder of stages describes. The bad input, the 1.0 netlist against
-the patched synthesis, ends NOT-EQUIVALENT, as it must.
+synthesis and passes. The equivalence tool proved the ECO netlist against
+the patched RTL in two runs (``make equiv-eco``): the patched synthesis
+against the patched RTL with the synthesis's stages as hints (12 s), and the
+ECO netlist against the patched synthesis (40 s). A single run of the ECO
+netlist against the patched RTL gave no answer within its 900 s budget, once
+with the patched synthesis's stages as hints and once with the 1.0
+synthesis's (no verdict, exit 2), because the ECO netlist has the 1.0
+synthesis's structure, which neither ladder of stages describes. The bad
+input, the 1.0 netlist against the patched synthesis, is found not
+equivalent, as it must be.
 
 What went wrong on the way
 --------------------------

@@ -73,14 +73,12 @@ The spare flops appear in the hold reports as the launch of scan paths
 (``spare_r04c01_flop`` to an FMA 0 stage 2 flop at +6.9 ps in the 1.2 GHz
 lane), which hold repair buffers like any other chain link.
 
-Global routing of the lanes now ends one track over the derated capacity
-(1 track on 1 edge in the 1.05 GHz lane, 1 after the repair in the 1.2 GHz
-lane, which had 2 at the first route), where release 2.0's lanes had none.
-The 1.05 GHz top ends 1 track over on 1 edge at the first route and 28
-tracks on 28 edges after the repair, the 1.2 GHz top 5 on 5 at both. Every
-edge has free tracks, detailed routing is clean in all four layouts, and
-``signoff/pending`` lists both (``lane-route-overflow``,
-``top-route-overflow``).
+Global routing of the lanes now ends a track or two over the derated
+capacity at the first route, where release 2.0's lanes had none, and the
+1.05 GHz top rises from 1 track over at the first route to 28 after the
+repair. Detailed routing is clean in all four layouts. The section `Global
+routing overflow`_ gives the figures and the cause, and ``signoff/pending``
+lists both (``lane-route-overflow``, ``top-route-overflow``).
 
 Spare cells
 -----------
@@ -121,13 +119,176 @@ instances at SS with its default activity on the final netlists and SPEF,
 95% of it the spare flops' clock pins; it is an estimate, since the sign-off
 power run reports whole levels only.
 
+Global routing overflow
+-----------------------
+
+We read the global router's congestion reports and the route and ECO logs of
+the four layouts of release 2.1's build, and of release 2.0's lane and top.
+We then ran the route stage of each again up to the repaired global route,
+in a scratch session that read its clock-stage database, with the flow's own
+scripts at 4 threads, and had the router write its route guides and its
+per-layer congestion table after the repair as well as after the first
+route. Every rerun gave the build's overflow counts and slacks exactly, and
+its congestion reports, where the build has them, are byte for byte the
+build's. The layers below come from those tables and the wires at each edge
+from the guides. We also ran the 1.05 GHz top's ECO stage again up to its
+global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 17 17 50
+
+   * - Layout
+     - First route
+     - After the repair
+     - Where (um)
+   * - 1.05 GHz lane
+     - 1 (M4)
+     - none
+     - x 28.5, y 27.9 to 28.5, between the two M5 straps at x 28.3 to 28.6
+   * - 1.2 GHz lane
+     - 2 (M2)
+     - 1 (M4)
+     - x 33.6 and 34.2, y 30.2 to 32.0, either side of the M5 straps at
+       x 33.7 to 34.0
+   * - 1.05 GHz top
+     - 1 (M4)
+     - 28 (M2 9, M4 9, M6 10)
+     - 16 in the north mouth of the channel between bank 0's first two
+       coefficient SRAMs (x 124.8 to 133.4, y 183.0 to 194.4, under lane 2's
+       clock and return pins), 2 in its south mouth (x 133.4, y 91.8 to
+       94.1), 10 on M6 across SRAM walls at y 144 to 169 (bank 1's state
+       SRAM 7, its first coefficient SRAM 2, bank 0's last coefficient SRAM 1)
+   * - 1.2 GHz top
+     - 5 (M2 1, M4 1, M6 3)
+     - 5 (M4 1, M6 4)
+     - M6 across the west walls of bank 0's first two coefficient SRAMs
+       (y 144 to 172), M4 under lane 8's return pins (x 363.7, y 193.8 to
+       194.4)
+   * - 2.0 lane
+     - none
+     - none
+     -
+   * - 2.0 top
+     - 2 (M2 1, M4 1)
+     - 9 (M2 4, M4 5)
+     - 8 in the two mouths of the same channel, 1 under lane 0's return pins
+       west of bank 0's state SRAM
+
+The counts are tracks, each on its own edge, except one router cell of the
+1.05 GHz top that is over on M2 and M4 at once. In the 1.05 GHz lane the
+repair removes the overflow. Its route stage's report after the repair,
+``6_route.congestion_repair.rpt``, is a byte copy of the first route's,
+because the router writes the markers stored in the database when a route
+stores none, and the log says so. The pending row had read that copy as one
+track left after the repair.
+
+In the lanes each overflow edge lies beside a pair of M5 supply straps in
+the middle of the lane. Each strap has a via stack down to the M2 rail of
+every row, and the stacks' landings on M2 and M4 take horizontal tracks from
+the edges beside the pair. By the guides, 5 wires cross the 1.05 GHz lane's
+edge on M4 and 7 cross the 1.2 GHz lane's edge after the repair, where edges
+away from the straps carry up to 9. Among the wires there are the clock root
+(1.05 GHz) or the trunks of gated clocks and a branch of the scan enable
+tree (1.2 GHz), and the operand file's read-port select lines (12 to 22 pins
+each). No net at an edge touches a spare cell, no spare net runs east-west
+within about 1.7 um of one, and the nearest group is 5.9 to 7.0 um away. The
+lane's synthesis netlist and floorplan database are byte for byte release
+2.0's, so the spare groups are the only change, and they act through the
+placement. The router's total demand did not grow (210,998 against 211,778
+at the first route of the 1.05 GHz lane), and release 2.0's tightest area,
+(30.8, 23.9) to (33.1, 26.2) um, lay between two strap columns. With the
+groups fixed first the placement shifted, and the middle's busiest wiring
+now crosses a strap column.
+
+In the 1.05 GHz top the rise comes in the route stage's repair. It adds
+2,230 hold buffers and 21 other buffers, resizes 801 cells in the setup
+repair (758 of them up) and 271 more in its other passes, and the global
+route of the changed nets leaves 289 tracks over, which the router's passes
+around the congestion bring down to 28. Of the 27 router cells, 20 were
+exactly full after the first route and 7 one track short, and all but one
+take one or two more wires in the repair. On the M6 edges 11 of the 12
+added wires belong to nets that existed before the repair, 8 of them driven
+by slew-repair buffers (``load_slew``) of the earlier stages. The hold
+buffers are not new either. The repair puts 295 of them into the north
+mouth, in chains that end at register data and scan inputs, against 293 in
+release 2.0. What differs is the placement that the repair starts from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Before the repair
+     - 2.0 top
+     - 1.05 GHz top
+     - 1.2 GHz top
+   * - North mouth, cells and area at the clock stage
+     - 825, 161 um²
+     - 909, 179 um²
+     - 683, 125 um²
+   * - North mouth, wires across its horizontal edges at the first route (M4)
+     - 13,475 (5,746)
+     - 14,029 (6,052)
+     - 13,653 (5,557)
+   * - Beside bank 1's state SRAM (x 290 to 330, y 140 to 170), cells and
+       area at the clock stage
+     - 773, 94 um²
+     - 1,325, 194 um²
+     - 705, 65 um²
+   * - M6 wires across the west wall of bank 1's first coefficient SRAM at
+       the first route
+     - 691
+     - 767
+     - 676
+
+The 1.05 GHz top places 11% more cell area in the north mouth than release
+2.0, and 91 of bank 1's state-data registers and 90 cells of its dispatcher
+and return arbiter beside bank 1's state SRAM, where release 2.0 placed 5
+and 3. More wires then cross that SRAM and its neighbour on M6, the only
+east-west layer over the SRAMs. The top's grid puts a spare group in both
+mouths of every SRAM channel (``r03c03`` at x 123.1 to 127.9 um, y 179.6 um
+in the north mouth). No net at any of the 27 edges touches a spare cell,
+the groups lie 4.5 to 13.4 um from them, and nets on spare cells make 96 of
+the 14,303 wire crossings in the north mouth after the repair. As in
+release 1.0, the spine's height, fixed with the outline at RTL freeze,
+leaves the mouths and the M6 over the SRAMs no room to spare (*Top
+closure*).
+
+The ECO stage does not add to the count. Its global route of the 342 nets
+whose wires the ``req_last`` port buffer and its hold repair removed ended
+with no overflow on any layer in the rerun, and ``7_eco.congestion.rpt`` is
+again a byte copy of the route stage's report after the repair (both
+sha256 9d482e00...). Detailed routing left no violation in any of the four
+layouts. Lines of the reports, with the per-layer tables of the route log
+(lane) and of the rerun (top, after the repair)::
+
+  hiu_lane, first route       capacity:19 usage:17 congestion:1
+                              bbox = (27.9300, 27.9300) - (28.5000, 28.5000) on Layer -
+                              M4  141464  56486  39.93%  1 / 0 / 1
+  hiu_top, after the repair   capacity:19 usage:21 congestion:2
+                              bbox = (130.5300, 189.8100) - (131.1000, 190.3800) on Layer -
+                              capacity:1 usage:2 congestion:1
+                              bbox = (311.7900, 147.0600) - (312.3600, 147.6300) on Layer -
+                              M2  1613332  221044  13.70%  1 / 0 / 9
+                              M4  1548353  382708  24.72%  1 / 0 / 9
+                              M6  1506392  441329  29.30%  1 / 0 / 10
+
+No trial placement was run, so the top's change of placement is not divided
+between the spare groups and the new top RTL, and nothing in the layouts was
+changed. The router reports capacity per router cell, not per layer, so the
+tracks that the strap vias take were not counted. They are inferred from
+the shapes in the database and from the wires that the guides place there.
+The 1.2 GHz top's edges were located and their layers read, but not studied
+further, and the detailed router's wiring at the edges was not examined
+beyond its violation count.
+
 The make release run
 --------------------
 
 The first release run
 ~~~~~~~~~~~~~~~~~~~~~
 
-We cloned commit 64a20f3 into ``/work/rel21``, beside the working checkout,
+We cloned commit 64a20f3 into a clean folder beside the working checkout,
 with an empty ``build/``, and ran ``make release SIGNOFF_JOBS=12`` there at
 22:30. The four layouts were built to GDS by 22:35, and the whole runs
 followed one after another, the 1.2 GHz grade's first, beside the project's
@@ -167,7 +328,7 @@ the changed top's run comes second.
 The release run
 ~~~~~~~~~~~~~~~
 
-We cloned commit 171ede2 into ``/work/rel21b``, beside the working
+We cloned commit 171ede2 into a second clean folder beside the working
 checkout, so that each run's lock check could compare the lock, with an
 empty ``build/``, and ran ``make release SIGNOFF_JOBS=12`` there at 00:32.
 The four layouts were built to GDS by 00:34, and their final DEFs are byte
@@ -243,9 +404,10 @@ measured.
 Open
 ----
 
-- Global routing ends a few tracks over the derated capacity in all four
-  layouts (``lane-route-overflow``, ``top-route-overflow``); detailed
-  routing is clean.
+- Global routing ends a few tracks over the derated capacity after the
+  repair in three of the four layouts, and in all four at the first route
+  (``lane-route-overflow``, ``top-route-overflow``). Detailed routing is
+  clean.
 - The footprint contract is held by ``check-footprint-*`` alone, since the
   sign-off command cannot start ``[frozen]`` from a pins-only DEF
   (``footprint-frozen``).

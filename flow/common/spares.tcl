@@ -1,21 +1,4 @@
-# Spare cells, for every level
-#
-# A later function fix can then be made in the metal layers alone. A group
-# holds two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AO22x1, an XOR2x1
-# and an SDFHx1 scan flop, all LVT, with a TIELO and a TIEHI that tie every
-# data input of the group: the inputs of the inverters, the buffer, the NOR
-# gates and the XOR gate and the flop's D low, those of the NAND gates and
-# the AO22 high. Gate outputs stay unconnected. Every instance and net of a
-# group is named spare_GROUP_*, where GROUP is rRcC, the group's row and
-# column on its level's grid.
-#
-# The gates and ties are dont_touch, so that repair neither sizes, buffers
-# nor removes them. The flop is not, since a dont_touch flop stops the tree
-# builder: its clock pin joins the root net of its clock, ahead of every
-# clock gate, its scan enable scan_en, and the chains take it in by
-# placement like any other scan flop. Each group is placed in one row at its
-# grid point and fixed there before global placement, so the placer cannot
-# pull it towards the logic that its ties and chain connect it to.
+# Spare cell groups on a regular grid, for every level
 
 # Instance suffix and cell of each member, in their order along the row
 set spare_members {
@@ -151,6 +134,8 @@ proc spare_group {group x y clock_net enable_net reach halo_x halo_y} {
                 }
             }
         }
+        # The flop is left without dont_touch, because a dont_touch flop
+        # stops the tree builder.
         if {$member ne "flop"} { $inst setDoNotTouch 1 }
         $inst setOrient [$row getOrient]
         $inst setLocation $x_at $row_y
