@@ -168,6 +168,9 @@ include flow/handoff.mk
 # Footprint contract: release 2.0's die area, rows and pins
 include flow/footprint.mk
 
+# Release 2.1's final DEFs, the base of the metal-only ECOs
+include flow/base.mk
+
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
 .PHONY: check-floorplan-bad-input
@@ -407,6 +410,7 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-routed-lane check-routed-top check-routed-bad-input \
                   check-spares-lane check-spares-top check-spares-bad-input \
                   check-footprint-lane check-footprint-top check-footprint-bad-input \
+                  check-base-lane check-base-top check-base-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
@@ -418,6 +422,7 @@ GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         check-routed-lane check-routed-top \
                         check-spares-lane check-spares-top \
                         check-footprint-lane check-footprint-top \
+                        check-base-lane check-base-top \
                         scan-shift-lane scan-shift-top \
                         flat-timing equiv-lane equiv-top
 
