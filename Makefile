@@ -171,6 +171,9 @@ include flow/footprint.mk
 # Release 2.1's final DEFs, the base of the metal-only ECOs
 include flow/base.mk
 
+# Release 2.1's final DEFs, the base of the metal-only ECOs
+include flow/base.mk
+
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
 .PHONY: check-floorplan-bad-input
@@ -409,7 +412,9 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   report-stage-balance-routed-lane check-abstract-bad-input \
                   check-routed-lane check-routed-top check-routed-bad-input \
                   check-spares-lane check-spares-top check-spares-bad-input \
+                  check-spares-used-bad-input \
                   check-footprint-lane check-footprint-top check-footprint-bad-input \
+                  check-base-lane check-base-top check-base-bad-input \
                   check-base-lane check-base-top check-base-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
@@ -422,6 +427,7 @@ GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         check-routed-lane check-routed-top \
                         check-spares-lane check-spares-top \
                         check-footprint-lane check-footprint-top \
+                        check-base-lane check-base-top \
                         check-base-lane check-base-top \
                         scan-shift-lane scan-shift-top \
                         flat-timing equiv-lane equiv-top

@@ -172,6 +172,84 @@ set count [dict size $groups]
 result [expr {$count == $expected_groups && [llength $faults] == 0}] groups \
     "$count groups, $expected_groups expected, [fault_text $faults]"
 
+# Used spares
+# CHECK_USED names the list of an ECO's used spares, one pin a line as
+# INSTANCE PIN NET. Every signal pin of a listed spare must be listed and on
+# its net, and the ties and outputs items leave that spare to this one. A
+# tie cell cannot be listed, because it must keep driving the pins left on
+# its net. The ECO lifts dont_touch from the cells it uses, so theirs is not
+# checked.
+set used {}
+set used_pins {}
+if {![info exists ::env(CHECK_USED)] || $::env(CHECK_USED) eq ""} {
+    puts "NOTE used: no list of used spares, so every spare is held as unused"
+} else {
+    set used_list $::env(CHECK_USED)
+    set faults {}
+    if {[catch {open $used_list} handle]} {
+        lappend faults "cannot read $used_list"
+        set lines {}
+    } else {
+        set lines [split [read $handle] \n]
+        close $handle
+    }
+    set number 0
+    foreach line $lines {
+        incr number
+        set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+        if {[llength $words] == 0} continue
+        if {[llength $words] != 3} {
+            lappend faults "line $number is not INSTANCE PIN NET"
+            continue
+        }
+        lassign $words name pin_name net_name
+        if {![regexp {^spare_(r\d+c\d+)_(\w+)$} $name -> group member] || ![dict exists $groups $group $member]} {
+            lappend faults "line $number: $name is no spare of a group"
+            continue
+        }
+        if {$member in {tielo tiehi}} {
+            lappend faults "line $number: $name is a tie cell"
+            continue
+        }
+        set inst [dict get $groups $group $member]
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            lappend faults "line $number: $name has no signal pin $pin_name"
+            continue
+        }
+        if {[dict exists $used_pins $name $pin_name]} {
+            lappend faults "line $number: $name/$pin_name listed again"
+            continue
+        }
+        dict set used $name $inst
+        dict set used_pins $name $pin_name $net_name
+    }
+
+    dict for {name inst} $used {
+        foreach iterm [$inst getITerms] {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+            if {![dict exists $used_pins $name $pin_name]} {
+                lappend faults "$name/$pin_name on $on, not in the list"
+            } elseif {$on ne [dict get $used_pins $name $pin_name]} {
+                lappend faults "$name/$pin_name on $on, listed on [dict get $used_pins $name $pin_name]"
+            }
+        }
+    }
+    set used_groups {}
+    set listed 0
+    dict for {name pins} $used_pins {
+        regexp {^spare_(r\d+c\d+)_} $name -> group
+        dict set used_groups $group 1
+        incr listed [dict size $pins]
+    }
+    set where [expr {[dict size $used_groups] ? " in [join [dict keys $used_groups] {, }]" : ""}]
+    result [expr {[llength $faults] == 0}] used \
+        "[dict size $used] spares$where, $listed pins listed in $used_list, [fault_text $faults]"
+}
+
 # Group centres, in um
 set centres {}
 dict for {group cells} $groups {
@@ -296,6 +374,7 @@ dict for {group cells} $groups {
         if {$drivers ne [list $source]} { lappend faults "[$net getName] driven by [join $drivers {, }], not $source" }
     }
     dict for {member inst} $cells {
+        if {[dict exists $used [$inst getName]]} continue
         set tie [expr {$member in $high_members ? "hi" : "lo"}]
         foreach iterm [$inst getITerms] {
             set pin_name [[$iterm getMTerm] getName]
@@ -315,10 +394,15 @@ result [expr {$count > 0 && [llength $faults] == 0}] ties \
 # Gate outputs
 set faults {}
 set outputs 0
+set used_outputs 0
 dict for {group cells} $groups {
     foreach member $gates {
         if {![dict exists $cells $member]} continue
         set inst [dict get $cells $member]
+        if {[dict exists $used [$inst getName]]} {
+            incr used_outputs
+            continue
+        }
         incr outputs
         set net [[$inst findITerm Y] getNet]
         if {$net eq "NULL"} continue
@@ -326,8 +410,9 @@ dict for {group cells} $groups {
         if {$others > 0} { lappend faults "[$inst getName]/Y on [$net getName] with $others other pins" }
     }
 }
+set used_text [expr {$used_outputs ? " ($used_outputs more of used spares)" : ""}]
 result [expr {$outputs > 0 && [llength $faults] == 0}] outputs \
-    "$outputs gate outputs, [fault_text $faults]"
+    "$outputs gate outputs$used_text, [fault_text $faults]"
 
 # From an input pin back through cells whose master matches pass, to the
 # first port or other cell output: {port NAME}, {pin ITERM} or {stop REASON}
