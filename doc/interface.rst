@@ -357,13 +357,15 @@ address).
    * - 0x00
      - ``ID``
      - read
-     - ``0x48495501``
-     - Block identifier.
+     - ``0x48495502``
+     - Block identifier. Bits 7:0 are the revision, 1 in releases 1.0 to 2.1 and 2
+       from release 2.2.
    * - 0x01
      - ``CONTROL``
      - read, write
      - ``0x00000000``
-     - Bit 0 ``enable``: new requests are taken. Other bits read 0.
+     - Bit 0 ``enable``: new requests are taken. Bit 1 ``idle`` (read only): the
+       block held no ray in the core's last sample, see `Idle`_. Other bits read 0.
    * - 0x02
      - ``TOLERANCE``
      - read, write
@@ -385,7 +387,9 @@ address).
      - LANES
      - Number of lane tiles.
 
-This page describes release 1.1, whose behaviour both speed grades ship. Release 1.0
+This page describes release 2.2, whose behaviour both speed grades ship. Release 2.2
+adds ``CONTROL.idle`` and raises the ID revision to 2, and everything else is as in
+releases 1.1 to 2.1. Release 1.0
 reset ``CONTROL`` to ``0x00000001``, so its block took requests from the end of its
 resets with the reset ``TOLERANCE``. In release 1.1 the block takes no request until
 software has written ``CONTROL`` = 1: after the resets, software writes ``TOLERANCE``
@@ -402,10 +406,11 @@ The two counters are copies in the ring domain of counters in the core domain. T
 core samples both every 768 ``core_clk`` cycles, counted from the release of its reset,
 and sends the sample across as a held word with a request and acknowledge. While both
 domains run, a read therefore returns a sample taken less than
-768 T\ :sub:`c` + 3 T\ :sub:`r` before its response header leaves the node (see
+770 T\ :sub:`c` + 9 T\ :sub:`r` before its response header leaves the node (see
 `Crossing times`_), which is within about 1,000 ``core_clk`` cycles in either grade.
-The difference between two samples is the count over an exact multiple of 768 cycles
-(768 is a multiple of the 96-cycle program, so a fully busy block adds exactly
+Apart from the sample that the core takes when the node asks for one after a ring
+reset, the difference between two samples is the count over an exact multiple of 768
+cycles (768 is a multiple of the 96-cycle program, so a fully busy block adds exactly
 768 x LANES / 48 iterations a sample). A ring reset clears both copies, which read 0
 until the next sample arrives. After a core reset they keep the last sample from
 before it until the first one after it arrives, which the core loads at core edge
@@ -436,8 +441,9 @@ In silicon a synchronizer whose input changes within its setup and hold window c
 the change one edge later, and a case on the boundary of two outcomes can then give
 either.
 
-Let H be the ring edge at which ``ring_out_valid`` rises with a write's response
-header. Its data beat leaves at H + 1, and the register holds the new value from H + 1.
+Let H be the ring edge at which ``ring_out_valid`` rises with a write's or a read's
+response header. Its data beat leaves at H + 1, and a written register holds the new
+value from H + 1.
 
 * **Offer.** After a write to ``CONTROL`` or ``TOLERANCE`` the node raises an offer,
   carrying both registers' values, at the first ring edge E from H + 2 on that is at
@@ -468,10 +474,20 @@ header. Its data beat leaves at H + 1, and the register holds the new value from
   the same values, 7 ring edges later, because it still sees the ask. If the node's
   offer request is still up when the core leaves reset (a core reset that came within
   a handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does not ask.
-* **Counter samples.** The core loads a sample at a core edge L, and the node holds it
-  from the third ring edge after L, 2 T\ :sub:`r` to 3 T\ :sub:`r` later. The next
-  sample is loaded 768 T\ :sub:`c` after L, so the sample that a read returns was
-  taken less than 768 T\ :sub:`c` + 3 T\ :sub:`r` before its response header leaves.
+* **Samples.** The core loads a sample of its counters, its configuration and its idle
+  bit at a core edge L, and the node captures it at the third ring edge after L,
+  2 T\ :sub:`r` to 3 T\ :sub:`r` later. The core loads one at every core edge
+  C\ :sub:`R` + 768 k and one whenever the node asks after a ring reset. The handshake
+  of a sample captured at ring edge C ends at the third core edge after C + 3, and a
+  timed sample that comes before then is skipped. Timed samples are 768 T\ :sub:`c`
+  apart, so only a sample taken at the node's ask can make the core skip one, and two
+  samples are then up to 770 T\ :sub:`c` + 6 T\ :sub:`r` apart. A read returns the
+  last sample that the node captured at or before H. That sample was loaded more than
+  2 T\ :sub:`r` and less than 770 T\ :sub:`c` + 9 T\ :sub:`r` before H. With a
+  missed edge at every synchronizer in silicon the greatest age is
+  771 T\ :sub:`c` + 12 T\ :sub:`r`. These ages hold from the node's first capture
+  after its reset, except from a core reset until the first sample after it arrives
+  (see `Idle`_).
 
 The table gives the times above for each grade. Times are from the edge named in the
 first column, and a range is set by the phase of the two clocks.
@@ -508,10 +524,27 @@ first column, and a range is set by the phase of the two clocks.
      - n T\ :sub:`c`
      - 19.04 to 24.75 ns
      - 19.16 to 24.16 ns
-   * - Age of a counter sample at a read, less than
-     - 768 T\ :sub:`c` + 3 T\ :sub:`r`
-     - 746.1 ns (about 784 core cycles)
-     - 654.7 ns (about 786 core cycles)
+   * - Age of a sample at a read's response header H, more than
+     - 2 T\ :sub:`r`
+     - 10 ns
+     - 10 ns
+   * - Age of a sample at H, less than
+     - 770 T\ :sub:`c` + 9 T\ :sub:`r`
+     - 778.0 ns (about 817 core cycles)
+     - 686.4 ns (about 824 core cycles)
+   * - The same with a missed edge at every synchronizer (greatest age)
+     - 771 T\ :sub:`c` + 12 T\ :sub:`r`
+     - 794.0 ns (834 core cycles)
+     - 702.2 ns (843 core cycles)
+   * - ``CONTROL`` write in use, ``req_ready`` included, after H, with missed edges
+       (time to use)
+     - 10 T\ :sub:`r` + 5 T\ :sub:`c`
+     - 54.76 ns
+     - 54.17 ns
+   * - Wait after the response header of ``CONTROL`` = 0 before polling for idle
+     - 776 T\ :sub:`c` + 22 T\ :sub:`r`
+     - 848.8 ns
+     - 756.4 ns
    * - Overlapping resets give the reset values when ``core_rst_n`` falls less than
        this after ``ring_rst_n`` rises
      - 6 T\ :sub:`r` - 3 T\ :sub:`c`
@@ -526,6 +559,127 @@ first column, and a range is set by the phase of the two clocks.
 A controller that waits a fixed number of core cycles after a core reset, instead of
 watching ``req_ready``, must therefore wait 26 cycles in the 1.05 GHz grade and 29 in
 the 1.2 GHz grade, although the two take about the same time.
+
+Idle
+~~~~
+
+``CONTROL.idle`` tells software that the block has drained after it cleared
+``enable``. The core computes the bit in every sample that it sends to the ring node
+with the counters, and the node keeps a copy of it.
+
+A sample loaded at core edge L has idle = 1 when all of these hold in the cycle that
+ends at L:
+
+* The core's copy of ``enable`` is 0.
+* ``req_ready`` is 0, so no beat is taken at L.
+* The block holds no ray. No first beat waits in the intake for its second, and every
+  slot of both banks is free except the one that the intake keeps reserved for the
+  next request.
+
+The intake takes its reservation whatever ``enable`` is, so the free counts of an idle
+block are 256 and 255, never 256 and 256. A ray leaves the block when its hit record is
+taken, and its slot is free for a sample from the third core edge after that
+handshake. A request whose first beat was taken still completes after ``enable``
+falls, because ``req_ready`` stays 1 for its second beat, so the block is idle only
+once that ray has left as well. ``req_ready`` comes from a register, so it is still 1
+at the core edge after the one at which the core's copy of ``enable`` falls. A beat
+offered then is taken, and a sample at that edge is not idle. While the core is in
+reset the intake holds no reservation, so the block is not idle.
+
+The ring node loads its copy at every capture of a sample, with the counters.
+``CONTROL`` reads ``{30'b0, idle, enable}``. The response to a ``CONTROL`` write
+carries the copy in bit 1 and the written ``enable`` in bit 0, and a write never
+changes the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - The node's copy
+   * - Ring reset alone
+     - Cleared, and 0 until the node's next capture. When the node saw its reset at 4 or
+       more ring edges and the core had been out of reset for 30 core cycles or more at
+       the first of them, the core answers the node's ask during the reset, and the node
+       captures that sample at R + 1, before it can answer any read. Every read after a
+       ring reset alone therefore returns a sample, and the first ones show the block as
+       it was during the reset. The capture at R + 7 that reloads ``CONTROL`` and
+       ``TOLERANCE`` follows.
+   * - Core reset alone
+     - Kept, with the counters, until the first sample after the reset arrives. The
+       core loads it at C\ :sub:`R` + 768, and the node holds it from the third ring
+       edge after that edge.
+   * - Both resets
+     - 0 until the core answers the node's ask. The core does so at C\ :sub:`R` + 25
+       at the earliest, and the node captures that sample at the third ring edge after
+       it, or at R + 1 if the node leaves reset later. ``enable`` is then 0 in both
+       domains, so the block is idle by then and that sample has idle = 1.
+
+A read returns the idle bit of the last sample that the node captured at or before its
+response header edge H, and so does the response to a ``CONTROL`` write. The sample's
+least age is 2 T\ :sub:`r` and its greatest age 771 T\ :sub:`c` + 12 T\ :sub:`r`
+(see `Crossing times`_, with a missed edge at every synchronizer).
+
+A ``CONTROL`` write is in use once both the core's copy of ``enable`` and ``req_ready``
+follow it. The offer comes at E <= H + 8, with an offer of an earlier write or ask
+still in flight. The core's copy follows at the third core edge after E and
+``req_ready`` at the fourth, so within 8 T\ :sub:`r` + 4 T\ :sub:`c` of H. In silicon
+the node's synchronizer can see each edge of the acknowledge of the offer in flight a
+ring edge late, and the core's synchronizer can see the new offer a core edge late.
+The time to use is therefore 10 T\ :sub:`r` + 5 T\ :sub:`c` (see the table in
+`Crossing times`_), well within the 20 ring cycles of a written value.
+
+The window rule ties a read to the block's state. A read whose response header leaves
+at H returns idle = 1 only if the block was idle at some instant of its sample window,
+from H - 771 T\ :sub:`c` - 12 T\ :sub:`r` to H - 2 T\ :sub:`r`. From a core reset
+until the first sample after it arrives, it can also return the sample from before the
+reset. The read returns idle = 1 for certain once H is later than each of the
+following, each plus the greatest age:
+
+* The last ``CONTROL`` write's response header plus its time to use.
+* The end of the drain, the instant from which the block stays idle.
+* The node's first capture after its last reset. With the core running that is R + 7 at
+  the latest, and after both resets the third ring edge after C\ :sub:`R` + 25 (the
+  fourth with a missed edge), or R + 7 if that is later.
+
+A read of idle = 0 is never conclusive, because the block may have drained since its
+sample.
+
+To drain the block, software writes ``CONTROL`` = 0, waits
+776 T\ :sub:`c` + 22 T\ :sub:`r` after the write's response header (the time to use
+plus the greatest age), and then reads ``CONTROL`` until idle reads 1. A ring reset can
+lose the write (see `Resets and the configuration`_), so whenever a read shows
+``enable`` = 1, software writes ``CONTROL`` = 0 again and waits again. A request whose
+first beat was taken before ``enable`` fell is completed, so the requester must still
+deliver its second beat. Once idle has read 1, the block stays empty until ``enable``
+is set again.
+
+In the example below ``CONTROL`` = 0 is written with its response header at 0 ns, and
+rays stay in the block until the hit record of the last one is taken at the core edge
+at 1,500 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - 1.05 GHz
+     - 1.2 GHz
+   * - Core's ``enable`` and ``req_ready`` are 0, at the latest
+     - 54.8 ns
+     - 54.2 ns
+   * - Software starts polling
+     - 848.8 ns
+     - 756.4 ns
+   * - The block is idle (third core edge after the handshake)
+     - 1,502.9 ns
+     - 1,502.5 ns
+   * - Reads with H before this return idle = 0
+     - 1,512.9 ns
+     - 1,512.5 ns
+   * - Reads with H after this return idle = 1
+     - 2,296.8 ns
+     - 2,204.7 ns
 
 Resets
 ------
@@ -565,10 +719,10 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
        that the two domains agree again, within 20 ``ring_clk`` cycles (at ring edge
        R + 7 after a ring reset alone, see `Resets and the configuration`_). Until then
        they hold their reset values, unless written since the release, and the node makes
-       no offer to the core unless the core asks. ``ITERATIONS`` and ``RETIRED`` read 0
-       until the core's next sample arrives. A packet whose header is presented in the
-       first ``ring_clk`` cycle in which the node sees its reset released (the cycle
-       from R to R + 1), or later, is served.
+       no offer to the core unless the core asks. ``ITERATIONS``, ``RETIRED`` and
+       ``CONTROL.idle`` read 0 until the core's next sample arrives (see `Idle`_). A
+       packet whose header is presented in the first ``ring_clk`` cycle in which the
+       node sees its reset released (the cycle from R to R + 1), or later, is served.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -596,12 +750,13 @@ written value is in use in the core within 20 ring cycles of its response.
    * - Case
      - Outcome at the pins
    * - Both resets, released in either order or together
-     - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000``, and ``req_ready`` stays 0,
-       with requests offered, until a write of ``CONTROL`` = 1 has reached the core. It
-       then rises at the fourth core edge after that write's offer E (`Crossing times`_),
-       so no later than 8 T\ :sub:`r` + 4 T\ :sub:`c` after the write's response
-       header. A write made while the core is still in reset reaches the core when the
-       core leaves reset, at its ask or, if the offer is already up, at C\ :sub:`R` + 1.
+     - ``CONTROL.enable`` reads 0 and ``TOLERANCE`` ``0x38800000``, and ``req_ready``
+       stays 0, with requests offered, until a write of ``CONTROL`` = 1 has reached the
+       core. It then rises at the fourth core edge after that write's offer E
+       (`Crossing times`_), so no later than 8 T\ :sub:`r` + 4 T\ :sub:`c` after the
+       write's response header. A write made while the core is still in reset reaches
+       the core when the core leaves reset, at its ask or, if the offer is already up, at
+       C\ :sub:`R` + 1.
        Writes made 24 ring cycles or more after the later of the two releases follow
        the offer rule alone:
        ``TOLERANCE`` then ``CONTROL`` with headers at H\ :sub:`T` and H\ :sub:`C` give
@@ -609,17 +764,18 @@ written value is in use in the core within 20 ring cycles of its response.
        H\ :sub:`T` + 9).
    * - A ``TOLERANCE`` write alone after both resets
      - Never enables the block: the core takes ``enable`` 0 with the new tolerance, and
-       ``CONTROL`` still reads 0, also when the core was released two to three ring
+       ``CONTROL.enable`` still reads 0, also when the core was released two to three ring
        cycles before the ring.
    * - A ring reset alone
      - The core keeps running with its configuration and its traffic. The node makes no
        offer to the core until the reload, so ``req_ready`` has no gap that the intake
        would not make anyway. A read whose header is presented in cycle 5 after R or
-       later returns the core's value of ``CONTROL`` and ``TOLERANCE``. When the node saw
+       later returns the core's value of ``enable`` and ``TOLERANCE``. When the node saw
        its reset at 4 or more ring edges and the core had been out of reset for 30 core
        cycles or more at the first of them, the reload is at ring edge R + 7 exactly, in
        both grades, and reads presented in cycles 0 to 4 return the reset values
-       (``CONTROL`` 0, ``TOLERANCE`` ``0x38800000``). A register written after the
+       (``enable`` 0, ``TOLERANCE`` ``0x38800000``), with ``CONTROL.idle`` as in
+       `Idle`_. A register written after the
        release keeps the written value, and the reload sets only the other.
    * - A core reset alone
      - The ring's registers keep their values and can be read during the reset. After
@@ -629,15 +785,15 @@ written value is in use in the core within 20 ring cycles of its response.
        C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
    * - The two resets overlapping: ``core_rst_n`` asserted before ``ring_rst_n`` is
        released
-     - ``CONTROL`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless written
-       since the ring's release), and the core takes the same at its ask, so ``req_ready``
-       stays 0 and software writes both again. ``CONTROL`` = 1 written alone enables the
-       block at the reset tolerance.
+     - ``CONTROL.enable`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless
+       written since the ring's release), and the core takes the same at its ask, so
+       ``req_ready`` stays 0 and software writes both again. ``CONTROL`` = 1 written
+       alone enables the block at the reset tolerance.
    * - ``core_rst_n`` asserted 20 ring cycles or more after ``ring_rst_n`` is released
      - The ring's reloaded values are kept. The core takes them at its ask, and the block
        resumes without a write, as after a core reset alone.
    * - ``core_rst_n`` asserted in between
-     - Either outcome, and ``CONTROL`` and ``TOLERANCE`` then read exactly what the core
+     - Either outcome, and ``enable`` and ``TOLERANCE`` then read exactly what the core
        uses. For a ring reset seen at 4 or more ring edges, with the core out of reset
        for 30 core cycles or more at the first of them, the outcome is set by the edge
        at which the core's registers are cleared, the third core edge after
@@ -696,13 +852,19 @@ Where requests meet
        A ``TOLERANCE`` write alone does not enable the block.
    * - Requests while the ring is reset
      - Taken and served as before, at the core's configuration. ``req_ready`` has no gap
-       from the ring reset, and ``CONTROL`` and ``TOLERANCE`` read the core's values
+       from the ring reset, and ``enable`` and ``TOLERANCE`` read the core's values
        from cycle 5 after the node's release on.
+   * - A request offered in the cycle after the core's copy of ``enable`` falls
+     - Its first beat is taken, because ``req_ready`` comes from a register, and the
+       request completes. The sample of that edge is not idle (see `Idle`_).
+   * - A read of ``CONTROL.idle`` while the block drains
+     - Returns 0 until a sample of the idle block has reached the node. The window
+       rule in `Idle`_ gives when it must return 1.
    * - Requests across a core reset
      - Rays in the block are dropped. After the release requests are taken again, with
        no write, once the core has the ring's configuration, 20 to 26 core edges after
        C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
    * - Requests across overlapping resets, or a ring reset just after a write
-     - The block may come back disabled, with ``CONTROL`` reading 0 (see `Resets and the
-       configuration`_), and then takes requests only after software writes
-       ``TOLERANCE`` and ``CONTROL`` = 1 again.
+     - The block may come back disabled, with ``CONTROL.enable`` reading 0 (see
+       `Resets and the configuration`_), and then takes requests only after software
+       writes ``TOLERANCE`` and ``CONTROL`` = 1 again.
