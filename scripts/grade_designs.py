@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Design descriptions of the 1.2 GHz grade, generated from the 1.05 GHz
-grade's: designs/hiu_lane_1200.json from designs/hiu_lane.json, and
-designs/hiu_top_1200.json from designs/hiu_top.json. Both grades read the
-same sources, and only the core clock's period changes. With --check, the
+grade's: designs/hiu_lane_1200.json from designs/hiu_lane.json,
+designs/hiu_top_1200.json from designs/hiu_top.json, and release 2.2's
+designs/hiu_top_1200_idle_status.json from designs/hiu_top_idle_status.json.
+Both grades read the same sources, and only the core clock's period
+changes. With --check, the
 committed files must equal what would be written, and nothing is written."""
 import argparse
 import json
@@ -14,6 +16,8 @@ GRADES = [
     # (source, generated, sources folder of the source, of the grade)
     ("designs/hiu_lane.json", "designs/hiu_lane_1200.json", None, None),
     ("designs/hiu_top.json", "designs/hiu_top_1200.json", None, None),
+    ("designs/hiu_top_idle_status.json", "designs/hiu_top_1200_idle_status.json",
+     "build/hiu_top_idle_status/src/", "build/hiu_top_1200_idle_status/src/"),
 ]
 
 
