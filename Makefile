@@ -162,6 +162,9 @@ image-lane: $(LANE_BUILD)/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
+# Release 2.2: the metal-only ECO on the tops of both grades
+include eco/idle_status/rules.mk
+
 # Hand-off views of both levels, one folder a release
 include flow/handoff.mk
 
@@ -171,8 +174,6 @@ include flow/footprint.mk
 # Release 2.1's final DEFs, the base of the metal-only ECOs
 include flow/base.mk
 
-# Release 2.1's final DEFs, the base of the metal-only ECOs
-include flow/base.mk
 
 # The check must fail on a lane with plain flops, pins off the spine edge,
 # no chains and routing above M6
@@ -256,12 +257,14 @@ four-state-bad-input:
 	@echo "the check failed the hit engine without reset, as it must"
 
 # Flat timing
-# $(call flat_timing,MODES,CORNERS,LANE_SPEF,OUT[,TOP_BUILD]): one shell
-# command with a session for each mode and corner; all run, and any negative
-# slack fails. TOP_BUILD is build/hiu_top unless given.
+# $(call flat_timing,MODES,CORNERS,LANE_SPEF,OUT[,TOP_BUILD[,EXTRA_SDC]]):
+# one shell command with a session for each mode and corner; all run, and
+# any negative slack fails. TOP_BUILD is build/hiu_top unless given, and
+# EXTRA_SDC is read after each mode's SDC.
 flat_timing = mkdir -p $(4) && status=0 && \
     export FLAT_TOP_NETLIST=$(or $(5),$(TOP_BUILD))/final/hiu_top.v FLAT_TOP_SPEF=$(or $(5),$(TOP_BUILD))/final/hiu_top.spef \
-           FLAT_LANE_NETLIST=$(LANE_BUILD)/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) && \
+           FLAT_LANE_NETLIST=$(LANE_BUILD)/final/hiu_lane.v FLAT_LANE_SPEF=$(3) FLAT_REPORT_DIR=$(4) \
+           $(if $(6),FLAT_EXTRA_SDC=$(6)) && \
     for mode in $(1); do for corner in $(2); do \
         export FLAT_MODE=$$mode FLAT_CORNER=$$corner; \
         $(call layout_check,scripts/flat_timing.tcl,$(4)/$${mode}_$${corner}.log) || status=1; \
@@ -415,7 +418,6 @@ PROJECT_CHECKS := check-floorplan-lane check-floorplan-bad-input \
                   check-spares-used-bad-input \
                   check-footprint-lane check-footprint-top check-footprint-bad-input \
                   check-base-lane check-base-top check-base-bad-input \
-                  check-base-lane check-base-top check-base-bad-input \
                   scan-shift-lane scan-shift-top scan-shift-bad-input \
                   four-state four-state-bad-input \
                   flat-timing flat-timing-bad-input \
@@ -428,44 +430,44 @@ GRADE_PROJECT_CHECKS := check-floorplan-lane check-floorplan-top \
                         check-spares-lane check-spares-top \
                         check-footprint-lane check-footprint-top \
                         check-base-lane check-base-top \
-                        check-base-lane check-base-top \
                         scan-shift-lane scan-shift-top \
                         flat-timing equiv-lane equiv-top
 
 .PHONY: project-checks grade-finish ci ci-targets ci-grade signoff
 ifeq ($(GRADE),)
-project-checks: $(PROJECT_CHECKS)
+project-checks: $(PROJECT_CHECKS) $(ECO_PROJECT_CHECKS)
 else
-project-checks: $(GRADE_PROJECT_CHECKS)
+project-checks: $(GRADE_PROJECT_CHECKS) $(ECO_PROJECT_CHECKS)
 endif
 
 # Both levels of a grade to GDS
-grade-finish: finish-lane finish-top
+grade-finish: finish-lane finish-top finish-eco
 
 # The layout flow's thread count, pinned because its results depend on it.
 # Release 1.0's databases were built with it.
 FLOW_THREADS := 8
 
 # Every landing: the command's function checks (lock, design, bench,
-# coverage, mutants) on the 1.05 GHz lane and top, every level of both grades
-# through detailed routing with the early checks on the placed layouts, the
-# 1.05 GHz lane's layout checks, and the project's checks on all four
-# layouts, with equivalence of the last netlists with rtl/ and flat timing of
-# both grades. The tops' layout checks of the sign-off command take longer
-# than CI's aim on their own and run in make signoff; CI holds the routed tops
-# to the router's and the timer's reports instead (check-routed-*). Both
-# grades have the same RTL, bench and vectors, so CI runs the 1.2 GHz
+# coverage, mutants) on the 1.05 GHz lane and on release 2.2's top, with the
+# patched RTL and bench, every level of both grades through detailed routing
+# with the early checks on the placed layouts, the ECO on both grades' tops,
+# the 1.05 GHz lane's layout checks, and the project's checks on all six
+# layouts, with equivalence of the last netlists with their RTL and flat
+# timing of both grades. The tops' layout checks of the sign-off command take
+# longer than CI's aim on their own and run in make signoff; CI holds the
+# routed tops to the router's and the timer's reports instead (check-routed-*).
+# Both grades have the same RTL, bench and vectors, so CI runs the 1.2 GHz
 # grade's function checks (the bench at 833 ps, coverage and mutants) only in
 # make signoff.
 CI_JOBS ?= 6
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) ci-targets
 
-ci-targets: check-program function-lane function-top finish-lane early-lane layout-lane \
+ci-targets: check-program function-lane function-eco finish-lane early-lane layout-lane \
     finish-top early-top project-checks ci-grade-1200
 
 # The 1.2 GHz grade's part, in one make of its own (ci-grade-1200)
-ci-grade: finish-lane early-lane finish-top early-top project-checks
+ci-grade: finish-lane early-lane finish-top early-top finish-eco project-checks
 
 # Outside CI: every level of both grades from a clean checkout to GDS, then
 # the whole sign-off of the lane and the top at 1.05 GHz and at 1.2 GHz, one
@@ -476,10 +478,10 @@ ci-grade: finish-lane early-lane finish-top early-top project-checks
 # once. Every run is made even when one before it fails.
 .PHONY: signoff-runs
 signoff:
-	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) finish-lane finish-top grade-finish-1200
+	$(MAKE) -j $(CI_JOBS) --output-sync=target THREADS=$(FLOW_THREADS) grade-finish grade-finish-1200
 	$(MAKE) -j 2 --output-sync=target THREADS=$(FLOW_THREADS) signoff-runs project-checks project-checks-1200
 
-SIGNOFF_CONFIGS := hiu_lane hiu_top hiu_lane_1200 hiu_top_1200
+SIGNOFF_CONFIGS := hiu_lane hiu_top_idle_status hiu_lane_1200 hiu_top_1200_idle_status
 signoff-runs:
 	status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record || status=1; done; exit $$status

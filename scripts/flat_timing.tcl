@@ -36,6 +36,7 @@ if {[llength $lanes] != 12} {
 # Constraints of the top, with its clock tree built
 set ::clock_tree_built 1
 read_sdc constraints/hiu_top.$mode.sdc
+if {[info exists ::env(FLAT_EXTRA_SDC)]} { read_sdc $::env(FLAT_EXTRA_SDC) }
 set_propagated_clock [all_clocks]
 
 # The functional SDC bounds the step from the ring_clk lockup latch into

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of a flat netlist with output ports made internal or pin bits tied"""
+"""Copy of a flat netlist with output ports made internal, pin bits tied or
+cells renamed"""
 
 import argparse
 import re
@@ -56,12 +57,29 @@ def tie(text, target):
     return text[:found.start()] + replaced + text[end:]
 
 
+# A cell takes another name, as a map between two netlists gives it
+def rename(text, pair):
+    old, separator, new = pair.partition('=')
+    if not separator or not old or not new:
+        fail(f'cannot read the rename {pair}')
+    found = None
+    for name in ('\\' + old, old):
+        found = re.search(r'^(\s*\S+\s+)' + re.escape(name) + r'(\s*\()', text, re.M)
+        if found:
+            break
+    if not found:
+        fail(f'no cell named {old}')
+    spelled = new if re.fullmatch(r'[A-Za-z_]\w*', new) else '\\' + new + ' '
+    return text[:found.end(1)] + spelled + text[found.start(2):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('netlist')
     parser.add_argument('output')
     parser.add_argument('--remove-port', action='append', default=[])
     parser.add_argument('--tie', action='append', default=[])
+    parser.add_argument('--rename', action='append', default=[], metavar='OLD=NEW')
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -70,6 +88,8 @@ def main():
         text = remove_port(text, name)
     for target in arguments.tie:
         text = tie(text, target)
+    for pair in arguments.rename:
+        text = rename(text, pair)
     with open(arguments.output, 'w') as output:
         output.write(text)
 
