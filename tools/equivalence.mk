@@ -34,3 +34,26 @@ equiv-bad-input: $(LANE_BUILD)/7_eco.odb
 	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/lane_bad/run.log; \
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
+
+# Release 2.2: the ECO netlist against the patched RTL, in two proofs. The
+# patched synthesis is proved against the patched RTL with its own stages,
+# and the ECO netlist against the patched synthesis, with the used spare
+# flops renamed to the registers that they hold (eco/idle_status/
+# register_map.txt). Without the map eqcheck found no relation between the
+# registers and gave no answer (exit 2).
+ECO_EQUIV_LIBS = $(EQUIV_KIT_LIBS) $(hiu_top_MACRO_LIBS)
+ECO_REGISTER_MAP := eco/idle_status/register_map.txt
+ECO_RENAMES = $(shell awk '!/^\#/ && NF == 2 { printf "--rename \047%s=%s\047 ", $$1, $$2 }' $(ECO_REGISTER_MAP))
+
+.PHONY: equiv-eco equiv-eco-bad-input
+equiv-eco: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/synth/hiu_top.v $(hiu_lane_VIEW_DIR)/hiu_lane_SS.lib
+	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/synth/hiu_top.v,$(ECO_BUILD)/synth/stages,$(EQUIV_DIR)/eco_synth,core_clk ring_clk,$(ECO_EQUIV_LIBS),$(hiu_top_eco_RTL),--tie 'g_lane[0].u_lane/scan_in[0]=0')
+	$(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,-,$(EQUIV_DIR)/eco,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0' $(ECO_RENAMES))
+
+# Must end in exit 1: the ECO netlist with the idle copy's data input tied
+# low
+equiv-eco-bad-input: $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/synth/hiu_top.v
+	@status=0; $(call run_equivalence_check,hiu_top,$(ECO_BUILD)/final/hiu_top.v,-,$(EQUIV_DIR)/eco_bad,core_clk ring_clk,$(ECO_EQUIV_LIBS),,--golden $(ECO_BUILD)/synth/hiu_top.v --tie 'g_lane[0].u_lane/scan_in[0]=0' $(ECO_RENAMES) --mutate 'spare_r03c00_flop/D[0]=0') || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/eco_bad/run.log; \
+	then echo "the check found the ECO netlist with a tied idle copy not equal to release 2.2, as it must"; \
+	else echo "the check gave exit $$status on the ECO netlist with a tied idle copy, not 1" >&2; exit 1; fi

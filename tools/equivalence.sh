@@ -2,7 +2,8 @@
 # Equivalence of a final netlist with its RTL: gatesyn writes the reference
 # and eqcheck proves the netlist against it. The exit status is eqcheck's
 # (0 equivalent, 1 not, 2 no answer, 3 to 5 refused or not run). --tie goes
-# into both designs, --mutate into the netlist alone, as a bad input. With
+# into both designs, --mutate into the netlist alone, as a bad input, and
+# --rename OLD=NEW gives a cell of the netlist the reference's name. With
 # --golden NETLIST the reference is that netlist, with no hints, and no RTL
 # is read: an ECO netlist is proved against the resynthesised netlist, which
 # is proved against the RTL in a run of its own.
@@ -13,7 +14,7 @@ set -euo pipefail
 trap 'exit 5' ERR
 
 top= netlist= stages= out= budget=900 golden=
-clocks=() libs=() ties=() mutations=()
+clocks=() libs=() ties=() mutations=() renames=()
 while [ $# -gt 0 ]; do
     case $1 in
         --top) top=$2; shift 2 ;;
@@ -26,6 +27,7 @@ while [ $# -gt 0 ]; do
         --lib) libs+=("$(readlink -f "$2")"); shift 2 ;;
         --tie) ties+=(--tie "$2"); shift 2 ;;
         --mutate) mutations+=(--tie "$2"); shift 2 ;;
+        --rename) renames+=(--rename "$2"); shift 2 ;;
         --) shift; break ;;
         *) echo "equivalence.sh: unknown option $1" >&2; exit 5 ;;
     esac
@@ -74,7 +76,7 @@ fi
 
 # Netlist copy without the scan outputs
 python3 scripts/netlist_edit.py "$netlist" "$work/in/netlist.v" --remove-port scan_out \
-    "${ties[@]}" "${mutations[@]}"
+    "${ties[@]}" "${mutations[@]}" "${renames[@]}"
 
 quoted() { local IFS=,; local items=("${@/#/\'}"); items=("${items[@]/%/\'}"); echo "[${items[*]}]"; }
 control_rule=
