@@ -4,17 +4,20 @@
 HANDOFF_CORNERS := SS TT FF
 
 # Release
-# Release 2.1 ships both grades, each from its own lane and top: the
-# 1.05 GHz grade into build/handoff, the 1.2 GHz grade, in a make of its own
-# (make handoff-1200), into build/handoff-1200. Earlier releases are built
+# Release 2.2 ships both grades, each from its own lane and its metal-only
+# ECO top: the 1.05 GHz grade into build/handoff, the 1.2 GHz grade, in a make
+# of its own (make handoff-1200), into build/handoff-1200. The release 2.1
+# tops are the ECOs' start and are not shipped. Earlier releases are built
 # from their own commits.
-HANDOFF_RELEASES := 2.1
+HANDOFF_RELEASES := 2.2
 HANDOFF_GRADE := $(if $(GRADE),1.2 GHz,1.05 GHz)
 
-handoff_2.1_folder := $(BUILD)/handoff$(if $(GRADE),-$(GRADE))
-handoff_2.1_top := $(TOP_BUILD)
-handoff_2.1_top_eco := flow/hiu_top/eco.tcl
-handoff_2.1_flat := $(VERIFY)/model_vs_flat
+handoff_2.2_folder := $(BUILD)/handoff$(if $(GRADE),-$(GRADE))
+handoff_2.2_top := $(ECO_BUILD)
+handoff_2.2_top_eco := eco/idle_status/finish.tcl
+handoff_2.2_flat := $(VERIFY)/model_vs_flat
+handoff_2.2_sdc := $(ECO_SDC)
+handoff_2.2_masks := $(ECO_BUILD)/reports/layer_diff.tsv
 
 HANDOFF_TOPS := $(foreach release,$(HANDOFF_RELEASES),$(handoff_$(release)_top))
 
@@ -76,13 +79,14 @@ check-abstract-bad-input:
 # $(call handoff_sdc_rule,LEVEL,LEVEL_BUILD,MODE)
 define handoff_sdc_rule
 $(2)/handoff/sdc.$(3).sums: $(2)/7_eco.odb FORCE
-	$$(call sums,$$@,$(2)/final/$(1).odb $(2)/final/$(1).spef constraints/$(1).$(3).sdc \
+	$$(call sums,$$@,$(2)/final/$(1).odb $(2)/final/$(1).spef constraints/$(1).$(3).sdc $(4) \
 	    flow/$(1)/corners.tcl scripts/handoff_sdc.tcl $$(if $$(filter hiu_top,$(1)),$$(hiu_lane_VIEWS)))
 
 $(2)/handoff/$(1).$(3).written.log: private export HANDOFF_LEVEL = $(1)
 $(2)/handoff/$(1).$(3).written.log: private export HANDOFF_BUILD = $(2)
 $(2)/handoff/$(1).$(3).written.log: private export HANDOFF_SDC = constraints/$(1).$(3).sdc
 $(2)/handoff/$(1).$(3).written.log: private export HANDOFF_SDC_OUT = $(2)/handoff/$(1).$(3).sdc
+$(2)/handoff/$(1).$(3).written.log: private export HANDOFF_EXTRA_SDC = $(4)
 $(2)/handoff/$(1).$(3).written.log: $(2)/handoff/sdc.$(3).sums
 	$$(call run_layout,scripts/handoff_sdc.tcl,$$@.new)
 	@if grep -n -E '^\s*source\b|/opt/signoff|mean_arrival|clock_arrival' $(2)/handoff/$(1).$(3).sdc; \
@@ -109,7 +113,8 @@ endef
 
 $(foreach mode,func shift, \
     $(eval $(call handoff_sdc_rule,hiu_lane,$(LANE_BUILD),$(mode))) \
-    $(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_sdc_rule,hiu_top,$(top),$(mode)))))
+    $(foreach release,$(HANDOFF_RELEASES), \
+        $(eval $(call handoff_sdc_rule,hiu_top,$(handoff_$(release)_top),$(mode),$(handoff_$(release)_sdc)))))
 
 # Lane reports
 # The FMA stage balance of the routed lane and the register fanout after
@@ -240,10 +245,11 @@ handoff_rows = \
 
 # $(call handoff_manifest,RELEASE)
 define handoff_manifest
-$(handoff_$(1)_folder)/MANIFEST.csv: \
+$(handoff_$(1)_folder)/MANIFEST.csv: $(handoff_$(1)_masks) \
     $(foreach row,$(call handoff_rows,$(1)),$(handoff_$(1)_folder)/$(firstword $(subst :, ,$(row)))) \
     scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --root $(handoff_$(1)_folder) --release $(1) --grade "$(HANDOFF_GRADE)" --out $$@ \
+	python3 scripts/handoff_manifest.py --root $(handoff_$(1)_folder) --release $(1) --grade "$(HANDOFF_GRADE)" \
+	    $(if $(handoff_$(1)_masks),--masks $(handoff_$(1)_masks)) --out $$@ \
 	    $(call handoff_rows,$(1))
 
 .PHONY: handoff-$(1)
@@ -254,11 +260,11 @@ $(foreach release,$(HANDOFF_RELEASES), \
     $(eval $(call handoff_files,$(release))) \
     $(eval $(call handoff_manifest,$(release))))
 
-# make handoff writes release 2.1's views of both grades: the 1.2 GHz grade's
+# make handoff writes release 2.2's views of both grades: the 1.2 GHz grade's
 # in a make of its own
 .PHONY: handoff
 ifeq ($(GRADE),)
-handoff: handoff-2.1 handoff-1200
+handoff: handoff-2.2 handoff-1200
 else
-handoff: handoff-2.1
+handoff: handoff-2.2
 endif

@@ -34,12 +34,23 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", help="adds the release and each file's build folders to every row")
     parser.add_argument("--grade", help="adds the speed grade to every row")
+    parser.add_argument("--masks", metavar="TSV",
+                        help="a layer comparison of the top with its start; adds the masks that changed, "
+                             "for the top's files, and none for the lane's")
     parser.add_argument("rows", nargs="+", metavar="FILE:SCRIPT:CORNERS[:BUILD]",
                         help="BUILD, one or more folders joined by commas, with --release only")
     arguments = parser.parse_args()
 
     root = Path(arguments.root)
     revision = commit()
+    changed = None
+    if arguments.masks:
+        with open(arguments.masks, newline="") as handle:
+            layers = list(csv.DictReader(handle, delimiter="\t"))
+        if not layers or any(row.get("status") not in ("same", "changed") for row in layers):
+            print(f"cannot read the layer comparison {arguments.masks}", file=sys.stderr)
+            return 1
+        changed = " ".join(row["layer"] for row in layers if row["status"] == "changed") or "none"
     rows = []
     for row in arguments.rows:
         fields = row.split(":")
@@ -66,6 +77,8 @@ def main():
             rows[-1] += [arguments.release, " ".join(builds)]
         if arguments.grade:
             rows[-1].append(arguments.grade)
+        if changed is not None:
+            rows[-1].append(changed if name.startswith("hiu_top/") else "none")
 
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -74,6 +87,8 @@ def main():
             header += ["release", "built from"]
         if arguments.grade:
             header.append("grade")
+        if changed is not None:
+            header.append("masks changed")
         writer.writerow(header)
         writer.writerows(rows)
     release = f" of release {arguments.release}" if arguments.release else ""
