@@ -1,6 +1,6 @@
 # Picture of an ECO's changed area: the used spares and the change's wires
 # Run as: klayout -zz -r scripts/eco_image.py -rd gds=FILE -rd used=eco/used.txt
-#         -rd nets=eco/nets.txt -rd png=FILE [-rd size=1200]
+#         -rd nets=eco/nets.txt -rd png=FILE [-rd size=1200] [-rd base=START.gds]
 import math
 import os
 import re
@@ -15,6 +15,7 @@ def fail(message):
 
 platform = os.environ["PLATFORM_DIR"]
 width = int(globals().get("size", 1200))
+base = globals().get("base", "")
 margin_um = 3.0
 label_room_um = 6.0
 gap = 8
@@ -62,15 +63,28 @@ highlight = layout.layer(1000, 0)
 outline = layout.layer(1001, 0)
 label = layout.layer(1002, 0)
 routing = [(19, 0), (20, 0), (30, 0), (40, 0), (50, 0)]
+# With the start's GDS given, only metal that the start lacks is picked
+# out, so the kept wiring of tapped nets stays grey.
+start_top = None
+if base:
+    start = db.Layout()
+    start.read(base)
+    start_top = start.top_cell()
 wired = set()
 for key in routing:
     index = layout.find_layer(*key)
     if index is None:
         continue
+    changed = db.Region()
     for shape in top.shapes(index).each():
         if shape.prop_id and shape.property(1) in change_nets:
-            top.shapes(highlight).insert(shape.polygon)
+            changed.insert(shape.polygon)
             wired.add(shape.property(1))
+    if start_top is not None:
+        start_index = start.find_layer(*key)
+        if start_index is not None:
+            changed -= db.Region(start_top.shapes(start_index))
+    top.shapes(highlight).insert(changed)
 unwired = sorted(change_nets - wired)
 print(f"{len(wired)} of {len(change_nets)} change nets have wires on M1 to M5 in the top")
 if unwired:

@@ -66,7 +66,7 @@ eco-list-bad-input: private export ECO_BUILD := $(BUILD)/tests/eco_list
 eco-list-bad-input: private export ECO_CHANGES := $(BUILD)/tests/eco_list/changes.txt
 eco-list-bad-input: $(TOP_BUILD)/7_eco.odb
 	@rm -rf $(BUILD)/tests/eco_list && mkdir -p $(BUILD)/tests/eco_list
-	grep -v '^net spare_r03c08_lo$$' $(ECO_CHANGES) > $(BUILD)/tests/eco_list/changes.txt
+	grep -v '^net spare_r03c08_lo$$' eco/idle_status/changes.txt > $(BUILD)/tests/eco_list/changes.txt
 	@if $(call layout_check,eco/idle_status/edit.tcl,$(BUILD)/tests/eco_list/edit.log); \
 	then echo "the edit took a list that leaves a change's net unnamed" >&2; exit 1; fi
 	@grep -q 'changed but not named: spare_r03c08_lo;' $(BUILD)/tests/eco_list/edit.log || \
@@ -158,7 +158,7 @@ flat-timing-eco: $(LANE_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.odb
 
 check-routed-eco: $(ECO_BUILD)/7_eco.odb
 	@$(call check_routed,$(ECO_BUILD)/final/hiu_top.odb,$(TOP_BUILD)/reports/6_route.drc.rpt \
-	    $(wildcard $(TOP_BUILD)/reports/7_eco.drc.rpt) $(ECO_BUILD)/route/eco_route.drc.rpt,$(ECO_BUILD)/reports/7_eco.summary, \
+	    $(wildcard $(TOP_BUILD)/reports/7_eco.drc.rpt) $(ECO_BUILD)/route/eco_route.check.rpt,$(ECO_BUILD)/reports/7_eco.summary, \
 	    $(hiu_lane_VIEW_DIR)/hiu_lane.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef,$(ECO_BUILD)/logs/check_routed.log)
 
 check-spares-eco: $(ECO_BUILD)/7_eco.odb
@@ -196,11 +196,12 @@ layer-diff-bad-input: $(ECO_BUILD)/final/hiu_top.gds
 	    { echo "the layer diff failed for another reason" >&2; grep -v ' same$$' $(LAYER_DIFF_TEST)/layer_diff.log; exit 1; }
 	@echo "the layer diff refused the added M6 box, as it must"
 
-# Picture of the changed area for the documents
+# Picture of the changed area for the documents: the used spares and the
+# metal that release 2.1's top lacks
 .PHONY: image-eco
-image-eco: $(ECO_BUILD)/final/hiu_top.gds
+image-eco: $(ECO_BUILD)/final/hiu_top.gds $(TOP_BUILD)/final/hiu_top.gds
 	@mkdir -p doc/images $(ECO_BUILD)/logs
-	$(KLAYOUT) -zz -r scripts/eco_image.py -rd gds=$< -rd used=$(ECO_BUILD)/eco/used.txt \
+	$(KLAYOUT) -zz -r scripts/eco_image.py -rd gds=$< -rd base=$(TOP_BUILD)/final/hiu_top.gds -rd used=$(ECO_BUILD)/eco/used.txt \
 	    -rd nets=$(ECO_BUILD)/eco/nets.txt -rd png=doc/images/hiu_top$(GRADE_SUFFIX)_idle_status.png \
 	    > $(ECO_BUILD)/logs/image.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/image.log; exit 1; }
 
