@@ -89,10 +89,7 @@
       "+test=enable",
       "+test=tolerance_in_flight",
       "+test=workload",
-      "+test=reset_overlap",
-      "+test=idle_drain",
-      "+test=idle_core_reset",
-      "+test=idle_ring_reset"
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/plan.rst",

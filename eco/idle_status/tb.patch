@@ -428,7 +428,7 @@
      write_register(ADDRESS_CONTROL, 32'hFFFF_FFFF, 32'd1);
      expect_register(ADDRESS_CONTROL, 32'd1);
  
-@@ -2143,6 +2416,427 @@
+@@ -2143,6 +2416,448 @@
      check_counters_idle();
    endtask
  
@@ -534,7 +534,7 @@
 +  endtask
 +
 +  // Drain, enable again with traffic, and drain again
-+  task automatic test_idle_drain();
++  task automatic idle_drain_sequence();
 +    logic enable;
 +    logic idle;
 +    int response_edge;
@@ -644,7 +644,7 @@
 +
 +  // A core reset alone in mid-traffic keeps the node's last sample until the
 +  // first sample after the reset arrives
-+  task automatic test_idle_core_reset();
++  task automatic idle_core_reset_sequence();
 +    logic enable;
 +    logic idle;
 +    int response_edge;
@@ -779,7 +779,7 @@
 +
 +  // Ring resets alone in mid-traffic and with the block idle, and a ring
 +  // reset released while the core is still in reset
-+  task automatic test_idle_ring_reset();
++  task automatic idle_ring_reset_sequence();
 +    logic enable;
 +    logic idle;
 +    int response_edge;
@@ -853,10 +853,31 @@
 +    check_counters_idle();
 +  endtask
 +
++  // The sequences start from a drained, enabled block at the main tolerance.
++  // Each must meet at least one response that requires idle.
++  task automatic idle_sequence(input string name);
++    int required_before;
++    int start_cycle;
++    required_before = idle_required;
++    start_cycle = core_cycle;
++    ring_gap_max = 2;
++    case (name)
++      "idle_drain": idle_drain_sequence();
++      "idle_core_reset": idle_core_reset_sequence();
++      "idle_ring_reset": idle_ring_reset_sequence();
++      default: fail($sformatf("bench: unknown idle sequence %0s", name));
++    endcase
++    if (idle_required == required_before) begin
++      fail($sformatf("bench: no CONTROL response of the %0s sequence was required to show idle", name));
++    end
++    $display("%0s sequence: core edges %0d to %0d, %0d responses required idle", name, start_cycle, core_cycle,
++             idle_required - required_before);
++  endtask
++
    initial begin
      $timeformat(-9, 3, " ns", 0);
      error_count = 0;
-@@ -2221,6 +2915,17 @@
+@@ -2221,6 +2936,17 @@
      sink_has_header = 1'b0;
      sink_header = '0;
      sink_header_cycle = 0;
@@ -874,18 +895,18 @@
      last_iterations_read = 0;
      last_retired_read = 0;
      tracking_from = 0;
-@@ -2281,8 +2986,14 @@
-       "workload": test_workload();
-       "tolerance_in_flight": test_tolerance_in_flight();
+@@ -2283,6 +3009,14 @@
        "reset_overlap": test_reset_overlap();
-+      "idle_drain": test_idle_drain();
-+      "idle_core_reset": test_idle_core_reset();
-+      "idle_ring_reset": test_idle_ring_reset();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-+    if (test_name.substr(0, 4) == "idle_" && idle_required == 0) begin
-+      fail("bench: no CONTROL response of the run was required to show idle");
-+    end
++
++    // Idle sequences, each after a run that powers up ring first
++    case (test_name)
++      "directed": idle_sequence("idle_ring_reset");
++      "counters": idle_sequence("idle_core_reset");
++      "workload": idle_sequence("idle_drain");
++      default: ;
++    endcase
      finish_run();
    end
  
