@@ -12,7 +12,10 @@ review of the 1.2 GHz grade's plan (release 2.0), and their fixes are in the
 specification's section "The 1.2 GHz grade". Findings R11 to R13 come from
 the review of release 2.1's plan, which adds spare cells and moves release
 1.1's patches into the RTL and the bench. Their fixes are in the
-specification's sections "Spare cells" and "Scan".
+specification's sections "Spare cells" and "Scan". Findings R14 to R16
+come from the review of release 2.2's plan, a metal-only change that adds
+``CONTROL.idle``, and R17 to R20 were found while that change was made.
+They are listed in `Release 2.2 review`_.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +392,131 @@ cover only the spine, where its own cells are. The 1.2 GHz lane's 12 ps
 margin leaves 0.7 ps over the 11.3 ps that release 2.0 measured between the
 lane alone and flat timing at 833 ps, so flat timing at zero or better is
 the figure that binds.
+
+Release 2.2 review
+------------------
+
+Release 2.2 adds ``CONTROL.idle`` and ID revision 2 to release 2.1's tops of
+both grades, in spare cells and metal (``eco/idle_status/``). Findings R14
+to R16 come from the review of its plan. R17 to R20 were found later, while
+the change was built and checked, and each changed the plan. The fixes are
+in *Gorlitz-HIU specification*, section "Release 2.2 ECO", and *Gorlitz-HIU
+interface*, section "Idle". Top bench runs are those of the patched bench
+(``eco/idle_status/tb.patch``) in the configurations
+``signoff/hiu_top_idle_status.toml`` and ``hiu_top_1200_idle_status.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14. The plan's bench checked each ``CONTROL`` read against the block's
+       state at the read. A read returns a sample up to about 840 core cycles
+       old, so a read just after the last record is taken returns 0 from a
+       correct design and the check fails, while a design that reports idle
+       early passes a check made only at the end.
+     - serious
+     - The window rule: a read with its response header at H may return 1
+       only if the block was idle at some instant of the sample window, and
+       must return 1 once H is later than the last ``CONTROL`` write's time
+       to use, the end of the drain and the node's first capture, each plus
+       the greatest age. The interface gives the window and the ages.
+     - The rule on every ``CONTROL`` response of every run of the patched
+       bench. The drain, core reset and ring reset sequences at the ends of
+       ``workload``, ``counters`` and ``directed``, each of which fails when
+       none of its responses was required to read 1.
+   * - R15. The plan routed only the new nets and the tapped ones. A used
+       gate input that leaves its group's tie net, and the former D nets of
+       the two re-driven response registers, lose a pin in the edit, and
+       their old wires still run to it. Left as they are, those wires
+       touch pins that now belong to other nets.
+     - moderate
+     - Every net that gains or loses a pin is named at the end of the change
+       list and routed again, 119 nets, and the edit stops on a changed net
+       that the list leaves out. The sign-off goal counts them: exactly 119
+       nets rerouted.
+     - ``eco-list-bad-input`` (the list without ``spare_r03c08_lo`` must
+       stop the edit). The route step's checks of open nets and held
+       wiring. The ``nets_rerouted`` goal of both ECO configurations.
+   * - R16. The plan's term had no ``req_ready``. The core's enable copy
+       falls at core edge L - 1, ``req_ready_q`` is still 1 at L, and a first
+       beat offered at L is taken. A sample at L with no ray in the block
+       reads idle = 1 while a request enters it.
+     - moderate
+     - ``!req_ready_q`` is a term of the sample.
+     - The drain sequence at the end of ``workload``, which times
+       ``CONTROL`` = 0 to reach the core one edge before a sample and offers
+       a first beat at that edge.
+       ``tests/cases/idle_status/idle_ignores_req_ready.patch``, which
+       leaves the term out, fails ``workload``.
+   * - R17. The plan's slot term was "both free counts at 256". The intake
+       reserves a slot whatever ``enable`` is, so an idle block holds 256
+       and 255 free slots and the term never reads 1.
+     - serious
+     - The term is one bank at 256 and the other at 255 with a slot
+       reserved. The interface states the reservation.
+     - Every idle run, since each must see idle read 1. The window rule.
+   * - R18. Built without a register, the slot term runs about 200 um of
+       spare-cell wiring from the banks' free counts to the snapshot's flop.
+       At 1.05 GHz it missed setup by 45.4 ps (``free_count_q[5]`` to
+       ``spare_r03c01_flop``), with slews up to 293 ps on the spares' x1
+       drivers over 65 um.
+     - serious
+     - The slot term is registered a cycle ahead in ``r03c06``'s flop, next
+       to the counts. A ray taken meanwhile is still in the intake or has
+       just used the reservation, which the sample's own terms see.
+     - The ECO's finish stage, which stops on any miss, in both grades. The
+       bench on the patched RTL with the registered term, and both
+       equivalence proofs.
+   * - R19. The grades place the intake differently, its registers at about
+       x 130 um in the 1.05 GHz top and x 216 um in the 1.2 GHz top. With
+       the intake tapped through ``r03c03`` and ``r03c04``, 93 um from
+       ``reserve_valid_q`` in the 1.2 GHz top, that net's slew reached
+       648 ps and the top had 398 setup misses, worst -195.7 ps.
+     - serious
+     - The intake is tapped at ``r03c05`` and ``r03c06``, near both places,
+       each register into one spare input. The sample is computed there and
+       a spare buffer drives it west. One change list still serves both
+       grades.
+     - The finish stage of both grades, and the sign-off timing of both ECO
+       configurations.
+   * - R20. The route removed a tapped net's wiring and routed the whole net
+       again in M2 to M5. Release 2.1 had routed three of them partly on M6
+       and M7 (``reserve_valid_q``'s and ``in_valid_q``'s QN nets and a spare
+       flop's scan net), so the 1.05 GHz top lost shapes on M6, M7, V5 and
+       V6, and the change was no longer metal-only in M1 to M5.
+     - serious
+     - A tapped net keeps every old wire and gains only a branch to its
+       nearest old pin. The data beat is taken from ``out_valid_q``'s D net
+       instead of ``in_valid_q``, and the spare flop whose scan net ran on
+       M6 and M7 is given up for ``r03c01``'s.
+     - ``layer-diff-eco`` in both grades (only M1 to M5 and V1 to V4 may
+       change), the route step's check that every tapped net keeps its old
+       wiring, and the ``[frozen]`` layers M6 to M9 and V5 to V8 in sign-off.
+
+Three smaller notes of the release 2.2 review need no row. A hold loop on a
+spare flop needs the complement of its load as well as the inverted QN, so it
+takes a second inverter or a NAND (*Gorlitz-HIU specification*, section
+"Using a spare"). The edit clears dont_touch on exactly the used cells, and
+on their groups' tie nets while it runs, because the database refuses to edit
+a dont_touch net, and then sets it on the tie nets again. The project's
+equivalence check gave no answer on the ECO netlist until the used spare
+flops were mapped to the registers that they hold
+(``eco/idle_status/register_map.txt``), while the sign-off command's own
+equivalence check needed no map.
+
+Two weaknesses stay open. A mutant in which idle ignores the core's enable
+copy would probably survive. With ``enable`` on and the block empty,
+``req_ready_q`` is 1 and holds idle at 0, except at the edge at which the
+core's copy has just risen and ``req_ready_q`` has not, and no run aims a
+sample at that edge. The clearing of the node's copy by a ring reset is seen
+at the ports only in the ring reset sequence's case with the core held in reset,
+since with the core running the node captures a new sample before any read.
+
+The interface's age bound of the counters was corrected with release 2.2. A
+sample taken at the node's ask after a ring reset can make the core skip its
+next timed sample, so the interface now gives 770 T\ :sub:`c` +
+9 T\ :sub:`r` in place of 768 T\ :sub:`c` + 3 T\ :sub:`r`.

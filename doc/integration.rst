@@ -28,7 +28,9 @@ function and configuration registers are release 1.1's. Its cells, wires,
 clock trees, timing, power and drop are its own. Figures on this page that
 come from a closure run name their release and run, most of them release
 2.0's 1.05 GHz grade, and release 2.1's sign-off figures of both grades are
-in *Release 2.1* (``runs/release_2_1.rst``).
+in *Release 2.1* (``runs/release_2_1.rst``). Release 2.2 adds
+``CONTROL.idle`` and ID revision 2 to release 2.1's tops as a metal-only
+change and leaves the rest of this page as it is (see `Release 2.2`_).
 
 Outline and pins
 ----------------
@@ -515,13 +517,14 @@ register is 32 bits wide.
    * - 0x00
      - ``ID``
      - read
-     - ``0x48495501``
-     - Block identifier.
+     - ``0x48495502`` (up to release 2.1: ``0x48495501``)
+     - Block identifier. Bits 7:0 are the revision.
    * - 0x01
      - ``CONTROL``
      - read, write
      - ``0x00000000`` (release 1.0: ``0x00000001``)
-     - Bit 0 ``enable``, new requests are taken. Other bits read 0.
+     - Bit 0 ``enable``, new requests are taken. Bit 1 ``idle``, read only,
+       from release 2.2 (see `Release 2.2`_). Other bits read 0.
    * - 0x02
      - ``TOLERANCE``
      - read, write
@@ -746,12 +749,14 @@ in every release and grade, and the top is always the module ``hiu_top``.
      - Built from
    * - ``make handoff``
      - ``build/handoff/`` and ``build/handoff-1200/``
-     - both grades of release 2.1, each from its own lane and top
+     - both grades of release 2.2, each from its own lane and ECO top
    * - ``make handoff-1200``
      - ``build/handoff-1200/``
      - the 1.2 GHz grade alone
 
-Earlier releases are built from their own commits. Release 1.0's set comes
+Earlier releases are built from their own commits. Release 2.1's sets
+come from ``make handoff`` at 171ede2, with the tops that are release
+2.2's start. Release 1.0's set comes
 from ``make handoff`` at e2617a7, or ``make handoff-1.0`` at later commits up
 to release 2.0. Release 1.1's comes from ``make handoff`` at 85277f2, where
 the top is release 1.0's routed top with the ECO that makes
@@ -764,7 +769,10 @@ commit it was built from (marked ``-dirty`` where the checkout had changes),
 the script that made it, its corner or mode, the release, the build folders
 it came from and the grade. The release and build columns are new in release
 1.1 and the grade column in release 2.0, and the manifest delivered with
-release 1.0 ends after the corner or mode. The targets start from the routed
+release 1.0 ends after the corner or mode. From release 2.2 a last column
+names the masks that changed against release 2.1, read from the layer
+comparison of the top (see `Release 2.2`_): M1 to M5 and V1 to V4 for the
+top's files, and none for the lane's. The targets start from the routed
 levels, so from an empty ``build/`` they first lay out the grade's lane and
 top. On a finished build each took about two minutes in the run record
 *Hand-off views*.
@@ -814,7 +822,9 @@ release 1.1's own ECO stage, which edited the final 1.0 database. Against
 release 1.0 only the top's netlists, SPEF, GDS and Liberty differed, as the
 run record *Hand-off views* (section *Release 1.1*) shows file by file. From
 release 2.1 both grades' tops come from ``flow/hiu_top/eco.tcl`` like the
-lanes.
+lanes. In release 2.2 the tops' netlists, SPEF and models come from the
+ECO's own last stage (``eco/idle_status/finish.tcl``), which extracts and
+times the changed top and repairs nothing.
 Each timing model is written with only its own corner loaded and from the
 functional constraints without ``set_driving_cell``, because the driver would
 be counted into every arc. Its delays carry no derate, so the chip's own
@@ -941,6 +951,73 @@ cycle out of reset in the 1.05 GHz grade and 23 to 29 in the 1.2 GHz grade,
 about 19 to 25 ns in both. A controller that waits a fixed count of core cycles must use
 its grade's count. *Gorlitz-HIU interface*, section "Crossing times", gives
 every such count and time for each grade.
+
+Release 2.2
+-----------
+
+Release 2.2 adds an idle bit to ``CONTROL`` and raises the ID revision to
+2, in both grades. It is made in the metal layers on release 2.1's routed
+top, by connecting spare cells that release 2.1 already placed
+(*Gorlitz-HIU specification*, section "Release 2.2 ECO").
+
+Against release 2.1 only the top's M1 to M5 and V1 to V4 masks change.
+The top's cells and their places, its base layers, M6 to M9, V5 to V8,
+clock tree, pins and outline are release 2.1's, and so are the lanes,
+whose final DEFs are held to release 2.1's checksums and whose views are
+written from them by the same scripts. The chip's floorplan, abstract,
+bump plan and keep-out therefore stay as they are. In the development
+build the changed shapes lie within x 16 to 289 um and y 149 to 193 um of
+the spine in both grades (*Release 2.2*). The top's GDS, netlists, SPEF,
+timing models and constraints are new files, and ``MANIFEST.csv`` names
+the changed masks on each of them.
+
+Registers
+~~~~~~~~~
+
+``ID`` reads ``0x48495502``. ``CONTROL`` bit 1 is ``idle``, read only,
+which is 1 when the core's last sample found the block holding no ray
+with ``enable`` off. Bit 0 is ``enable`` as before, and a write to bit 1
+changes nothing. A response to a ``CONTROL`` write carries the idle bit
+as well, so software that reads ``CONTROL`` back after a ring reset (see
+`Release 1.1`_) must compare bit 0 alone. The exact rule of the bit, its
+age and the resets' effect on it are in *Gorlitz-HIU interface*, section
+"Idle".
+
+Draining the block
+~~~~~~~~~~~~~~~~~~
+
+To empty the block, software:
+
+1. writes ``CONTROL`` = 0,
+2. waits the drain time of its grade after the write's response header
+   (*Gorlitz-HIU interface*, section "Idle"),
+3. reads ``CONTROL`` until ``idle`` reads 1. If a read shows ``enable`` =
+   1, a ring reset has lost the write, and software goes back to step 1.
+
+Meanwhile the requester must deliver the second beat of any request
+whose first beat was taken, and the hit link must go on taking records,
+because a ray leaves the block only when its record is taken. A read of
+``idle`` = 0 is never conclusive, since the sample may be older than the
+drain, and a read before the wait can return a sample from before the
+write. Once ``idle`` has read 1, the block stays empty until ``enable`` is
+set again.
+
+Constraints and test
+~~~~~~~~~~~~~~~~~~~~
+
+The idle bit crosses from ``core_clk`` to ``ring_clk`` inside the top,
+with the counters' sample and under the same handshake. The resolved
+constraints of both modes bound it like the counters, to one core period
+(952 ps, or 833 ps in the 1.2 GHz grade) from ``core_clk`` into the D pin
+of ``spare_r03c00_flop``, the ring node's copy, with clock latency ignored
+and no hold check. The path lies inside the top, so the timing models do
+not show it and the chip needs no constraint of its own for it.
+
+The change adds no flop and leaves every scan connection as it was, so
+the chains, their order and their lengths are release 2.1's. Three spare
+flops that captured 0 in release 2.1 now capture the idle logic
+(``spare_r03c06_flop``, ``spare_r03c01_flop`` and ``spare_r03c00_flop``),
+so test patterns must be generated again from release 2.2's netlist.
 
 Open items and what was not read
 ---------------------------------

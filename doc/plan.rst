@@ -1595,7 +1595,161 @@ drives the next flop's scan input, so the fix adds loads to that net, and
 the chain shifts through the flop as before. The flop is clocked in every
 cycle, so a register that loads only when enabled, as most of the block's
 registers do behind their clock gates, takes the ``AO22x1`` as a hold
-multiplexer on D, with QN fed back through an inverter.
+multiplexer on D, with QN fed back through an inverter. The multiplexer's
+hold leg also needs the complement of the load, which takes a second
+inverter, or a ``NAND2x1`` where the load is itself an AND.
+
+Release 2.2 ECO
+---------------
+
+Release 2.2 adds ``CONTROL.idle`` and ID revision 2 (*Gorlitz-HIU
+interface*, section "Idle") to release 2.1's routed tops of both grades,
+in spare cells and the metal layers alone. The RTL change is
+``eco/idle_status/rtl.patch``, which make applies to a copy of ``rtl/``.
+The netlist change is written by hand in ``eco/idle_status/changes.txt``,
+one pin a line. It names the registers it reads by the names that
+synthesis gave them, so one list serves both grades although their
+placements differ.
+
+The idle term
+~~~~~~~~~~~~~
+
+A sample loaded at core edge L carries::
+
+  idle         = !enable & !req_ready_q & !expect_second_q & reserve_valid_q & slots_free_q
+  slots_free_q = reserve_valid_q & ((count1 == 256 & count0 == 255) | (count0 == 256 & count1 == 255))
+
+where ``enable`` is the core's copy, ``count0`` and ``count1`` are the
+banks' free counts and ``slots_free_q`` is registered at L - 1. The
+intake reserves a slot whatever ``enable`` is, so an idle block reads 256
+and 255 free slots, never 256 in both banks, and a term that waited for
+256 and 256 would never read 1. A count never exceeds 256, so bit 8 marks
+a full bank and bits 7:0 all ones the count 255. ``req_ready_q`` is in the
+term because it is registered: it is still 1 at the edge after the one at
+which the enable copy falls, and a first beat can be taken there
+(review R16).
+
+The counts lie at the bank end of the spine, about 200 um east of the
+snapshot register in both grades. Built in spare cells without a
+register, the term missed setup by 45.4 ps at 1.05 GHz, from
+``free_count_q[5]`` to the snapshot's flop, because the spares' x1
+drivers gave slews up to 293 ps on runs of 65 um. So the slot term is
+registered in the flop of group ``r03c06``, beside the counts, and the
+run west to the snapshot starts from that register. The register costs
+the bit one cycle of lag and no error: a ray taken between L - 1 and L is still in
+the intake at L (``expect_second_q``), or its request used the
+reservation, so that ``reserve_valid_q`` is low at L - 1 or L and one of
+the two reservation terms is 0.
+
+Loads and captures
+~~~~~~~~~~~~~~~~~~
+
+Snapshot bit 97 must load with the rest of the snapshot, the node's copy
+must load at the node's capture, and the response bits need the data
+beat of a packet for the node. Each of these is built from the D and QN
+nets of a register whose next state gives it exactly, as below, and both
+equivalence proofs hold each identity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Signal
+     - Built as
+     - Reason
+   * - Snapshot load
+     - D & QN of ``snapshot_request_q``
+     - The request rises at exactly the edges at which the snapshot loads.
+   * - Node's capture
+     - D & QN of ``snapshot_acknowledge_q``
+     - The acknowledge rises at exactly the capture.
+   * - Data beat of a response
+     - D of ``out_valid_q``, ``data_expected_q``, ``packet_for_node_q``
+     - In a data beat, the output valid register's next state is the
+       beat's validity.
+
+The response's bit 0 and bit 1 are re-driven through XOR gates into the
+D pins of ``u_ring_node.out_data_q[0]`` and ``[1]``. In an ID response the
+old bit 0 is always 1 and bit 1 always 0, so an XOR with "ID response"
+turns 0x01 into 0x02, and an ``AO22x1`` puts the copy into bit 1 of a
+``CONTROL`` response, whose old bit 1 is 0.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 54 cells of 14 groups, all in rows 2 and 3 between
+columns 0 and 8. Every used flop stays a scan flop on its chain and keeps
+its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Part
+     - Groups
+     - Cells
+   * - Slot term, registered
+     - ``r02c06`` to ``r02c08``, ``r03c06`` to ``r03c08``
+     - 20, ``r03c06``'s flop on ``core_clk``
+   * - Sample
+     - ``r03c04``, ``r03c05``, and ``r03c01``'s buffer
+     - 9
+   * - Snapshot bit 97 and its hold multiplexer
+     - ``r03c01``, ``r03c02``
+     - 5, ``r03c01``'s flop on ``core_clk``
+   * - Node's copy, cleared by the ring reset
+     - ``r03c00``, ``r02c02``
+     - 5, ``r03c00``'s flop on ``ring_clk``
+   * - ID and ``CONTROL`` response bits
+     - ``r02c00``, ``r02c01``, ``r03c00``, ``r03c01``
+     - 15
+
+Taps
+~~~~
+
+An existing net that only gains pins is tapped. It keeps its release 2.1
+wiring and gains one branch, so its own paths change only by the branch's
+wire and pin. Where those paths are near-critical, as the intake's are
+in the 1.2 GHz top, a long branch breaks them. Each of the intake's three
+registers therefore feeds a single spare input, and values that must
+travel along the spine are carried by spare buffers. The two grades place
+the intake differently, its registers at about x 130 um in the 1.05 GHz
+top and x 216 um in the 1.2 GHz top, so the intake is tapped at
+``r03c05`` and ``r03c06`` (x 190 and 222 um). They lie beside the
+registers in the 1.2 GHz top and 55 to 90 um east of them in the 1.05 GHz
+top, whose margin takes the longer branches. The sample is computed there
+and driven west by ``r03c04``'s buffer, and the enable copy comes east
+through ``r03c01``'s buffer. Tapped through ``r03c03``
+and ``r03c04`` instead, 93 um from ``reserve_valid_q`` in the 1.2 GHz top,
+that register's QN net reached a slew of 648 ps and the top had 398 setup
+misses (*Release 2.2*).
+
+The 119 nets of the change are named at the end of the list: 51 new
+nets, 42 tapped nets, the former D nets of the two re-driven registers,
+and the 24 tie nets that a used pin leaves or joins. The edit stops on a
+net that it changes but the list does not name. The used cells lose their
+dont_touch, and so do their groups' tie nets while the edit runs, since
+the database refuses to edit a dont_touch net. The tie nets get it back
+afterwards.
+
+Routing the change
+~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires, clock trunks included, to make way
+for new ones (review R5 of release 1.1). The change's nets are therefore routed in a
+scratch design in which every other net's wiring is fixed special
+wiring, on M2 to M5 only, and written back into the edited database net
+by net. A tapped net is held the same way, and a stand-in net joins its
+new pins to its old pin nearest to them. If that pin has no access left
+or the branch breaks a rule with a neighbour, the branch moves to the
+next nearest old pin. The router's rule check then runs on the whole
+result, and every other net, cell, pin and supply wire is compared with
+the start, together with every old wiring element of the tapped nets.
+Extraction and timing follow without repair, and any miss stops the
+stage. Release 2.1 had routed some of the tapped nets on M6 and M7, so
+only this way does the change stay within the masks of M1 to M5 and V1
+to V4, as the layer comparison of both grades shows (the changes on M1
+and V1 are vias down to cell pins).
 
 Footprint contract
 ------------------

@@ -74,6 +74,9 @@ described below:
      - 1 to 4 s
      - 1 s
 
+Release 2.2's checks of its metal-only change are in `Release 2.2
+checks`_.
+
 The times are wall-clock times of the targets on the routed lane and top, with
 ``THREADS=4``, once the flow was up to date. Every target except
 ``four-state`` depends on the route stage of the levels it reads, so make
@@ -508,6 +511,137 @@ equivalence read ``rtl/``, which now carries release 1.1's ``CONTROL``
 reset. ``signoff lock`` passed in the working tree after the lock was
 copied (20 locked files, none missing or changed), and the lock check of
 every whole run is in *Release 2.1*.
+
+Release 2.2 checks
+------------------
+
+Release 2.2 adds ``CONTROL.idle`` and ID revision 2 as a metal-only change
+of release 2.1's tops (*Gorlitz-HIU specification*, section "Release 2.2
+ECO"). ``rtl/`` and ``tb/`` stay release 2.1's, and make applies the
+patches of ``eco/idle_status/`` to a copy of both in the ECO's build
+folder, which the bench, synthesis, equivalence and four-state run read.
+The checks other than ``function-eco`` run in the ECO's build or in the
+project's checks of both grades, in CI and in ``make signoff``, and their
+bad inputs in the 1.05 GHz grade.
+``function-eco`` runs in CI, and the whole sign-off runs of both ECO tops
+run the same bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``function-eco``
+     - The sign-off command's lock, design, bench, coverage and mutant
+       checks of the ECO's configuration, with the patched bench's twelve
+       runs on the patched RTL
+     - Release 2.1's RTL, on which every new check of the bench fails.
+       ``tests/cases/idle_status/idle_ignores_req_ready.patch`` fails
+       ``workload``'s drain sequence. Neither has a make target.
+   * - ``equiv-eco``
+     - The patched synthesis against the patched RTL, then the ECO netlist
+       against the patched synthesis with the used spare flops renamed
+     - ``equiv-eco-bad-input``: the ECO netlist with the D pin of
+       ``spare_r03c00_flop`` tied low must end not equivalent
+   * - The edit (``edit-eco``)
+     - The grade's release 2.1 top DEF against release 2.1's checksum, and
+       every net that the edit changes named in the change list
+     - ``eco-list-bad-input``: the list without ``spare_r03c08_lo`` must
+       stop the edit with that net named
+   * - The route step (``route-eco``)
+     - Every changed net in one piece of metal with no loose wire, no new
+       shape above M5, no rule violation in the whole result, every other
+       net, cell, pin and supply wire as at the start, and every tapped
+       net's old wiring kept
+     - ``eco-route-bad-input``: a spoiled result (one changed net open, a
+       via up to M6, a held net's wires removed, a tapped net's old wiring
+       lost) must fail each of the five items, the rule check included
+   * - ``check-base-lane``, ``check-base-top``
+     - The rebuilt final DEFs of the grade's lane and release 2.1 top
+       against ``base/release_2_1.sha256``
+     - ``check-base-bad-input``: the lane's DEF with one byte changed
+   * - ``check-spares-eco``
+     - The spare check of release 2.1 on the ECO top, with the list of every
+       pin of the used spares (``eco/used.txt`` of the build)
+     - ``check-spares-used-bad-input`` (below)
+   * - ``layer-diff-eco``
+     - The ECO top's GDS against release 2.1's, layer by layer, and every
+       placed instance, master and via cell
+     - ``layer-diff-bad-input``: the ECO's GDS with a 1 um² M6 box added
+       must fail on M6 alone
+   * - ``scan-shift-eco``, ``flat-timing-eco``, ``check-routed-eco``
+     - Scan shift, flat timing with the idle crossing's bound
+       (``constraints/hiu_top_idle_status.sdc``) and the routed-level check
+       on the ECO top
+     - The scripts' own bad inputs (``scan-shift-bad-input``,
+       ``flat-timing-bad-input``, ``check-routed-bad-input``), not repeated
+       on the ECO top
+   * - ``four-state-eco``
+     - The four-state run on the patched RTL
+     - ``four-state-bad-input``, not repeated on the patched RTL
+
+The bench's idle checks follow the window rule of *Gorlitz-HIU
+interface*, section "Idle", on every ``CONTROL`` response of every run,
+reads and writes alike (review R14). The bench keeps a record of every
+core edge at which the block was idle, from the ports, and fails a
+response with idle = 1 when no edge of its sample window was idle, and
+one with idle = 0 when every edge was idle and the response is late
+enough to require 1. Three sequences aim at the cases that the rule
+alone would rarely meet. The sign-off command allows twelve bench runs, so
+each follows the work of an existing run that powers up ring first and ends
+drained and enabled, and each fails if none of its own responses was
+required to read 1:
+
+* The drain sequence, at the end of ``workload``, drains the block under traffic, then writes
+  ``CONTROL`` = 0 so that it reaches the core one edge before a sample
+  and offers a first beat at that sample's edge (review R16). It enables
+  the block again and drains it with a request whose second beat comes
+  long after ``enable`` fell.
+* The core reset sequence, at the end of ``counters``, drains the block until a sample sees it idle,
+  enables it again and resets the core alone with rays in it, before the
+  next sample. Reads from the first ring cycle after the reset must return
+  the idle sample from before it until the first sample after the reset
+  arrives, and 0 from then, because that sample sees new rays.
+* The ring reset sequence, at the end of ``directed``, resets the ring alone in mid-traffic and with the
+  block idle, and releases a ring reset while the core is still in reset,
+  after which idle must read 0 until the core answers the node's ask.
+
+The equivalence of the ECO runs in two proofs, as release 1.1's did
+(see `Checks of earlier releases`_), because the ECO netlist keeps the
+structure of release 2.1's synthesis. The second proof renames the three
+used spare flops to the registers that they hold
+(``eco/idle_status/register_map.txt``). Without the map the equivalence
+tool found no relation between the registers and gave no answer, which
+fails the target. The sign-off command's own equivalence
+check compares the ECO netlist with the patched synthesis without a map.
+Both proofs hold the identities by which the change builds its loads.
+
+The spare check with a list holds each listed pin to its net and fails a
+used spare's pin that the list leaves out, while every other spare is held
+to release 2.1's rules. Its bad input builds cases from release 2.1's
+1.05 GHz top, with the pins of ``tests/cases/check_spares_used/used.list``
+moved by ``scripts/connect_spares.tcl``: the check must pass that list,
+fail a list that leaves out a used spare (items ``ties`` and ``outputs``),
+one with a pin on the wrong net (``used``), and a database with one more
+spare connected than the list names (``ties``).
+
+``scripts/layer_diff.py`` compares the ECO's GDS with the GDS of the
+grade's release 2.1 top, which ``check-base-top`` holds to release 2.1's
+DEF. Only M1 to M5, V1 to V4 and the kit's pin text on M1 and M2 may
+change, and no instance may be added, removed or moved. Its table of
+changed masks goes into the hand-off manifest. The route step's checks
+are part of ``flow/eco/route.tcl``, and the held-wiring comparison is
+``scripts/def_held.py``.
+
+What these checks do not cover: no run aims a sample at the edge after an
+enabling offer, so a design whose idle ignores the core's ``enable`` copy
+would probably pass the bench, and the clearing of the node's copy by a
+ring reset reaches the ports only with the core held in reset (both
+listed in *Design review*, section "Release 2.2 review"). The four-state
+run judges only the control outputs, not the idle bit. The results of the development build and
+of the release run are in *Release 2.2*.
 
 Checks of earlier releases
 --------------------------
