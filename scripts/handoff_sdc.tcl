@@ -15,7 +15,7 @@ foreach corner {SS FF} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
-if {[info exists ::env(HANDOFF_EXTRA_SDC)]} { read_sdc $::env(HANDOFF_EXTRA_SDC) }
+if {[info exists ::env(HANDOFF_EXTRA_SDC)] && $::env(HANDOFF_EXTRA_SDC) ne ""} { read_sdc $::env(HANDOFF_EXTRA_SDC) }
 foreach corner {SS FF} {
     read_spef -corner $corner $build/final/$level.spef
 }
