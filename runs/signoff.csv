@@ -61,6 +61,25 @@ hiu_top_1200,setup_slack_ns,0.030939
 hiu_top_1200,synth_cells,31212
 hiu_top_1200,timed_endpoints,46992
 hiu_top_1200,wire_length_um,923366
+hiu_top_1200_idle_status,bench_iterations,576
+hiu_top_1200_idle_status,bench_lanes,12
+hiu_top_1200_idle_status,bench_window_cycles,2304
+hiu_top_1200_idle_status,bench_window_end_ns,3946.3
+hiu_top_1200_idle_status,bench_window_start_ns,2021.3
+hiu_top_1200_idle_status,cell_area_um2,6989.97
+hiu_top_1200_idle_status,core_area_um2,119215
+hiu_top_1200_idle_status,die_area_um2,141210
+hiu_top_1200_idle_status,excepted_endpoints,558
+hiu_top_1200_idle_status,exceptions,22
+hiu_top_1200_idle_status,hold_slack_ns,0.005373
+hiu_top_1200_idle_status,lane_iteration_interval,48
+hiu_top_1200_idle_status,max_delays_ns,0.833
+hiu_top_1200_idle_status,period_ns,0.833
+hiu_top_1200_idle_status,power_mw,251.615
+hiu_top_1200_idle_status,setup_slack_ns,0.031103
+hiu_top_1200_idle_status,synth_cells,31236
+hiu_top_1200_idle_status,timed_endpoints,46998
+hiu_top_1200_idle_status,wire_length_um,926347
 hiu_top_control_reset,bench_iterations,576
 hiu_top_control_reset,bench_lanes,12
 hiu_top_control_reset,bench_window_cycles,2304
@@ -80,3 +99,22 @@ hiu_top_control_reset,setup_slack_ns,0.157794
 hiu_top_control_reset,synth_cells,32314
 hiu_top_control_reset,timed_endpoints,46864
 hiu_top_control_reset,wire_length_um,931218
+hiu_top_idle_status,bench_iterations,576
+hiu_top_idle_status,bench_lanes,12
+hiu_top_idle_status,bench_window_cycles,2304
+hiu_top_idle_status,bench_window_end_ns,4476.3
+hiu_top_idle_status,bench_window_start_ns,2276.3
+hiu_top_idle_status,cell_area_um2,6921.21
+hiu_top_idle_status,core_area_um2,119215
+hiu_top_idle_status,die_area_um2,141210
+hiu_top_idle_status,excepted_endpoints,558
+hiu_top_idle_status,exceptions,22
+hiu_top_idle_status,hold_slack_ns,0.009036
+hiu_top_idle_status,lane_iteration_interval,48
+hiu_top_idle_status,max_delays_ns,0.952
+hiu_top_idle_status,period_ns,0.952
+hiu_top_idle_status,power_mw,220.428
+hiu_top_idle_status,setup_slack_ns,0.131873
+hiu_top_idle_status,synth_cells,31081
+hiu_top_idle_status,timed_endpoints,46998
+hiu_top_idle_status,wire_length_um,947189
