@@ -9,8 +9,7 @@ a metal-only change in spare cells (*Gorlitz-HIU specification*, section
 Figures in the sections up to "Sign-off" come from the development
 build of commit 7a6d2ce (``build/hiu_top_idle_status`` and
 ``build/hiu_top_1200_idle_status``), whose databases are those that make
-builds again from that commit, unless it names another run. The figures of
-the release run are marked "to be filled from the release run".
+builds again from that commit, unless it names another run. The release run's figures are in "Sign-off" and the check table.
 
 The change
 ----------
