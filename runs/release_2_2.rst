@@ -239,8 +239,8 @@ each):
      - 46,503
 
 Release 2.1's sign-off gave +130.7 ps (1.05 GHz) and +30.9 ps (1.2 GHz) for
-the tops' setup slack (*Release 2.1*). The ECO's sign-off figures are to be
-filled from the release run.
+the tops' setup slack (*Release 2.1*). The ECO's sign-off figures are in
+"Sign-off" below.
 
 The worst paths through the change's new nets
 (``reports/7_eco.change_paths.rpt``, one path an endpoint), in ps:
@@ -355,7 +355,7 @@ change. The table gives flat timing of that change for orientation only.
        boundary, shift passes
    * - ``flat-timing-eco``, 1.2 GHz
      - no result in the development build
-     - func SS setup +8.3 ps, FF hold +6.6 ps, +19.7 ps across the boundary
+     - func SS setup +8.3 ps, FF hold +6.6 ps, +19.6 ps across the boundary
    * - ``layer-diff-eco``, both grades
      - PASS, M1 to M5 and V1 to V4 changed (above)
      - PASS in both grades, M1 to M5 and V1 to V4 changed; the ECO DEFs
@@ -424,15 +424,38 @@ without a register map. That run does not stand for the release.
      - PASS 27, release PASS 28; +49.6 ps, +5.9 ps
      - PASS 28, release PASS 29; +17.1 ps, +6.5 ps
 
-These come from ``make release SIGNOFF_JOBS=12`` of commit 39487f2 on a
-clean clone beside the working checkout. Its whole runs and release runs all
-passed, with the project's checks of both grades. Its hand-off then stopped
-on the 1.2 GHz lane's resolved constraints: the lanes' rules passed an empty
-extra SDC, which the script took for a file. Commit b564466 fixes only that
-script, which no stage or sign-off input reads, and ``make handoff`` of
-b564466 in the same build wrote both grades (23 files each, release 2.2,
-the grade and the changed masks in each manifest, clean commit b564466).
-``make release`` itself therefore ended with exit 2.
+These come from ``make release`` of commit 364cdb8 on a clean clone beside
+the working checkout. Its first step, ``make signoff``, built every level of
+both grades, passed the four whole runs with ``--record`` and the project's
+checks of both grades (the rebuilt release 2.1 DEFs equal to the committed
+checksums, every bad input failing for its own reason). Its second step
+started with the default of four sign-off jobs; it was stopped at its start
+and the same targets were run again in the same build as ``make -j 2
+THREADS=8 SIGNOFF_JOBS=12 release-runs handoff``, which changes only how many
+checks run at once, so that it ended within the working session. The four
+release runs passed, and the hand-off wrote both grades, 23 files each, with
+release 2.2, the grade, the changed masks and clean commit 364cdb8 in each
+manifest. Every figure in the table equals that of the earlier ``make
+release SIGNOFF_JOBS=12`` of commit 39487f2, whose design inputs are the
+same; of the project checks' figures, the 1.2 GHz flat hold across the lane
+boundary reads +19.6 ps here where +19.7 ps was recorded from that run,
+whose build is no longer kept, and the project checks table above gives
+this run's figures. That earlier run passed its whole and release runs and the project's
+checks, but its hand-off stopped on an empty extra SDC in the lanes' rules,
+which the script took for a file; commit b564466 fixed that script.
+
+CI
+--
+
+A CI run of 7ad287a ended with exit 2 after 628 s: the compiles of the
+top's coverage and mutant benches failed with no compiler message, and the
+1.2 GHz grade's part ended in an error as well. The machine's disk then had
+about 5 GB free, the rest held by the build folders of two release runs and
+a clone, so the likely cause is a full disk; that run's logs are not kept,
+so this is not confirmed. With 92 GB free and nothing else running,
+``.ci/run`` of 7ad287a on a clean clone passed in 1,046 s, with at most
+18 GB of memory in use and 16 GB of disk written. That is within the
+30-minute aim, so both grades' ECOs stay in CI.
 
 Open
 ----

@@ -26,23 +26,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 2.2 keeps release 2.1's lanes, footprint, pins, limits and targets, and
 changes the tops in metal alone. Each figure comes from `make release` of commit
-39487f2 on a clean clone beside the working checkout (the hand-off from the same
-build at b564466, which fixes only the hand-off's SDC script;
-[runs/release_2_2.rst](runs/release_2_2.rst)) unless the row names another source.
-The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
+364cdb8 on a clean clone beside the working checkout, hand-off included
+([runs/release_2_2.rst](runs/release_2_2.rst)), unless the row names another
+source. The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
 
 | Target (specification) | Limit | 1.05 GHz | 1.2 GHz | Source | State |
 |---|---|---|---|---|---|
 | Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 / 833 ps | lane +49.6 ps, top +131.9 ps, flat +43.3 ps | lane +17.1 ps, top +31.1 ps, flat +8.3 ps | sign-off; `flat-timing` | closed |
 | Lane margin for flat timing (1.2 GHz) | 12 ps setup, 5 ps hold | | +17.1 ps, +6.5 ps | lane sign-off | closed |
-| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.9 ps, top +9.0 ps, flat +6.6 ps, +24.9 ps across the lane boundary | lane +6.5 ps, top +5.4 ps, flat +6.6 ps, +19.7 ps across the boundary | sign-off; `flat-timing` | closed |
+| Hold at FF, uncertainty 10 ps | 0 ps | lane +5.9 ps, top +9.0 ps, flat +6.6 ps, +24.9 ps across the lane boundary | lane +6.5 ps, top +5.4 ps, flat +6.6 ps, +19.6 ps across the boundary | sign-off; `flat-timing` | closed |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's | clean at both levels | clean at both levels | electrical check | closed |
-| Ring clock 200 MHz, asynchronous | 5 ns | 140 crossings, every one listed | 140 crossings, every one listed | top sign-off | closed |
-| Scan shift 100 MHz | 10 ns | timed; every chain shifts, 4,625 to 4,629 flops | the same | sign-off; `scan-shift-*` | closed |
+| Ring clock 200 MHz, asynchronous | 5 ns | 140 crossings, all listed | the same | top sign-off | closed |
+| Scan shift 100 MHz | 10 ns | every chain shifts, 4,625 to 4,629 flops | the same | sign-off; `scan-shift-*` | closed |
 | Port budgets: 380 ps in, 430 ps out, ring 2.5 ns | locked | sdc and constrained checks pass | the same | top sign-off | closed |
 | Throughput, window_cycles x lanes / iterations | at most 48 | 48.0 | 48.0 | top sign-off, `workload` | closed |
-| Footprint contract: pins, pin order, outline | `footprint/` (release 2.0) | lane and top pass every item | the same; 1.2 GHz `[frozen]` against 1.05 GHz passes | `check-footprint-*`; 1.2 GHz sign-off | closed by the project's check |
-| Spare cells | 25 groups a lane, 64 at the top | 7 items pass; largest distance 10.5 um (lane), 30.75 um (top) | the same; 10.6 um (lane) | `check-spares-*` | closed |
+| Footprint contract: pins, pin order, outline | `footprint/` (release 2.0) | every item passes | the same; `[frozen]` against 1.05 GHz passes | `check-footprint-*` | closed by the project's check |
+| Spare cells | 25 groups a lane, 64 at the top | 7 items pass; farthest 10.5 um (lane), 30.75 um (top) | the same; 10.6 um (lane) | `check-spares-*` | closed |
 | Lane utilization (1.2 GHz) | 75% placed, 78% routed | 69.4% placed, 74.3% routed | 69.9% placed, 75.3% routed | flow reports | closed |
 | Channels, keep-out, pin edges, layers | as stated | as stated | as stated | `check-floorplan-top`; routing | closed |
 | Static IR drop, 3% per rail | 1.0% lane, 2.0% top | lane 0.41%; top 1.16 (VDD), 0.98 (VSS)% at 220.4 mW | lane 0.67%; top 1.35 (VDD), 1.14 (VSS)% at 251.6 mW | sign-off | closed |
@@ -55,19 +54,18 @@ The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
 | Lane cells | 50,000 | 19,034 synthesized, 22,731 placed | 19,125, 22,959 | lane sign-off | closed |
 | Top cells | 60,000 | 31,081 synthesized (patched RTL), 46,387 placed | 31,236, 46,667 | top sign-off | closed |
 | Placed instances, LANES = 12 | about 330,000 | 12 x 22,731 + 46,387 = 319,159 | 12 x 22,959 + 46,667 = 322,175 | size check | LANES at its largest value |
-| CONTROL.idle, ID 0x48495502 | interface specification, section Idle | 12 bench runs pass, window rule on every CONTROL response; ECO netlist equal to the patched RTL in both proofs | the same at 833 ps | sign-off; `equiv-eco` | closed |
+| CONTROL.idle, ID 0x48495502 | interface specification, section Idle | 12 bench runs pass; netlist equal to the patched RTL in both proofs | the same at 833 ps | sign-off; `equiv-eco` | closed |
 | Metal-only change | cells 0 added, removed, resized, moved; M6 to M9 and V5 to V8 kept | 119 nets rerouted, 54 spares; only M1 to M5, V1 to V4 changed | the same | `[frozen]`, goals; `layer-diff-eco` | closed |
 | Base layers of release 2.1 | final DEFs' SHA-256 | lane and top equal | equal | `check-base-*` | closed |
 | Global routing | no overflow | lane 1 track on 1 edge; top 28 on 28 after the repair | lane 1 on 1; top 5 on 5 | route stage | open, listed; detailed routing clean |
 
-Every target is met but global routing's overflow of release 2.1's base, which the
-sign-off command does not judge (causes in `signoff/pending`). All four
-configurations (`hiu_lane`, `hiu_top_idle_status`, `hiu_lane_1200`,
-`hiu_top_1200_idle_status`) passed their whole runs and their release runs. The footprint contract rests on the project's check, because the command
-cannot start `[frozen]` from a pins-only DEF (`footprint-frozen` in
-`signoff/pending`, which also lists what no run reaches). The DRC deck checks a
-draw of windows. Figures that rest on the SRAM's typical-only Liberty are
-estimates. Flat timing at zero or better binds the 1.2 GHz grade.
+All four configurations passed their whole runs and their release runs. Every
+target is met but global routing's overflow of release 2.1's base, which the
+sign-off command does not judge (causes in `signoff/pending`). The footprint
+contract rests on the project's check, because the command cannot start
+`[frozen]` from a pins-only DEF (`footprint-frozen` in `signoff/pending`, which
+also lists what no run reaches). The DRC deck checks a draw of windows. Figures
+that rest on the SRAM's typical-only Liberty are estimates.
 
 ## Building and testing
 
@@ -76,18 +74,18 @@ a plain `make`) and the test command, `make ci`. That checks the program table,
 runs the sign-off command's function checks on the 1.05 GHz lane and release 2.2's
 top, takes all four levels and both ECO tops to GDS with the early sign-off on each
 placed layout and the 1.05 GHz lane's layout checks, and runs the project's checks
-on all six layouts,
-each with its bad input ([doc/verification.rst](doc/verification.rst)). The tops'
-whole runs (about 40 minutes each) and the 1.2 GHz grade's function checks run in
-`make signoff`. A complete `.ci/run` of 39487f2 on a clean clone passed in
-2,120 s at nice 19 beside the release run (release 2.1's took 1,527 s so and 805 s
-in the landing CI); the aim is 1,800 s, and the time on a quiet machine is not
-measured.
+on all six layouts, each with its bad input
+([doc/verification.rst](doc/verification.rst)). The tops' whole runs and the
+1.2 GHz grade's function checks run in `make signoff`. On a quiet machine a
+`.ci/run` of 7ad287a (the design and checks of 364cdb8) on a clean clone passed in
+1,046 s (aim 1,800 s), using up to 18 GB of memory and 16 GB of disk; with less
+free disk its compiles fail without a message.
 
 `make signoff` builds every level of both grades to GDS, then runs the whole
 sign-off of the four configurations (`signoff/hiu_lane.toml`,
-`hiu_top_idle_status.toml`, `hiu_lane_1200.toml`, `hiu_top_1200_idle_status.toml`) one after another, each with
-`--record`, beside the project's checks of both grades. `make release` runs `make
+`hiu_top_idle_status.toml`, `hiu_lane_1200.toml`,
+`hiu_top_1200_idle_status.toml`) one after another, each with `--record`, beside
+the project's checks of both grades. `make release` runs `make
 signoff`, then the four whole runs at the release bars, each in
 `build/signoff/NAME.release`, beside `make handoff`, which writes release 2.2's
 views of both grades to `build/handoff/` and `build/handoff-1200/`
@@ -117,9 +115,7 @@ the kit's `fakeram_256x128`, simulated with the project's own model in
 | 1.1 | 85277f2 | `CONTROL` resets to 0, as an ECO on the 1.0 top |
 | 2.0 | 859f3ef | the 1.2 GHz grade in the same footprint |
 | 2.1 | 171ede2 | the `CONTROL` reset in `rtl/`, spare cells, the footprint contract |
-| 2.2 | 39487f2 | `CONTROL.idle` and ID revision 2, metal-only on 2.1's tops (`eco/idle_status/`) |
+| 2.2 | 364cdb8 | `CONTROL.idle` and ID revision 2, metal-only on 2.1's tops (`eco/idle_status/`) |
 
-Each earlier release is built from its own commit, and its records are in
-[runs/releases.rst](runs/releases.rst). RTL freeze was commit 817c18c. Release 2.1
-changes `rtl/` only by release 1.1's `CONTROL` reset (review R1), and release 2.2
-leaves `rtl/` and `tb/` as they are and patches copies (`eco/idle_status/`).
+Each earlier release is built from its own commit ([runs/releases.rst](runs/releases.rst)).
+RTL freeze was commit 817c18c; release 2.2 patches copies of `rtl/` and `tb/`.
