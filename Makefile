@@ -162,7 +162,7 @@ image-lane: $(LANE_BUILD)/final/hiu_lane.gds
 # Lane views and the top level
 include flow/hiu_top/rules.mk
 
-# Release 2.2: the metal-only ECO on the tops of both grades
+# Releases 2.2 and 2.3: the metal-only ECO on the tops of both grades
 include eco/idle_status/rules.mk
 
 # Hand-off views of both levels, one folder a release
@@ -448,7 +448,7 @@ grade-finish: finish-lane finish-top finish-eco
 FLOW_THREADS := 8
 
 # Every landing: the command's function checks (lock, design, bench,
-# coverage, mutants) on the 1.05 GHz lane and on release 2.2's top, with the
+# coverage, mutants) on the 1.05 GHz lane and on release 2.3's top, with the
 # patched RTL and bench, every level of both grades through detailed routing
 # with the early checks on the placed layouts, the ECO on both grades' tops,
 # the 1.05 GHz lane's layout checks, and the project's checks on all six

@@ -341,7 +341,8 @@ read packet with hop = 0 is for this node: it does the write, if any, and sends 
 response packet (op 3, hop 0, the same address) whose data word is the register's value
 after the write. Responses and op-0 packets are passed on unchanged. Each packet leaves
 ``ring_out_*`` a fixed number of ``ring_clk`` cycles after it arrived, in arrival order,
-and beats stay consecutive. A write to a read-only register or to an unused address
+and beats stay consecutive. A packet leaves whole or not at all, also when a ring reset
+falls while it passes (see `Resets`_), so ``ring_in`` carries whole packets only. A write to a read-only register or to an unused address
 changes nothing, and its response carries the register's value (0 for an unused
 address).
 
@@ -387,9 +388,11 @@ address).
      - LANES
      - Number of lane tiles.
 
-This page describes release 2.2, whose behaviour both speed grades ship. Release 2.2
-adds ``CONTROL.idle`` and raises the ID revision to 2, and everything else is as in
-releases 1.1 to 2.1. Release 1.0
+This page describes release 2.3, whose behaviour both speed grades ship. Release 2.2
+adds ``CONTROL.idle`` and raises the ID revision to 2. Release 2.3 keeps packets whole
+on ``ring_out`` across a ring reset, where earlier releases could send a header alone
+(see `Resets`_), and keeps the ID revision at 2. Everything else is as in releases 1.1
+to 2.1. Release 1.0
 reset ``CONTROL`` to ``0x00000001``, so its block took requests from the end of its
 resets with the reset ``TOLERANCE``. In release 1.1 the block takes no request until
 software has written ``CONTROL`` = 1: after the resets, software writes ``TOLERANCE``
@@ -688,7 +691,9 @@ Each domain has its own reset, and a reset of one leaves the other running. Both
 resets are asserted and released through two-stage synchronizers, so they act two to
 three cycles of their own clock after the pin changes. In edges: a domain's registers
 are cleared at the third edge of its clock after its reset pin falls (the edge after
-the second one that samples the pin low). The second edge that samples the pin high
+the second one that samples the pin low). The ring node's are cleared one edge later
+when a header leaves the node at the second edge (see ``ring_rst_n`` low below). The
+second edge that samples the pin high
 again is called R at the ring node and C\ :sub:`R` at the core. It starts the
 domain's first cycle out of reset. The crossing times are in `Crossing times`_.
 
@@ -712,8 +717,11 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
        The lanes leave reset one after another, eight cycles apart within each bank.
        ``hit_ready`` is ignored while ``hit_valid`` is 0.
    * - ``ring_rst_n`` low
-     - The ring node drops any packet inside it, and ``ring_out_valid`` is 0. The core
-       keeps its configuration and its traffic.
+     - The ring node drops any packet inside it, and ``ring_out_valid`` is 0 from the
+       fourth ring edge after the pin falls. A packet leaves whole or not at all. If a
+       header leaves the node at the second ring edge after the pin falls, the node takes
+       its reset one edge later, exactly as if the pin had fallen a cycle later, so that
+       the data beat follows. The core keeps its configuration and its traffic.
    * - ``ring_rst_n`` released
      - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
        that the two domains agree again, within 20 ``ring_clk`` cycles (at ring edge
@@ -807,16 +815,20 @@ written value is in use in the core within 20 ring cycles of its response.
        the phase of the two clocks. The table in `Crossing times`_ gives both bounds for
        each grade.
    * - A ring reset just after a write to ``CONTROL`` or ``TOLERANCE``
-     - Let F be the first ring edge at which ``ring_rst_n`` is sampled low. For F < H
-       the reset catches the packet inside the node, its response does not leave whole,
-       and the write is not done. For H <= F <= E - 2 the response leaves whole with the
-       new value, but the node's reset clears the pending offer, and the reload copies
-       the core's old value back, so the write is lost. For F >= E - 1 the core takes the
-       offer and the write is kept. A write with no offer in the 7 edges before it
-       (E = H + 2) is lost only for F = H, when ``ring_rst_n`` falls in the cycle before
-       its response header leaves. ``CONTROL`` written right behind ``TOLERANCE``
-       (E = H + 7) is lost for F from H to H + 5, so up to 5 ring cycles after its
-       response header has left. In general the window ends at F = H + 6. Software reads
+     - Let F be the first ring edge at which ``ring_rst_n`` is sampled low. For
+       F < H - 1 the reset catches the packet inside the node, which drops it whole, so
+       no response leaves and the write is not done. For F = H - 1 the node takes its
+       reset one edge later (see `Resets`_), and the outcome is that of F = H. For
+       H <= F <= E - 2 the response leaves whole with the new value, but the node's reset
+       clears the pending offer, and the reload copies the core's old value back, so the
+       write is lost. For F >= E - 1 the core takes the offer and the write is kept. A
+       write with no offer in the 7 edges before it (E = H + 2) is lost after its
+       response only for F = H - 1 and F = H, when ``ring_rst_n`` falls in one of the two
+       cycles before its response header leaves. ``CONTROL`` written right behind
+       ``TOLERANCE`` (E = H + 7) is lost for F from H - 1 to H + 5, so up to 5 ring
+       cycles after its response header has left. In general the window ends at
+       F = H + 6. Releases before 2.3 sent the response header alone for F = H - 1.
+       Software reads
        ``CONTROL`` back after a ring reset, from cycle 5 after R on (35 ns after
        ``ring_rst_n`` rises).
 

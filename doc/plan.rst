@@ -525,6 +525,9 @@ The ring node runs on ``ring_clk`` and holds the registers of
 register and an output register, so it leaves two ``ring_clk`` cycles after it
 arrived. A read or write with hop 0 is answered in place. The packet framing
 runs through the ring reset, so a packet that the reset cuts is dropped whole.
+When a header has just left as the reset comes, the node takes the reset one
+edge later, so that the data beat follows and no packet leaves in part (from
+release 2.3, see `Release 2.3 ECO`_).
 
 ``CONTROL.enable`` is used only at the top, where it gates ``req_ready``. Rays
 that were accepted always finish, and the lanes have no enable input.
@@ -1750,6 +1753,52 @@ stage. Release 2.1 had routed some of the tapped nets on M6 and M7, so
 only this way does the change stay within the masks of M1 to M5 and V1
 to V4, as the layer comparison of both grades shows (the changes on M1
 and V1 are vias down to cell pins).
+
+Release 2.3 ECO
+---------------
+
+Release 2.3 mends a fault of the ring node that every earlier release has.
+When ``ring_rst_n`` falls in the cycle in which a header reaches the pin
+register, the header still passes to the output register at the next edge,
+which is the edge at which the synchronized reset comes up. The reset then
+cleared the output register, so the header left alone and its data beat,
+already in the pin register, was lost. The next node on the ring takes such
+a header as the first beat of a packet, and an HIU there fails its own
+assertion that packets arrive as two beats.
+
+The RTL change is ``eco/idle_status/rtl_ring_reset.patch``, which make
+applies after release 2.2's patch. The node's reset is the synchronizer's
+output held off while a header has left and its data beat is at the pin::
+
+  reset = !rst_n_sync & !(packet_live_q & data_expected_q & in_valid_q)
+
+``packet_live_q`` is cleared by that reset and set only by a header, so the
+hold lasts one edge, and the node behaves as if the pin had fallen a cycle
+later. The data beat leaves with its usual latency and data, and a write in
+it is done and cleared by the reset at the next edge. We first tried to let
+only the data beat through, by dropping the reset from the data beat's term,
+one ``OR4x1`` input tied low. The equivalence proof then found the netlist
+unequal to the RTL at ``ring_out_data`` in both grades. The same gate feeds
+the register writes, and their logic may rest on the term and the reset never
+being 1 together; we did not trace the counterexample further. Holding the
+whole reset needs no such reasoning, because every use of the reset in the
+node sees the same gated signal.
+
+The reset synchronizer's output in both grades drives one buffer, which
+feeds every use of the reset in the node, and the scan input of the next
+flop, directly or through a hold buffer. The change puts the gate in front
+of that buffer, found as the one ``BUF`` cell on the synchronizer's output,
+and leaves the scan input on the synchronizer. The node's copy of the idle
+bit (release 2.2) takes the gated reset as well. The gate takes six spare
+cells in groups ``r02c01``, ``r03c00`` and ``r03c01``. The header term is
+made in ``r02c01``, beside the column of its two registers, and a spare
+buffer and inverter carry it and the pin's validity the 60 um north. The
+change adds 8 nets to release 2.2's 119: six new ones and the QN nets of
+``packet_live_q`` and ``in_valid_q``, which are tapped. The synchronizer's
+output loses the buffer and is routed again, and the tie nets of the three
+groups were already among release 2.2's. Release 2.2's edit and this one
+are made together on release 2.1's top, and the 127 nets are routed as in
+`Routing the change`_.
 
 Footprint contract
 ------------------

@@ -4,20 +4,20 @@
 HANDOFF_CORNERS := SS TT FF
 
 # Release
-# Release 2.2 ships both grades, each from its own lane and its metal-only
+# Release 2.3 ships both grades, each from its own lane and its metal-only
 # ECO top: the 1.05 GHz grade into build/handoff, the 1.2 GHz grade, in a make
 # of its own (make handoff-1200), into build/handoff-1200. The release 2.1
 # tops are the ECOs' start and are not shipped. Earlier releases are built
 # from their own commits.
-HANDOFF_RELEASES := 2.2
+HANDOFF_RELEASES := 2.3
 HANDOFF_GRADE := $(if $(GRADE),1.2 GHz,1.05 GHz)
 
-handoff_2.2_folder := $(BUILD)/handoff$(if $(GRADE),-$(GRADE))
-handoff_2.2_top := $(ECO_BUILD)
-handoff_2.2_top_eco := eco/idle_status/finish.tcl
-handoff_2.2_flat := $(VERIFY)/model_vs_flat
-handoff_2.2_sdc := $(ECO_SDC)
-handoff_2.2_masks := $(ECO_BUILD)/reports/layer_diff.tsv
+handoff_2.3_folder := $(BUILD)/handoff$(if $(GRADE),-$(GRADE))
+handoff_2.3_top := $(ECO_BUILD)
+handoff_2.3_top_eco := eco/idle_status/finish.tcl
+handoff_2.3_flat := $(VERIFY)/model_vs_flat
+handoff_2.3_sdc := $(ECO_SDC)
+handoff_2.3_masks := $(ECO_BUILD)/reports/layer_diff.tsv
 
 HANDOFF_TOPS := $(foreach release,$(HANDOFF_RELEASES),$(handoff_$(release)_top))
 
@@ -260,11 +260,11 @@ $(foreach release,$(HANDOFF_RELEASES), \
     $(eval $(call handoff_files,$(release))) \
     $(eval $(call handoff_manifest,$(release))))
 
-# make handoff writes release 2.2's views of both grades: the 1.2 GHz grade's
+# make handoff writes release 2.3's views of both grades: the 1.2 GHz grade's
 # in a make of its own
 .PHONY: handoff
 ifeq ($(GRADE),)
-handoff: handoff-2.2 handoff-1200
+handoff: handoff-2.3 handoff-1200
 else
-handoff: handoff-2.2
+handoff: handoff-2.3
 endif

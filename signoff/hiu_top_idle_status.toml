@@ -1,5 +1,6 @@
-# hiu_top, release 2.2 in the 1.05 GHz grade: CONTROL.idle and ID revision 2,
-# made in spare cells and metal on the grade's routed release 2.1 top
+# hiu_top, release 2.3 in the 1.05 GHz grade: CONTROL.idle and ID revision 2
+# (release 2.2), and whole packets on ring_out across a ring reset, made in
+# spare cells and metal on the grade's routed release 2.1 top
 include = ["signoff/hiu_top.limits.toml", "signoff/hiu_top.common.toml"]
 design = "designs/hiu_top_idle_status.json"
 patience = 4
@@ -16,7 +17,7 @@ gds = "build/hiu_top_idle_status/final/hiu_top.gds"
 start = "build/hiu_top/final/hiu_top.def"
 keep = ["pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "release 2.2 changes only the masks of M1 to M5 and V1 to V4: the change connects spare cells already placed in release 2.1, and the wiring above M5, the cells, the clock tree and the pins stay release 2.1's"
+reason = "releases 2.2 and 2.3 change only the masks of M1 to M5 and V1 to V4: the change connects spare cells already placed in release 2.1, and the wiring above M5, the cells, the clock tree and the pins stay release 2.1's"
 
 # No cell is added, removed, resized or moved, and only the change's nets,
 # which eco/idle_status/changes.txt names, are routed again
@@ -38,8 +39,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 119
-max = 119
+min = 127
+max = 127
 
 # The snapshot's idle bit crosses with the rest of the held word
 [[crossing]]

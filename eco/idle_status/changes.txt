@@ -1,11 +1,15 @@
-# Release 2.2 netlist change: CONTROL.idle and ID revision 2, in spare cells
+# Netlist change of releases 2.2 and 2.3, in spare cells
 #
-# One pin a line: INSTANCE PIN NET. INSTANCE is a spare cell, or reg:NAME for
-# the register that synthesis named NAME. NET is qn:NAME or d:NAME for the net
-# on that register's (or spare flop's) QN or D pin in release 2.1, a tie net
-# of the cell's group, or a new net (eco_idle_*). Every input of a used gate
-# is listed, tied ones too. The registers are found by name, so the list
-# serves both grades. Lines 'net NET' name the change's nets, at the end.
+# One pin a line: INSTANCE PIN NET. INSTANCE is a spare cell, reg:NAME for
+# the register that synthesis named NAME, or gate:NET+NET+... for the one
+# gate with an input on each of those nets (cell:PATTERN keeps only cells of
+# a matching master). NET is qn:NAME or d:NAME for the net on that
+# register's (or spare flop's) QN or D pin in release 2.1, a tie net of the
+# cell's group, or a new net (eco_*). Every input of a used gate is listed,
+# tied ones too. The registers are found by name, so the list serves both
+# grades. Lines 'net NET' name the change's nets, at the end.
+#
+# Release 2.2: CONTROL.idle and ID revision 2
 
 # Bank 0 at 255 free slots: bits 7:0 all ones
 spare_r03c07_nor0   A   qn:g_bank[0].u_bank.u_slot_table.free_count_q[0]
@@ -132,7 +136,7 @@ spare_r02c02_ao22   Y   eco_idle_capture
 spare_r03c00_inv0   A   eco_idle_capture
 spare_r03c00_inv0   Y   eco_idle_capture_n
 spare_r03c00_nor0   A   qn:spare_r03c00_flop
-spare_r03c00_nor0   B   qn:u_ring_node.u_reset_sync.sync_second_q
+spare_r03c00_nor0   B   eco_ring_reset
 spare_r03c00_nor0   Y   eco_idle_copy
 spare_r03c00_ao22   A1  eco_idle_capture
 spare_r03c00_ao22   A2  eco_idle_snapshot
@@ -204,11 +208,38 @@ spare_r02c01_ao22   B2  spare_r02c01_hi
 spare_r02c01_ao22   Y   eco_idle_response1
 reg:u_ring_node.out_data_q[1]  D  eco_idle_response1
 
+# Release 2.3: a header that left at the edge that asserted the ring node's
+# synchronized reset holds the reset off for one edge, so that its data beat
+# follows. The node's reset is the synchronizer's output gated by "no header
+# left with its data beat at the pin", put in front of the one buffer on
+# the synchronizer's output that feeds the node, in both grades. The
+# synchronizer's other load is the scan input of the next flop, which stays
+# on the synchronizer. The copy above takes the gated reset too. The header
+# term is made in row 2 beside its two registers' column, and the buffer and
+# the inverter drive it and the pin's validity the 60 um north.
+spare_r02c01_nor1   A   qn:u_ring_node.packet_live_q
+spare_r02c01_nor1   B   qn:u_ring_node.data_expected_q
+spare_r02c01_nor1   Y   eco_ring_header_left_local
+spare_r02c01_buf    A   eco_ring_header_left_local
+spare_r02c01_buf    Y   eco_ring_header_left
+spare_r02c01_inv0   A   qn:u_ring_node.in_valid_q
+spare_r02c01_inv0   Y   eco_ring_data_valid
+spare_r03c00_nand0  A   eco_ring_header_left
+spare_r03c00_nand0  B   eco_ring_data_valid
+spare_r03c00_nand0  Y   eco_ring_packet_whole
+spare_r03c00_nand1  A   qn:u_ring_node.u_reset_sync.sync_second_q
+spare_r03c00_nand1  B   eco_ring_packet_whole
+spare_r03c00_nand1  Y   eco_ring_reset_n
+spare_r03c01_inv0   A   eco_ring_reset_n
+spare_r03c01_inv0   Y   eco_ring_reset
+gate:qn:u_ring_node.u_reset_sync.sync_second_q+cell:BUF*  A  eco_ring_reset
+
 # The change's nets, which alone are routed again: the new nets, the
 # existing nets that gain a pin (register outputs, the spare flops' QN and
 # three register data nets that give the load, the capture and a data
-# beat), the former D nets of the two re-driven registers, and the tie
-# nets that a used pin leaves or joins
+# beat), the former D nets of the two re-driven registers, the ring
+# node's synchronizer output, whose buffer moves to the gated reset, and the
+# tie nets that a used pin leaves or joins
 net eco_idle_bank0_bits01
 net eco_idle_bank0_bits23
 net eco_idle_bank0_low_n
@@ -260,6 +291,12 @@ net eco_idle_control_response
 net eco_idle_response0
 net eco_idle_id_bit1
 net eco_idle_response1
+net eco_ring_header_left_local
+net eco_ring_header_left
+net eco_ring_data_valid
+net eco_ring_packet_whole
+net eco_ring_reset_n
+net eco_ring_reset
 net qn:g_bank[0].u_bank.u_slot_table.free_count_q[0]
 net qn:g_bank[0].u_bank.u_slot_table.free_count_q[1]
 net qn:g_bank[0].u_bank.u_slot_table.free_count_q[2]
@@ -298,6 +335,8 @@ net qn:u_ring_node.packet_address_q[5]
 net qn:u_ring_node.packet_address_q[6]
 net qn:u_ring_node.packet_address_q[7]
 net qn:u_ring_node.packet_address_q[0]
+net qn:u_ring_node.packet_live_q
+net qn:u_ring_node.in_valid_q
 net d:u_core_config.snapshot_request_q
 net d:u_ring_node.snapshot_acknowledge_q
 net d:u_ring_node.out_valid_q

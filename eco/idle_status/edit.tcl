@@ -9,7 +9,7 @@ read_db $base/final/hiu_top.odb
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
-lassign [eco_connect $::env(ECO_CHANGES) eco_idle_] nets cells tapped
+lassign [eco_connect $::env(ECO_CHANGES) eco_] nets cells tapped
 puts "ECO: [llength $cells] spare cells used, [llength $nets] nets changed, [llength $tapped] of them tapped"
 if {[llength [$block getInsts]] != $cells_before} {
     error "ECO: the edit added or removed cells"

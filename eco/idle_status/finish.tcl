@@ -41,7 +41,7 @@ report_corners 7_eco
 report_clock_tree $build/reports/7_eco.clock_tree.rpt $lane_views
 
 # Paths through the change's new nets, at both corners
-set new_nets [get_nets eco_idle_*]
+set new_nets [get_nets eco_*]
 set paths $build/reports/7_eco.change_paths.rpt
 file delete $paths
 foreach corner {SS FF} {

@@ -1,8 +1,10 @@
-# Release 2.2: CONTROL.idle and ID revision 2, as a metal-only ECO on the
-# grade's routed release 2.1 top. Included by the Makefile after the top's
-# rules. rtl/ and tb/ stay release 2.1's: make copies both into the ECO's
-# build folder and applies the patches there. The netlist change is
-# eco/idle_status/changes.txt, made in spare cells.
+# Releases 2.2 and 2.3 as one metal-only ECO on the grade's routed release
+# 2.1 top: CONTROL.idle and ID revision 2 (release 2.2), and whole packets on
+# ring_out across a ring reset (release 2.3). Included by the Makefile after
+# the top's rules. rtl/ and tb/ stay release 2.1's: make copies both into the
+# ECO's build folder and applies the patches there, in name order. The
+# netlist change is eco/idle_status/changes.txt, made in spare cells and one
+# tied gate input.
 
 ECO_PATCHES := eco/idle_status
 ECO_BUILD := $(BUILD)/hiu_top$(GRADE_SUFFIX)_idle_status

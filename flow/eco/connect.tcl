@@ -26,6 +26,38 @@ proc eco_find_inst {block index name} {
     error "ECO: no cell or register named $name"
 }
 
+# The one gate with an input on each of the nets, named NET+NET+..., each
+# NET as qn:NAME or d:NAME, and cell:PATTERN to take only cells of a
+# matching master. Synthesis names gates differently in each grade, so a
+# gate that the change must reach is found by the registers around it.
+proc eco_find_gate {block index spec} {
+    set pattern *
+    set found {}
+    set first 1
+    foreach target [split $spec +] {
+        if {[regexp {^cell:(.+)$} $target -> pattern]} continue
+        if {![regexp {^(qn|d):(.+)$} $target -> kind register]} {
+            error "ECO: gate:$spec: $target is not qn:NAME, d:NAME or cell:PATTERN"
+        }
+        set net [eco_pin_net $block $index $register [string toupper $kind]]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+        }
+        if {$first} {
+            set found [lsort -unique $loads]
+            set first 0
+        } else {
+            set found [lmap name $found {expr {$name in $loads ? $name : [continue]}}]
+        }
+    }
+    set found [lmap name $found {
+        expr {[string match $pattern [[[$block findInst $name] getMaster] getName]] ? $name : [continue]}
+    }]
+    if {[llength $found] != 1} { error "ECO: gate:$spec is [llength $found] cells: $found" }
+    return [$block findInst [lindex $found 0]]
+}
+
 proc eco_pin_net {block index name pin} {
     set iterm [[eco_find_inst $block $index $name] findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "ECO: $name/$pin is on no net" }
@@ -74,6 +106,8 @@ proc eco_connect {path new_prefix} {
         lassign $change number name pin target
         if {[string match reg:* $name]} {
             set inst [eco_find_inst $block $index [string range $name 4 end]]
+        } elseif {[string match gate:* $name]} {
+            set inst [eco_find_gate $block $index [string range $name 5 end]]
         } elseif {[string match spare_* $name]} {
             set inst [eco_find_inst $block $index $name]
             dict set used [$inst getName] $inst
@@ -86,7 +120,7 @@ proc eco_connect {path new_prefix} {
                 $net setDoNotTouch 0
             }
         } else {
-            error "$path:$number: $name is neither a spare cell nor reg:NAME"
+            error "$path:$number: $name is neither a spare cell, reg:NAME nor gate:NET+NET"
         }
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} { error "$path:$number: [[$inst getMaster] getName] has no pin $pin" }
