@@ -35,7 +35,7 @@ equiv-bad-input: $(LANE_BUILD)/7_eco.odb
 	then echo "the check found the bad lane not equivalent, as it must"; \
 	else echo "the check gave exit $$status on the bad lane, not 1" >&2; exit 1; fi
 
-# Release 2.2: the ECO netlist against the patched RTL, in two proofs. The
+# Releases 2.2 and 2.3: the ECO netlist against the patched RTL, in two proofs. The
 # patched synthesis is proved against the patched RTL with its own stages,
 # and the ECO netlist against the patched synthesis, with the used spare
 # flops renamed to the registers that they hold (eco/idle_status/
