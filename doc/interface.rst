@@ -717,11 +717,12 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
        The lanes leave reset one after another, eight cycles apart within each bank.
        ``hit_ready`` is ignored while ``hit_valid`` is 0.
    * - ``ring_rst_n`` low
-     - The ring node drops any packet inside it, and ``ring_out_valid`` is 0 from the
-       fourth ring edge after the pin falls. A packet leaves whole or not at all. If a
-       header leaves the node at the second ring edge after the pin falls, the node takes
-       its reset one edge later, exactly as if the pin had fallen a cycle later, so that
-       the data beat follows. The core keeps its configuration and its traffic.
+     - The ring node drops any packet inside it, and ``ring_out_valid`` falls at the
+       third ring edge after the pin falls at the latest. A packet leaves whole or not at
+       all. If a header leaves the node at the second ring edge after the pin falls, the
+       node takes its reset one edge later, exactly as if the pin had fallen a cycle
+       later, so that the data beat leaves at the third edge and ``ring_out_valid``
+       falls at the fourth. The core keeps its configuration and its traffic.
    * - ``ring_rst_n`` released
      - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
        that the two domains agree again, within 20 ``ring_clk`` cycles (at ring edge

@@ -1,4 +1,4 @@
-# Release 2.2 netlist change on the routed release 2.1 top
+# Releases 2.2 and 2.3: netlist change on the routed release 2.1 top
 source flow/eco/connect.tcl
 
 set base $::env(ECO_BASE)

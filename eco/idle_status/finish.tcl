@@ -1,4 +1,4 @@
-# Release 2.2: extraction, timing and final views of the routed ECO top
+# Releases 2.2 and 2.3: extraction, timing and final views of the routed ECO top
 source flow/hiu_top/corners.tcl
 source scripts/report_clock_tree.tcl
 source flow/common/eco.tcl
