@@ -31,6 +31,8 @@ come from a closure run name their release and run, most of them release
 in *Release 2.1* (``runs/release_2_1.rst``). Release 2.2 adds
 ``CONTROL.idle`` and ID revision 2 to release 2.1's tops as a metal-only
 change and leaves the rest of this page as it is (see `Release 2.2`_).
+Release 2.3 adds, in the same way, the mend that keeps packets whole on
+``ring_out`` across a ring reset (see `Release 2.3`_).
 
 Outline and pins
 ----------------
@@ -749,12 +751,13 @@ in every release and grade, and the top is always the module ``hiu_top``.
      - Built from
    * - ``make handoff``
      - ``build/handoff/`` and ``build/handoff-1200/``
-     - both grades of release 2.2, each from its own lane and ECO top
+     - both grades of release 2.3, each from its own lane and ECO top
    * - ``make handoff-1200``
      - ``build/handoff-1200/``
      - the 1.2 GHz grade alone
 
-Earlier releases are built from their own commits. Release 2.1's sets
+Earlier releases are built from their own commits. Release 2.2's sets come
+from ``make handoff`` at 364cdb8. Release 2.1's sets
 come from ``make handoff`` at 171ede2, with the tops that are release
 2.2's start. Release 1.0's set comes
 from ``make handoff`` at e2617a7, or ``make handoff-1.0`` at later commits up
@@ -1018,6 +1021,30 @@ the chains, their order and their lengths are release 2.1's. Three spare
 flops that captured 0 in release 2.1 now capture the idle logic
 (``spare_r03c06_flop``, ``spare_r03c01_flop`` and ``spare_r03c00_flop``),
 so test patterns must be generated again from release 2.2's netlist.
+
+Release 2.3
+-----------
+
+Release 2.3 mends a fault of the ring node that releases 1.0 to 2.2 have.
+When ``ring_rst_n`` fell in the cycle in which a packet's header reached
+the node, the header left on ``ring_out`` and its data beat did not, so the
+next node on the ring took a lone header. In a chip simulation the RTL
+assertion of the next HIU fires on it, and in silicon that node passes the
+header on or answers it. In release 2.3 the node takes its reset one edge later when a
+header has just left, so the data beat follows and every packet leaves
+whole or not at all, and ``ring_in`` therefore only ever sees whole packets
+from a node of release 2.3 (*Gorlitz-HIU interface*, section "Resets").
+A chain of nodes is only as good as its oldest node, so a ring that mixes
+releases can still carry a lone header from an older one.
+
+The change is made like release 2.2's, in spare cells and the M1 to M5 and
+V1 to V4 masks of release 2.1's top, and release 2.3's top holds both
+changes (*Gorlitz-HIU specification*, section "Release 2.3 ECO"). Against
+release 2.2 the same masks change again, because both changes' nets are
+routed together. The ID still reads ``0x48495502``, so software cannot tell
+release 2.3 from release 2.2 by the register. Test patterns must be
+generated again from release 2.3's netlist, whose scan chains are release
+2.1's.
 
 Open items and what was not read
 ---------------------------------
