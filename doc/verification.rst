@@ -75,7 +75,7 @@ described below:
      - 1 s
 
 Release 2.2's checks of its metal-only change are in `Release 2.2
-checks`_.
+checks`_, and release 2.3's in `Release 2.3 checks`_.
 
 The times are wall-clock times of the targets on the routed lane and top, with
 ``THREADS=4``, once the flow was up to date. Every target except
@@ -642,6 +642,79 @@ ring reset reaches the ports only with the core held in reset (both
 listed in *Design review*, section "Release 2.2 review"). The four-state
 run judges only the control outputs, not the idle bit. The results of the development build and
 of the release run are in *Release 2.2*.
+
+Release 2.3 checks
+------------------
+
+Release 2.3 keeps packets whole on ``ring_out`` across a ring reset
+(*Gorlitz-HIU specification*, section "Release 2.3 ECO"). Its RTL change
+and its bench change are two more patches in ``eco/idle_status/``
+(``rtl_ring_reset.patch`` and ``tb_ring_reset.patch``), which make applies
+after release 2.2's. All of release 2.2's checks above run on the result
+unchanged, with the ECO's 127 nets in place of 119.
+
+The patched bench ends both ring reset runs with a sweep on a quiet ring
+and an idle block. Six packets are cut, a read and a write for a node
+further on, a read of ``ID`` and a write of ``TOLERANCE`` for this node, a
+response and an op-0 packet, each with ``ring_rst_n`` driven low at every
+ring edge from three before to four after the edge that presents its
+header, held low for 8 ring cycles. Each outcome is fixed by the
+interface: the packet must leave whole, with its header, data and latency
+(a write's response carries the written value), when its header leaves by
+the second edge after the fall, and must be dropped whole otherwise, so 5
+of the 8 cuts of each kind leave whole. The ring sink now fails a lone
+header also while the pin is low, and at the fourth edge after the fall it
+takes a valid beat only as the data beat of a header that it holds, which
+it then checks like any packet. Every other rule of the sink is as
+before. The runs grew by about 8,400 core cycles each.
+
+Runs of the simulator on a copy of the patched sources, seed 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - RTL
+     - Runs
+     - Result
+   * - Release 2.3
+     - all twelve at 952 ps, both ring reset runs at 833 ps
+     - BENCH PASS, each ring reset run printing ``whole/dropped: forwarded
+       read 5/3, forwarded write 5/3, read 5/3, write 5/3, response 5/3,
+       op 0 5/3``
+   * - Release 2.2 (the fault)
+     - both ring reset runs at 952 ps
+     - BENCH FAIL, first ``ring header 81010000 without its data beat in
+       the next cycle``
+   * - Release 2.3 with the output valid one cycle too long after the
+       completing beat
+     - both ring reset runs at 952 ps
+     - BENCH FAIL, ``ring_out_valid 1 while the ring node is in reset``
+   * - Release 2.3 with the completing beat's valid unknown, or its data
+       wrong
+     - ``ring_reset_odd`` at 952 ps
+     - BENCH FAIL, ``ring_out_valid x ...`` and ``data 988365ce, expected
+       677c9a31``
+
+In Verilator the twelve runs passed at 952 ps and both ring reset runs at
+833 ps (about 18 to 21 s each on a loaded machine). The bad RTL edits were
+run only in the simulator, and none of them has a make target. The
+sign-off runs of both tops run the patched bench, with its coverage and
+mutants, and their results are in *Release 2.3*.
+
+The equivalence proofs hold the netlist change to the patched RTL in both
+grades. They also refused the first netlist change that we tried (see
+*Gorlitz-HIU specification*, section "Release 2.3 ECO"), which the ring
+reset runs had not been run on.
+
+What these checks do not cover: the sweep runs one packet at a time, so a
+header right behind the completing data beat is covered by reasoning
+only, and every cut holds the pin low 8 cycles, so a reset shorter than
+four edges is not run. The four-state run's rule for ``ring_out_valid``
+(0 from the fourth edge after the pin falls) does not allow the completing
+data beat, and the run passes only because none of its three packets meets
+its ring reset. ``tb/README.rst`` describes the bench of release 2.1, and
+the patched bench's changes are described here.
 
 Checks of earlier releases
 --------------------------
