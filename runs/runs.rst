@@ -301,3 +301,53 @@ own record.
      - 6,982.8
      - ``release_2_1.rst``
      - 171ede2
+   * - release 2.3, first netlist change (data beat term's reset input tied low), 1.05 GHz top; refused by the equivalence proof
+     - ECO stage
+     - +128.9
+     - 0
+     - +9.3
+     - release 2.1's route
+     - 0
+     - 6,906.0
+     - ``release_2_3.rst``
+     - 5b3cc9e with the change, not committed
+   * - release 2.3, gated ring reset, 1.05 GHz ECO top, development build
+     - ECO stage
+     - +128.7
+     - 0
+     - +9.3
+     - release 2.1's route
+     - 0
+     - 6,906.0
+     - ``release_2_3.rst``
+     - 7a8be7d
+   * - release 2.3, gated ring reset, 1.2 GHz ECO top, development build
+     - ECO stage
+     - +30.5
+     - 0
+     - +6.6
+     - release 2.1's route
+     - 0
+     - 6,982.8
+     - ``release_2_3.rst``
+     - 7a8be7d
+   * - release 2.3 (make signoff of both grades, four configurations), 1.05 GHz ECO top
+     - sign-off
+     - +130.7
+     - 0
+     - +9.0
+     - release 2.1's route
+     - 0
+     - 6,906.0
+     - ``release_2_3.rst``
+     - 6a97811
+   * - release 2.3 (make signoff of both grades, four configurations), 1.2 GHz ECO top
+     - sign-off
+     - +30.4
+     - 0
+     - +5.4
+     - release 2.1's route
+     - 0
+     - 6,982.8
+     - ``release_2_3.rst``
+     - 6a97811

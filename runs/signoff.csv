@@ -76,10 +76,10 @@ hiu_top_1200_idle_status,lane_iteration_interval,48
 hiu_top_1200_idle_status,max_delays_ns,0.833
 hiu_top_1200_idle_status,period_ns,0.833
 hiu_top_1200_idle_status,power_mw,251.615
-hiu_top_1200_idle_status,setup_slack_ns,0.031103
-hiu_top_1200_idle_status,synth_cells,31236
+hiu_top_1200_idle_status,setup_slack_ns,0.03038
+hiu_top_1200_idle_status,synth_cells,31308
 hiu_top_1200_idle_status,timed_endpoints,46998
-hiu_top_1200_idle_status,wire_length_um,926347
+hiu_top_1200_idle_status,wire_length_um,926629
 hiu_top_control_reset,bench_iterations,576
 hiu_top_control_reset,bench_lanes,12
 hiu_top_control_reset,bench_window_cycles,2304
@@ -114,7 +114,7 @@ hiu_top_idle_status,lane_iteration_interval,48
 hiu_top_idle_status,max_delays_ns,0.952
 hiu_top_idle_status,period_ns,0.952
 hiu_top_idle_status,power_mw,220.428
-hiu_top_idle_status,setup_slack_ns,0.131873
-hiu_top_idle_status,synth_cells,31081
+hiu_top_idle_status,setup_slack_ns,0.130682
+hiu_top_idle_status,synth_cells,31100
 hiu_top_idle_status,timed_endpoints,46998
-hiu_top_idle_status,wire_length_um,947189
+hiu_top_idle_status,wire_length_um,947469

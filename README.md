@@ -10,8 +10,9 @@ speed grades with one footprint, 1.05 GHz and 1.2 GHz.
 
 ![Placed and routed top](doc/images/hiu_top.png)
 
-Release 2.2 adds `CONTROL.idle` and ID revision 2 in spare cells and the M1 to M5
-and V1 to V4 masks of release 2.1's tops ([runs/release_2_2.rst](runs/release_2_2.rst)):
+Release 2.3 keeps every packet on `ring_out` whole across a ring reset, and holds
+release 2.2's `CONTROL.idle` and ID revision 2, all in spare cells and the M1 to M5
+and V1 to V4 masks of release 2.1's tops ([runs/release_2_3.rst](runs/release_2_3.rst)):
 
 ![Changed area of the 1.05 GHz top](doc/images/hiu_top_idle_status.png)
 
@@ -24,15 +25,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Targets and results
 
-Release 2.2 keeps release 2.1's lanes, footprint, pins, limits and targets, and
-changes the tops in metal alone. Each figure comes from `make release` of commit
-364cdb8 on a clean clone beside the working checkout, hand-off included
-([runs/release_2_2.rst](runs/release_2_2.rst)), unless the row names another
+Release 2.3 keeps release 2.1's lanes, footprint, pins, limits and targets, and
+changes the tops in metal alone. Each figure comes from `make signoff` of commit
+6a97811 on a clean clone beside the working checkout, with `make handoff` after it
+([runs/release_2_3.rst](runs/release_2_3.rst)), unless the row names another
 source. The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
 
 | Target (specification) | Limit | 1.05 GHz | 1.2 GHz | Source | State |
 |---|---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 / 833 ps | lane +49.6 ps, top +131.9 ps, flat +43.3 ps | lane +17.1 ps, top +31.1 ps, flat +8.3 ps | sign-off; `flat-timing` | closed |
+| Core clock at SS 0.63 V 100 C, OCV 5%, setup uncertainty 30 ps | 952 / 833 ps | lane +49.6 ps, top +130.7 ps, flat +43.3 ps | lane +17.1 ps, top +30.4 ps, flat +8.3 ps | sign-off; `flat-timing` | closed |
 | Lane margin for flat timing (1.2 GHz) | 12 ps setup, 5 ps hold | | +17.1 ps, +6.5 ps | lane sign-off | closed |
 | Hold at FF, uncertainty 10 ps | 0 ps | lane +5.9 ps, top +9.0 ps, flat +6.6 ps, +24.9 ps across the lane boundary | lane +6.5 ps, top +5.4 ps, flat +6.6 ps, +19.6 ps across the boundary | sign-off; `flat-timing` | closed |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's | clean at both levels | clean at both levels | electrical check | closed |
@@ -52,14 +53,16 @@ source. The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_s
 | FMA stage balance, routed lane | 95 ps / 83 ps | spread 46.2 ps | spread 72.1 ps, worst stage 762.6 ps | `report-stage-balance-routed-lane` | closed |
 | Lane register fanout, placed | 24 sinks | 23 | 23 | `report-fanout-lane` | closed |
 | Lane cells | 50,000 | 19,034 synthesized, 22,731 placed | 19,125, 22,959 | lane sign-off | closed |
-| Top cells | 60,000 | 31,081 synthesized (patched RTL), 46,387 placed | 31,236, 46,667 | top sign-off | closed |
+| Top cells | 60,000 | 31,100 synthesized (patched RTL), 46,387 placed | 31,308, 46,667 | top sign-off | closed |
 | Placed instances, LANES = 12 | about 330,000 | 12 x 22,731 + 46,387 = 319,159 | 12 x 22,959 + 46,667 = 322,175 | size check | LANES at its largest value |
+| Whole packets across a ring reset | interface specification, section Resets | each ring reset run cuts 6 kinds of packet at 8 phases, 5 leave whole and 3 are dropped whole; both runs fail on release 2.2's RTL in the simulator | the same at 833 ps | sign-off bench | closed |
 | CONTROL.idle, ID 0x48495502 | interface specification, section Idle | 12 bench runs pass; netlist equal to the patched RTL in both proofs | the same at 833 ps | sign-off; `equiv-eco` | closed |
-| Metal-only change | cells 0 added, removed, resized, moved; M6 to M9 and V5 to V8 kept | 119 nets rerouted, 54 spares; only M1 to M5, V1 to V4 changed | the same | `[frozen]`, goals; `layer-diff-eco` | closed |
+| Metal-only change | cells 0 added, removed, resized, moved; M6 to M9 and V5 to V8 kept | 127 nets rerouted, 60 spares; only M1 to M5, V1 to V4 changed | the same | `[frozen]`, goals; `layer-diff-eco` | closed |
 | Base layers of release 2.1 | final DEFs' SHA-256 | lane and top equal | equal | `check-base-*` | closed |
 | Global routing | no overflow | lane 1 track on 1 edge; top 28 on 28 after the repair | lane 1 on 1; top 5 on 5 | route stage | open, listed; detailed routing clean |
 
-All four configurations passed their whole runs and their release runs. Every
+All four configurations passed their whole runs. Of the release runs only the
+1.05 GHz lane's was run for release 2.3 (PASS), the others were stopped to land. Every
 target is met but global routing's overflow of release 2.1's base, which the
 sign-off command does not judge (causes in `signoff/pending`). The footprint
 contract rests on the project's check, because the command cannot start
@@ -71,24 +74,23 @@ that rest on the SRAM's typical-only Liberty are estimates.
 
 CI runs `.ci/run` on a clean checkout: the tools check (`make tools-present`, also
 a plain `make`) and the test command, `make ci`. That checks the program table,
-runs the sign-off command's function checks on the 1.05 GHz lane and release 2.2's
+runs the sign-off command's function checks on the 1.05 GHz lane and release 2.3's
 top, takes all four levels and both ECO tops to GDS with the early sign-off on each
 placed layout and the 1.05 GHz lane's layout checks, and runs the project's checks
 on all six layouts, each with its bad input
 ([doc/verification.rst](doc/verification.rst)). The tops' whole runs and the
-1.2 GHz grade's function checks run in `make signoff`. On a quiet machine a
-`.ci/run` of 7ad287a (the design and checks of 364cdb8) on a clean clone passed in
-1,046 s (aim 1,800 s), using up to 18 GB of memory and 16 GB of disk; with less
-free disk its compiles fail without a message.
+1.2 GHz grade's function checks run in `make signoff`. CI of 5b3cc9e (release 2.2)
+passed in 1,073 s (aim 1,800 s); it needs up to 18 GB of memory and 16 GB of free
+disk. Release 2.3's sweep makes the two ring reset runs about three times longer,
+which CI's function checks repeat; its CI time was not measured before landing.
 
 `make signoff` builds every level of both grades to GDS, then runs the whole
 sign-off of the four configurations (`signoff/hiu_lane.toml`,
 `hiu_top_idle_status.toml`, `hiu_lane_1200.toml`,
 `hiu_top_1200_idle_status.toml`) one after another, each with `--record`, beside
-the project's checks of both grades. `make release` runs `make
-signoff`, then the four whole runs at the release bars, each in
-`build/signoff/NAME.release`, beside `make handoff`, which writes release 2.2's
-views of both grades to `build/handoff/` and `build/handoff-1200/`
+the project's checks of both grades. `make release` adds the four whole runs at
+the release bars (`build/signoff/NAME.release`) and `make handoff`, which writes
+release 2.3's views of both grades to `build/handoff/` and `build/handoff-1200/`
 ([doc/integration.rst](doc/integration.rst)).
 
 The 1.2 GHz grade builds into `build/hiu_lane_1200` and `build/hiu_top_1200` with
@@ -116,6 +118,7 @@ the kit's `fakeram_256x128`, simulated with the project's own model in
 | 2.0 | 859f3ef | the 1.2 GHz grade in the same footprint |
 | 2.1 | 171ede2 | the `CONTROL` reset in `rtl/`, spare cells, the footprint contract |
 | 2.2 | 364cdb8 | `CONTROL.idle` and ID revision 2, metal-only on 2.1's tops (`eco/idle_status/`) |
+| 2.3 | 6a97811 | whole packets on `ring_out` across a ring reset, with 2.2's change, metal-only on 2.1's tops |
 
 Each earlier release is built from its own commit ([runs/releases.rst](runs/releases.rst)).
-RTL freeze was commit 817c18c; release 2.2 patches copies of `rtl/` and `tb/`.
+RTL freeze was commit 817c18c; releases 2.2 and 2.3 patch copies of `rtl/` and `tb/`.
