@@ -342,9 +342,9 @@ response packet (op 3, hop 0, the same address) whose data word is the register'
 after the write. Responses and op-0 packets are passed on unchanged. Each packet leaves
 ``ring_out_*`` a fixed number of ``ring_clk`` cycles after it arrived, in arrival order,
 and beats stay consecutive. A packet leaves whole or not at all, also when a ring reset
-falls while it passes (see `Resets`_), so ``ring_in`` carries whole packets only. A write to a read-only register or to an unused address
-changes nothing, and its response carries the register's value (0 for an unused
-address).
+falls while it passes (see `Resets`_), so ``ring_in`` carries whole packets only. A
+write to a read-only register or to an unused address changes nothing, and its response
+carries the register's value (0 for an unused address).
 
 .. list-table::
    :header-rows: 1
@@ -693,8 +693,8 @@ three cycles of their own clock after the pin changes. In edges: a domain's regi
 are cleared at the third edge of its clock after its reset pin falls (the edge after
 the second one that samples the pin low). The ring node's are cleared one edge later
 when a header leaves the node at the second edge (see ``ring_rst_n`` low below). The
-second edge that samples the pin high
-again is called R at the ring node and C\ :sub:`R` at the core. It starts the
+second edge that samples the pin high again is called R at the ring node and
+C\ :sub:`R` at the core. It starts the
 domain's first cycle out of reset. The crossing times are in `Crossing times`_.
 
 .. list-table::
@@ -829,9 +829,8 @@ written value is in use in the core within 20 ring cycles of its response.
        ``TOLERANCE`` (E = H + 7) is lost for F from H - 1 to H + 5, so up to 5 ring
        cycles after its response header has left. In general the window ends at
        F = H + 6. Releases before 2.3 sent the response header alone for F = H - 1.
-       Software reads
-       ``CONTROL`` back after a ring reset, from cycle 5 after R on (35 ns after
-       ``ring_rst_n`` rises).
+       Software reads ``CONTROL`` back after a ring reset, from cycle 5 after R on
+       (35 ns after ``ring_rst_n`` rises).
 
 Where requests meet
 -------------------
