@@ -79,10 +79,11 @@ top, takes all four levels and both ECO tops to GDS with the early sign-off on e
 placed layout and the 1.05 GHz lane's layout checks, and runs the project's checks
 on all six layouts, each with its bad input
 ([doc/verification.rst](doc/verification.rst)). The tops' whole runs and the
-1.2 GHz grade's function checks run in `make signoff`. CI of 5b3cc9e (release 2.2)
-passed in 1,073 s (aim 1,800 s); it needs up to 18 GB of memory and 16 GB of free
-disk. Release 2.3's sweep makes the two ring reset runs about three times longer,
-which CI's function checks repeat; its CI time was not measured before landing.
+1.2 GHz grade's function checks run in `make signoff`. A `.ci/run` of 4b39289 on a
+clean clone passed in 1,794 s (aim 1,800 s), against 1,073 s for release 2.2's CI,
+because release 2.3's sweep makes the two ring reset runs about three times longer
+and the function checks repeat them. CI needs up to 18 GB of memory and 16 GB of
+free disk.
 
 `make signoff` builds every level of both grades to GDS, then runs the whole
 sign-off of the four configurations (`signoff/hiu_lane.toml`,
