@@ -951,8 +951,9 @@ that spans ring cycles is larger in the 1.2 GHz grade, because a ring cycle
 holds 6.0 core cycles in place of 5.25. After a core reset, for example,
 ``req_ready`` rises 20 to 26 core edges after the start of the core's first
 cycle out of reset in the 1.05 GHz grade and 23 to 29 in the 1.2 GHz grade,
-about 19 to 25 ns in both. A controller that waits a fixed count of core cycles must use
-its grade's count. *Gorlitz-HIU interface*, section "Crossing times", gives
+about 19 to 25 ns in both (3 edges in either grade when the node's offer was
+up at the release, see *Gorlitz-HIU interface*, section "Crossing times"). A
+controller that waits a fixed count of core cycles must use its grade's count. *Gorlitz-HIU interface*, section "Crossing times", gives
 every such count and time for each grade.
 
 Release 2.2

@@ -455,10 +455,11 @@ value from H + 1.
   in the 7 edges before has E = H + 2. ``CONTROL`` written right behind ``TOLERANCE``,
   its response header leaving 2 edges after ``TOLERANCE``'s, has E = H + 7, because
   ``TOLERANCE``'s offer was raised at H. E is never later than H + 8 while the core
-  is out of reset. While a reload after a ring reset is pending, the node holds its
-  offers until the reload, unless the core asks (see `Resets and the configuration`_).
-  With the core running the reload comes early enough to keep E within H + 8, and with
-  the core in reset the offer waits for the core's ask.
+  is out of reset. While ``CONTROL`` or ``TOLERANCE`` waits for its reload after a ring
+  reset (neither reloaded nor written since), the node holds its offers until the
+  reload, unless the core asks (see `Resets and the configuration`_). With the core
+  running the reload comes early enough to keep E within H + 8, and with the core in
+  reset the offer then waits for the core's ask.
 * **In use.** The core takes an offer at the third core edge after E, which comes
   2 T\ :sub:`c` to 3 T\ :sub:`c` after E, and uses the value from then on. With the
   intake idle and a slot free, ``req_ready`` follows the new ``enable`` at the fourth
@@ -474,9 +475,11 @@ value from H + 1.
   time from core edge C\ :sub:`R` + 1 to the next ring edge. By the phase, n is 20 to
   26 at 1.05 GHz and 23 to 29 at 1.2 GHz. The last count of each range needs φ within
   8 ps of T\ :sub:`r`, so it is rare in both grades. The node offers once more, with
-  the same values, 7 ring edges later, because it still sees the ask. If the node's
-  offer request is still up when the core leaves reset (a core reset that came within
-  a handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does not ask.
+  the same values, 7 ring edges later, because it still sees the ask. If the core's ask
+  is already up when the node leaves reset, the node raises the offer at R + 2. If the
+  node's offer request is still up when the core leaves reset (a core reset that came
+  within a handshake), the core takes that offer at C\ :sub:`R` + 1 instead and does
+  not ask, and ``req_ready`` (with ``enable`` 1) rises at C\ :sub:`R` + 3.
 * **Samples.** The core loads a sample of its counters, its configuration and its idle
   bit at a core edge L, and the node captures it at the third ring edge after L,
   2 T\ :sub:`r` to 3 T\ :sub:`r` later. The core loads one at every core edge
@@ -489,8 +492,10 @@ value from H + 1.
   2 T\ :sub:`r` and less than 770 T\ :sub:`c` + 9 T\ :sub:`r` before H. With a
   missed edge at every synchronizer in silicon the greatest age is
   771 T\ :sub:`c` + 12 T\ :sub:`r`. These ages hold from the node's first capture
-  after its reset, except from a core reset until the first sample after it arrives
-  (see `Idle`_).
+  after a core reset or both resets, except from a core reset until the first sample
+  after it arrives (see `Idle`_). After a ring reset alone they hold from the capture
+  that reloads ``CONTROL`` and ``TOLERANCE`` (R + 7 in the usual case), because the
+  sample captured at R + 1 was loaded during the reset.
 
 The table gives the times above for each grade. Times are from the edge named in the
 first column, and a range is set by the phase of the two clocks.
@@ -621,7 +626,8 @@ changes the copy.
 A read returns the idle bit of the last sample that the node captured at or before its
 response header edge H, and so does the response to a ``CONTROL`` write. The sample's
 least age is 2 T\ :sub:`r` and its greatest age 771 T\ :sub:`c` + 12 T\ :sub:`r`
-(see `Crossing times`_, with a missed edge at every synchronizer).
+(see `Crossing times`_, with a missed edge at every synchronizer, and there from which
+capture after a ring reset alone the ages hold).
 
 A ``CONTROL`` write is in use once both the core's copy of ``enable`` and ``req_ready``
 follow it. The offer comes at E <= H + 8, with an offer of an earlier write or ask
@@ -712,7 +718,8 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
      - The core asks the ring node for its configuration and keeps ``req_ready`` at 0
        until the configuration has arrived, and after it as long as the configuration's
        ``enable`` is 0. With ``enable`` 1, ``req_ready`` rises 20 to 26 core edges after
-       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz, by the clock phase (see
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz, by the clock phase, or at
+       C\ :sub:`R` + 3 when the core takes an offer that was up at its release (see
        `Crossing times`_).
        The lanes leave reset one after another, eight cycles apart within each bank.
        ``hit_ready`` is ignored while ``hit_valid`` is 0.
@@ -791,7 +798,8 @@ written value is in use in the core within 20 ring cycles of its response.
        the release the core asks, the node offers its ``CONTROL`` and ``TOLERANCE``, and
        with ``CONTROL`` = 1 the block takes requests again without a write. ``req_ready``
        rises at the fourth core edge after the ask's offer, 20 to 26 core edges after
-       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz (at C\ :sub:`R` + 3 when the
+       node's offer was up at the release, see Ask in `Crossing times`_).
    * - The two resets overlapping: ``core_rst_n`` asserted before ``ring_rst_n`` is
        released
      - ``CONTROL.enable`` reads 0 and ``TOLERANCE`` ``0x38800000`` afterwards (unless
@@ -875,7 +883,8 @@ Where requests meet
    * - Requests across a core reset
      - Rays in the block are dropped. After the release requests are taken again, with
        no write, once the core has the ring's configuration, 20 to 26 core edges after
-       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz.
+       C\ :sub:`R` at 1.05 GHz and 23 to 29 at 1.2 GHz, or at C\ :sub:`R` + 3 when the
+       node's offer was up at the release (see Ask in `Crossing times`_).
    * - Requests across overlapping resets, or a ring reset just after a write
      - The block may come back disabled, with ``CONTROL.enable`` reading 0 (see
        `Resets and the configuration`_), and then takes requests only after software

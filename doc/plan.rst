@@ -564,8 +564,9 @@ cycles of each clock, about 36 ns, far less than the 731 ns between samples.
 If a handshake has not finished when the next sample is due, that sample is
 skipped, and the ring's copies change only when a snapshot arrives.
 
-After a ring reset the node asks the core for a snapshot, and the core sends
-its last sample again with its current configuration. The node reloads
+After a ring reset the node asks the core for a snapshot, and the core loads
+a new sample at once, with the counts of that cycle and its current
+configuration. The node reloads
 ``CONTROL`` and ``TOLERANCE`` from the first snapshot that was loaded after
 the node's reset, except a register that has been written over the ring since
 that reset, because the write is newer. A write wins over a reload in the same
