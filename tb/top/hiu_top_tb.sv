@@ -46,9 +46,29 @@ module hiu_top_tb;
   localparam int SAMPLE_CYCLES = 768;
   localparam int LANE_INTERVAL = 48;
 
-  // A counter read may be up to about 1,000 cycles old. The bench allows 1,200.
-  localparam int COUNTER_AGE = 1200;
+  // A counter read returns a sample that the core loaded more than 2 Tr and
+  // at most 771 Tc + 12 Tr before the read's response header left the node.
+  // A sample loaded at core edge L holds the records taken up to edge L - 2,
+  // and the node captures it at the third ring edge after L.
+  localparam int COUNTER_AGE_LEAST_RING = 2;
+  localparam int COUNTER_AGE_GREATEST_CORE = 771;
+  localparam int COUNTER_AGE_GREATEST_RING = 12;
+  localparam int SAMPLE_LAG = 2;
+  localparam int SAMPLE_CAPTURE_EDGES = 3;
   localparam int HISTORY = 4096;
+
+  // Counter copies after resets. The core answers the node's ask at C_R + 25
+  // at the earliest. After a ring reset alone, with the reset seen at 4 ring
+  // edges or more and the core out of reset for 30 cycles or more, the node
+  // captures a sample loaded during the reset at R + 1 and the reloading one
+  // at R + 7. The node captures the core's answer to its ask after both
+  // resets at the third ring edge after it (the fourth with a missed edge),
+  // and not before R + 1, or R + 7 at the latest.
+  localparam int ASK_ANSWER_EDGE = 25;
+  localparam int ALONE_RESET_EDGES = 4;
+  localparam int ALONE_CORE_CYCLES = 30;
+  localparam int DURING_CAPTURE_EDGE = 1;
+  localparam int RELOAD_CAPTURE_EDGE = 7;
 
   // A written configuration is in use in the core, and after a ring reset the
   // core's configuration is back in the ring's registers, within 20 ring
@@ -386,6 +406,12 @@ module hiu_top_tb;
   int records_history [0:HISTORY-1];
   int iterations_history [0:HISTORY-1];
 
+  // Most iterations that the lanes can have returned since the core's
+  // reset, never decreasing, and the time of each core edge
+  int iterations_ceiling;
+  int ceiling_history [0:HISTORY-1];
+  realtime core_edge_history [0:EDGE_HISTORY-1];
+
   // hit_ready: percentage of cycles in which it is 1
   int hit_ready_percent;
 
@@ -635,6 +661,11 @@ module hiu_top_tb;
       end
       records_history[core_cycle % HISTORY] = records_taken;
       iterations_history[core_cycle % HISTORY] = iterations_taken;
+      if (iterations_taken + outstanding_iterations > iterations_ceiling) begin
+        iterations_ceiling = iterations_taken + outstanding_iterations;
+      end
+      ceiling_history[core_cycle % HISTORY] = iterations_ceiling;
+      core_edge_history[core_cycle % EDGE_HISTORY] = core_edge_time;
 
       // Next beat
       if (!offering && !request_hold && beat_queue.size() > 0) begin
@@ -951,52 +982,397 @@ module hiu_top_tb;
     header_cycle_of.delete(number);
   endtask
 
-  // Counter copies: never decreasing, never ahead of the core, at most COUNTER_AGE cycles old
+  // Counter copies
+
+  // Each core release with the fall before it, power-up's fall at edge 0,
+  // and the ring's pin edges, by the edge count of the pin's own clock
+  int core_falls [$];
+  int core_rises [$];
+  int ring_falls [$];
+  int ring_rises [$];
+
+  always @(negedge ring_rst_n) begin
+    if (ring_cycle > 0) begin
+      ring_falls.push_back(ring_cycle);
+    end
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_rises.push_back(ring_cycle);
+  end
+
+  // Values of the last reads, which must not decrease after the drop at
+  // ring edge tracking_from, the last point from which a reset allows a
+  // copy to read less
   int last_iterations_read;
   int last_retired_read;
   int tracking_from;
 
   task automatic restart_counter_tracking();
-    last_iterations_read = 0;
-    last_retired_read = 0;
-    tracking_from = core_cycle + 2 * SAMPLE_CYCLES;
+    core_falls.push_back(core_fall_cycle);
+    core_rises.push_back(core_rise_cycle);
+    iterations_ceiling = 0;
   endtask
 
-  task automatic check_counter(input logic [7:0] address, input logic [31:0] value);
-    int now;
-    int past;
-    now = core_cycle;
-    counter_reads++;
-    if (now < tracking_from || now < ring_rise_core_cycle + 2 * SAMPLE_CYCLES || core_pin_low) begin
+  function automatic realtime counter_age_greatest();
+    return COUNTER_AGE_GREATEST_CORE * core_period_ns + COUNTER_AGE_GREATEST_RING * RING_PERIOD_NS;
+  endfunction
+
+  function automatic int counter_age_cycles();
+    return int'($ceil(counter_age_greatest() / core_period_ns));
+  endfunction
+
+  // Last core edge before a moment, or at it when at_moment is set
+  function automatic int core_edge_before(input realtime moment, input bit at_moment);
+    int cycle;
+    cycle = core_cycle;
+    while (cycle > 0 && cycle > core_cycle - EDGE_HISTORY + 1
+           && (core_edge_history[cycle % EDGE_HISTORY] > moment
+               || (!at_moment && core_edge_history[cycle % EDGE_HISTORY] == moment))) begin
+      cycle--;
+    end
+    return cycle;
+  endfunction
+
+  // Core edges up to a ring edge. Edges older than the history count as
+  // long past, and edges still to come as later than every core edge seen.
+  function automatic int cores_at_ring(input int ring_edge);
+    if (ring_edge <= 0 || ring_edge <= ring_cycle - EDGE_HISTORY) begin
+      return -1;
+    end
+    if (ring_edge > ring_cycle) begin
+      return core_cycle + 1 + 8 * (ring_edge - ring_cycle);
+    end
+    return core_at_ring[ring_edge % EDGE_HISTORY];
+  endfunction
+
+  // Ring edge at which the node captures a sample loaded at core edge load,
+  // on the same terms
+  function automatic int capture_edge(input int load);
+    if (load <= core_cycle - EDGE_HISTORY) begin
+      return -1;
+    end
+    if (load > core_cycle) begin
+      return ring_cycle + SAMPLE_CAPTURE_EDGES + 1;
+    end
+    return ring_at_core[load % EDGE_HISTORY] + SAMPLE_CAPTURE_EDGES;
+  endfunction
+
+  function automatic int larger(input int first, input int second);
+    return first > second ? first : second;
+  endfunction
+
+  // Count in a sample loaded at core edge load of the core's run that began
+  // with release index run: RETIRED, ITERATIONS at the least or at the most
+  localparam int COUNT_RETIRED = 0;
+  localparam int COUNT_ITERATIONS_LEAST = 1;
+  localparam int COUNT_ITERATIONS_MOST = 2;
+
+  task automatic sample_count(input int kind, input int run, input int load, output int count);
+    int cycle;
+    cycle = kind == COUNT_ITERATIONS_MOST ? load : load - SAMPLE_LAG;
+    count = 0;
+    if (cycle <= core_rises[run]) begin
       return;
     end
-    past = now - COUNTER_AGE;
-    if (address == ADDRESS_RETIRED) begin
-      if (int'(value) < last_retired_read) begin
-        fail($sformatf("RETIRED went down from %0d to %0d", last_retired_read, value));
+    if (cycle <= core_cycle - HISTORY) begin
+      fail($sformatf("bench: counter history no longer holds core edge %0d", cycle));
+      return;
+    end
+    case (kind)
+      COUNT_RETIRED: count = records_history[cycle % HISTORY];
+      COUNT_ITERATIONS_LEAST: count = iterations_history[cycle % HISTORY];
+      default: count = ceiling_history[cycle % HISTORY];
+    endcase
+  endtask
+
+  // What a read may return: 0 if zero_allowed, or a sample loaded at a core
+  // edge from range_first to range_last in the core's run range_run
+  localparam int RANGES = 3;
+  bit zero_allowed;
+  int range_count;
+  int range_run [RANGES];
+  int range_first [RANGES];
+  int range_last [RANGES];
+
+  task automatic allow_range(input int run, input int first, input int last);
+    if (first <= last) begin
+      range_run[range_count] = run;
+      range_first[range_count] = first;
+      range_last[range_count] = last;
+      range_count++;
+    end
+  endtask
+
+  // The age rule: a sample loaded more than the least and at most the
+  // greatest age before the header
+  task automatic allow_aged(input int run, input realtime header_time);
+    int first;
+    int last;
+    first = core_edge_before(header_time - counter_age_greatest(), 1'b0) + 1;
+    last = core_edge_before(header_time - COUNTER_AGE_LEAST_RING * RING_PERIOD_NS, 1'b0);
+    allow_range(run, first, larger(last, first));
+  endtask
+
+  // Sources of a read whose response header leaves at ring edge
+  // response_edge, and the last ring edge up to it from which a copy may
+  // read less than before
+  task automatic counter_sources(input int response_edge, output int drop_edge, output string situation);
+    realtime header_time;
+    int ring_index;
+    int ring_fall;
+    int ring_rise;
+    int node_release;
+    int first_low;
+    int run;
+    int runs;
+    int cleared;
+    int start;
+    int earlier;
+    int earlier_start;
+    int reload;
+    int ask;
+    int answer;
+    int arrival_first;
+    int arrival_last;
+    bit usual;
+    header_time = ring_edge_time[response_edge % EDGE_HISTORY];
+    zero_allowed = 1'b0;
+    range_count = 0;
+    drop_edge = -1;
+
+    // The ring reset before the header, and the last core reset that has
+    // acted by then (a fall with no release yet is the last run)
+    ring_index = ring_falls.size() - 1;
+    while (ring_index > 0 && ring_falls[ring_index] >= response_edge) begin
+      ring_index--;
+    end
+    if (ring_index >= ring_rises.size() || ring_rises[ring_index] >= response_edge) begin
+      fail($sformatf("bench: a counter read answered at ring edge %0d with the ring in reset", response_edge));
+      return;
+    end
+    ring_fall = ring_falls[ring_index];
+    ring_rise = ring_rises[ring_index];
+    node_release = ring_rise + 2;
+    first_low = ring_fall + 1;
+    drop_edge = ring_fall;
+    runs = core_rises.size() + (core_pin_low ? 1 : 0);
+    run = runs - 1;
+    while (run > 0 && (run < core_rises.size() ? core_falls[run] : core_fall_cycle) + 3
+                      > cores_at_ring(response_edge)) begin
+      run--;
+    end
+    cleared = (run < core_rises.size() ? core_falls[run] : core_fall_cycle) + 3;
+    start = run < core_rises.size() ? core_rises[run] + 2 : -1;
+
+    // Both resets long past. The copies may have dropped at the core's
+    // release, whose ring edge is estimated from the periods.
+    if (start >= 0 && start + 2 * SAMPLE_CYCLES < cores_at_ring(response_edge)
+        && ring_rise + 2 * CONFIG_RING_CYCLES < response_edge) begin
+      situation = "the age rule";
+      allow_aged(run, header_time);
+      drop_edge = larger(drop_edge, ring_cycle - int'((core_cycle - start) * core_period_ns / RING_PERIOD_NS));
+      return;
+    end
+
+    if (cleared <= cores_at_ring(ring_fall)) begin
+
+      // Core reset before the ring reset
+      if (start >= 0 && start <= cores_at_ring(first_low)) begin
+        usual = ring_rise - ring_fall >= ALONE_RESET_EDGES
+                && cores_at_ring(first_low) - start >= ALONE_CORE_CYCLES;
+        reload = usual ? node_release + RELOAD_CAPTURE_EDGE : ring_rise + CONFIG_RING_CYCLES;
+        if (response_edge >= reload) begin
+          situation = "the age rule";
+          allow_aged(run, header_time);
+        end else if (usual) begin
+          situation = $sformatf("after a ring reset alone, before the reload at ring edge %0d", reload);
+          allow_range(run, cores_at_ring(ring_fall) + 1, cores_at_ring(node_release));
+        end else begin
+          situation = $sformatf("after a ring reset alone, seen at fewer than %0d edges or with the core out of reset for fewer than %0d cycles, before ring edge %0d",
+                                ALONE_RESET_EDGES, ALONE_CORE_CYCLES, reload);
+          zero_allowed = 1'b1;
+          allow_range(run, cores_at_ring(ring_fall) + 1,
+                      core_edge_before(header_time - COUNTER_AGE_LEAST_RING * RING_PERIOD_NS, 1'b0));
+        end
+        return;
       end
-      if (int'(value) > records_taken) begin
-        fail($sformatf("RETIRED reads %0d, ahead of the %0d records taken", value, records_taken));
+
+      // Both resets, the core still in reset at the ring's
+      situation = "after both resets";
+      zero_allowed = 1'b1;
+      if (start >= 0) begin
+        answer = capture_edge(start + ASK_ANSWER_EDGE);
+        arrival_first = larger(answer, node_release + DURING_CAPTURE_EDGE);
+        arrival_last = larger(answer + 1, node_release + RELOAD_CAPTURE_EDGE);
+        if (response_edge >= arrival_last) begin
+          situation = "the age rule";
+          zero_allowed = 1'b0;
+          allow_aged(run, header_time);
+        end else if (response_edge >= arrival_first) begin
+          allow_aged(run, header_time);
+        end
       end
-      if (past >= core_rise_cycle && int'(value) < records_history[past % HISTORY]) begin
-        fail($sformatf("RETIRED reads %0d, older than %0d cycles (%0d records then)", value, COUNTER_AGE,
-                       records_history[past % HISTORY]));
+      return;
+    end
+
+    // Core reset after the ring reset began: the copy at its clearing edge,
+    // with a capture in flight, is held until the first sample after it
+    ask = 1;
+    if (run == 0 || cleared <= cores_at_ring(node_release - 3)) begin
+      situation = "after both resets";
+      zero_allowed = 1'b1;
+    end else begin
+      earlier = run - 1;
+      earlier_start = core_rises[earlier] + 2;
+      if (core_falls[earlier] + 3 > cores_at_ring(ring_fall)) begin
+
+        // The earlier core reset followed the ring reset too. The age rule
+        // holds once its first sample has arrived at the latest.
+        usual = 1'b1;
+        reload = larger(capture_edge(earlier_start + SAMPLE_CYCLES),
+                        larger(capture_edge(earlier_start + ASK_ANSWER_EDGE) + 1, node_release + RELOAD_CAPTURE_EDGE));
+        if (cleared <= cores_at_ring(reload)) begin
+          fail($sformatf("bench: core reset %0d came before the first sample after core reset %0d had arrived, which the counter checks do not model",
+                         run, earlier));
+          return;
+        end
+      end else if (earlier_start <= cores_at_ring(first_low)) begin
+        usual = ring_rise - ring_fall >= ALONE_RESET_EDGES
+                && cores_at_ring(first_low) - earlier_start >= ALONE_CORE_CYCLES;
+        reload = usual ? node_release + RELOAD_CAPTURE_EDGE : ring_rise + CONFIG_RING_CYCLES;
+      end else begin
+        usual = 1'b0;
+        reload = larger(capture_edge(earlier_start + ASK_ANSWER_EDGE) + 1, node_release + RELOAD_CAPTURE_EDGE);
       end
+      if (cleared > cores_at_ring(reload)) begin
+        situation = "holding the sample from before the core reset";
+        ask = 0;
+        allow_range(earlier, core_edge_before(core_edge_history[cleared % EDGE_HISTORY] - counter_age_greatest(), 1'b0) + 1,
+                    cleared - 1);
+      end else begin
+        situation = "holding the copy from before the core reset, which came before the ring reset's reload";
+        zero_allowed = !usual || cleared <= cores_at_ring(node_release + DURING_CAPTURE_EDGE);
+        allow_range(earlier, cores_at_ring(ring_fall) + 1, cleared - 1);
+        if (usual) begin
+          ask = cleared <= cores_at_ring(node_release + OVERLAP_RING_EDGE);
+        end else begin
+          ask = 2;
+        end
+      end
+    end
+
+    // The first sample after the core reset: the answer to the node's ask,
+    // or else the one loaded at C_R + 768
+    if (start < 0) begin
+      return;
+    end
+    answer = capture_edge(start + ASK_ANSWER_EDGE);
+    arrival_first = ask == 0 ? capture_edge(start + SAMPLE_CYCLES) : larger(answer, node_release + DURING_CAPTURE_EDGE);
+    arrival_last = ask == 1 ? larger(answer + 1, node_release + RELOAD_CAPTURE_EDGE) : capture_edge(start + SAMPLE_CYCLES);
+    if (response_edge >= arrival_last) begin
+      situation = "the age rule";
+      zero_allowed = 1'b0;
+      range_count = 0;
+      allow_aged(run, header_time);
+      drop_edge = larger(drop_edge, arrival_last);
+    end else if (response_edge >= arrival_first) begin
+      situation = $sformatf("%0s, or the first sample after it", situation);
+      allow_aged(run, header_time);
+      drop_edge = larger(drop_edge, response_edge);
+    end
+  endtask
+
+  // A read of ITERATIONS or RETIRED against the samples it may return
+  task automatic judge_counter(input logic [7:0] address, input logic [31:0] value, input int response_edge);
+    bit retired;
+    bit matched;
+    bit current;
+    int drop_edge;
+    int least;
+    int most;
+    string name;
+    string situation;
+    string allowed;
+    retired = address == ADDRESS_RETIRED;
+    name = retired ? "RETIRED" : "ITERATIONS";
+    counter_reads++;
+    counter_sources(response_edge, drop_edge, situation);
+
+    // Never decreasing between resets
+    if (drop_edge > tracking_from) begin
+      tracking_from = drop_edge;
+      last_iterations_read = 0;
+      last_retired_read = 0;
+    end
+    if (int'(value) < (retired ? last_retired_read : last_iterations_read)) begin
+      fail($sformatf("%0s went down from %0d to %0d", name, retired ? last_retired_read : last_iterations_read, value));
+    end
+    if (retired) begin
       last_retired_read = int'(value);
     end else begin
-      if (int'(value) < last_iterations_read) begin
-        fail($sformatf("ITERATIONS went down from %0d to %0d", last_iterations_read, value));
+      last_iterations_read = int'(value);
+    end
+
+    matched = zero_allowed && value == 0;
+    allowed = zero_allowed ? "0" : "";
+    for (int index = 0; index < range_count; index++) begin
+      sample_count(retired ? COUNT_RETIRED : COUNT_ITERATIONS_LEAST, range_run[index], range_first[index], least);
+      sample_count(retired ? COUNT_RETIRED : COUNT_ITERATIONS_MOST, range_run[index], range_last[index], most);
+      matched |= int'(value) >= least && int'(value) <= most;
+      allowed = {allowed, $sformatf("%0s%0d to %0d (loaded at core edges %0d to %0d)", allowed == "" ? "" : ", or ",
+                                    least, most, range_first[index], range_last[index])};
+    end
+    if (!matched) begin
+      fail($sformatf("%0s reads %0d with its response header at ring edge %0d (%0.3f ns), %0s: %0s allowed",
+                     name, value, response_edge, ring_edge_time[response_edge % EDGE_HISTORY], situation,
+                     allowed == "" ? "nothing" : allowed));
+    end
+
+    // Never ahead of the core's own count
+    current = !core_pin_low && range_count > 0;
+    for (int index = 0; index < range_count; index++) begin
+      current &= range_run[index] == core_rises.size() - 1;
+    end
+    if (current) begin
+      if (retired && int'(value) > records_taken) begin
+        fail($sformatf("RETIRED reads %0d, ahead of the %0d records taken", value, records_taken));
       end
-      if (int'(value) > iterations_taken + outstanding_iterations) begin
+      if (!retired && int'(value) > iterations_taken + outstanding_iterations) begin
         fail($sformatf("ITERATIONS reads %0d, more than the %0d that the rays so far can have run", value,
                        iterations_taken + outstanding_iterations));
       end
-      if (past >= core_rise_cycle && int'(value) < iterations_history[past % HISTORY]) begin
-        fail($sformatf("ITERATIONS reads %0d, older than %0d cycles (%0d iterations retired then)", value,
-                       COUNTER_AGE, iterations_history[past % HISTORY]));
-      end
-      last_iterations_read = int'(value);
     end
+  endtask
+
+  // Counter reads are judged in one process of their own. Verilator builds
+  // a task into every place that calls it, and reads are made from many
+  // nested tasks, so judging them in place took its conversion of the bench
+  // from about 70 s to over 10 minutes.
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] value;
+    int response_edge;
+  } counter_read_t;
+
+  counter_read_t counter_checks [$];
+  event counter_check_request;
+  event counter_check_done;
+
+  always begin
+    @(counter_check_request);
+    while (counter_checks.size() > 0) begin
+      counter_read_t read;
+      read = counter_checks.pop_front();
+      judge_counter(read.address, read.value, read.response_edge);
+    end
+    -> counter_check_done;
+  end
+
+  task automatic check_counter(input logic [7:0] address, input logic [31:0] value, input int response_edge);
+    counter_checks.push_back('{address: address, value: value, response_edge: response_edge});
+    -> counter_check_request;
+    @(counter_check_done);
   endtask
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
@@ -1008,7 +1384,7 @@ module hiu_top_tb;
       fail($sformatf("read of register %h lost", address));
     end
     if (address == ADDRESS_ITERATIONS || address == ADDRESS_RETIRED) begin
-      check_counter(address, value);
+      check_counter(address, value, header_cycle - 1);
     end
   endtask
 
@@ -1096,6 +1472,25 @@ module hiu_top_tb;
     end
     burst_count = 0;
     burst_done = 1'b1;
+  endtask
+
+  // Releases the ring with the burst queued, so that its reads run through
+  // the reload window from the node's first cycle out of reset (odd) or the
+  // next (even)
+  task automatic burst_through_release(input bit odd);
+    fork
+      ring_burst();
+    join_none
+    wait_ring(1);
+    ring_release_request = 1'b1;
+    wait_ring(1);
+    if (!odd) begin
+      ring_hold_until = ring_rise_cycle + 3;
+    end
+    while (!burst_done) begin
+      @(negedge ring_clk);
+    end
+    ring_gap_max = 2;
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted);
@@ -1333,7 +1728,7 @@ module hiu_top_tb;
     logic [31:0] retired;
     logic [31:0] iterations;
     int deadline;
-    deadline = core_cycle + 2 * COUNTER_AGE;
+    deadline = core_cycle + 2 * counter_age_cycles();
     do begin
       ring_read(ADDRESS_RETIRED, retired);
       ring_read(ADDRESS_ITERATIONS, iterations);
@@ -1579,6 +1974,7 @@ module hiu_top_tb;
 
   task automatic test_core_reset(input bit odd);
     int requests_before;
+    logic [31:0] value;
 
     iteration_limit = 8;
     write_configuration(odd, TOLERANCE_OTHER, TOLERANCE_MAIN);
@@ -1590,12 +1986,16 @@ module hiu_top_tb;
     hit_ready_percent = 0;
     wait_core(200);
 
-    // Core reset alone, with a ring read while it is low
+    // Core reset alone, with ring reads while it is low
     requests_before = requests_sent;
     core_reset_request = 1'b1;
     wait_core(8);
     fork
-      expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
+      begin
+        expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
+        ring_read(ADDRESS_RETIRED, value);
+        ring_read(ADDRESS_ITERATIONS, value);
+      end
     join_none
     wait_core(40);
 
@@ -1616,6 +2016,16 @@ module hiu_top_tb;
     expect_register(ADDRESS_TOLERANCE, TOLERANCE_MAIN);
     expect_register(ADDRESS_ID, ID_VALUE);
     queue_requests(60, 6, 2);
+
+    // The counters keep the sample from before the reset until the one
+    // loaded at C_R + 768 arrives
+    while (core_cycle < core_rise_cycle + 2 + SAMPLE_CYCLES - 20) begin
+      @(negedge core_clk);
+    end
+    while (ring_cycle < capture_edge(core_rise_cycle + 2 + SAMPLE_CYCLES) + 4) begin
+      ring_read(ADDRESS_RETIRED, value);
+    end
+    ring_read(ADDRESS_ITERATIONS, value);
     drain(8000);
     if (requests_sent - requests_before < 91) begin
       fail("requests after the reset were not all sent");
@@ -1674,19 +2084,7 @@ module hiu_top_tb;
     burst_add(OP_READ, ADDRESS_TOLERANCE, 32'd0);
     burst_add(OP_READ, ADDRESS_CONTROL, 32'd0);
     burst_add(OP_READ, ADDRESS_TOLERANCE, 32'd0);
-    fork
-      ring_burst();
-    join_none
-    wait_ring(1);
-    ring_release_request = 1'b1;
-    wait_ring(1);
-    if (!odd) begin
-      ring_hold_until = ring_rise_cycle + 3;
-    end
-    while (!burst_done) begin
-      @(negedge ring_clk);
-    end
-    ring_gap_max = 2;
+    burst_through_release(odd);
     for (int index = 0; index < (odd ? 5 : 4); index++) begin
       int cycle;
       logic [31:0] wanted;
@@ -1729,6 +2127,21 @@ module hiu_top_tb;
     if (gap_longest > READY_GAP_LIMIT) begin
       fail($sformatf("req_ready stayed 0 for %0d core cycles with a request waiting around the ring reset, more than the intake's %0d",
                      gap_longest, READY_GAP_LIMIT));
+    end
+
+    // A second ring reset, with the counters read through its reload window.
+    // Until the reload they return the sample loaded during the reset.
+    ring_reset_request = 1'b1;
+    wait_ring(RING_PULSE);
+    ring_gap_max = 0;
+    burst_count = 0;
+    burst_add(OP_READ, ADDRESS_RETIRED, 32'd0);
+    burst_add(OP_READ, ADDRESS_ITERATIONS, 32'd0);
+    burst_add(OP_READ, ADDRESS_RETIRED, 32'd0);
+    burst_add(OP_READ, ADDRESS_ITERATIONS, 32'd0);
+    burst_through_release(odd);
+    for (int index = 0; index < 4; index++) begin
+      check_counter(burst_header[index][23:16], burst_value[index], burst_response[index]);
     end
 
     // Traffic goes on at the core's tolerance
@@ -2110,6 +2523,7 @@ module hiu_top_tb;
   endtask
 
   task automatic test_reset_overlap();
+    logic [31:0] value;
     iteration_limit = 4;
     hit_ready_percent = 100;
 
@@ -2140,6 +2554,21 @@ module hiu_top_tb;
     select_group(TOLERANCE_RESET);
     queue_requests(16, 2, 1);
     drain(8000);
+
+    // Counters that hold records, through a core reset and then a ring reset
+    // released while the core is still held. The ring reset clears them.
+    check_counters_idle();
+    core_reset_request = 1'b1;
+    wait_core(8);
+    ring_read(ADDRESS_RETIRED, value);
+    ring_reset_request = 1'b1;
+    wait_ring(RING_PULSE);
+    ring_release_request = 1'b1;
+    wait_ring(1);
+    ring_read(ADDRESS_RETIRED, value);
+    ring_read(ADDRESS_ITERATIONS, value);
+    core_release_request = 1'b1;
+    wait_core(1);
     check_counters_idle();
   endtask
 
@@ -2168,7 +2597,10 @@ module hiu_top_tb;
     for (int index = 0; index < HISTORY; index++) begin
       records_history[index] = 0;
       iterations_history[index] = 0;
+      ceiling_history[index] = 0;
     end
+    iterations_ceiling = 0;
+    ring_falls.push_back(0);
 
     offering = 1'b0;
     gap_left = -1;
