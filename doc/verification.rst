@@ -75,7 +75,8 @@ described below:
      - 1 s
 
 Release 2.2's checks of its metal-only change are in `Release 2.2
-checks`_, and release 2.3's in `Release 2.3 checks`_.
+checks`_, and release 2.3's in `Release 2.3 checks`_. The top bench's
+counter checks are in `Counter reads in the top bench`_.
 
 The times are wall-clock times of the targets on the routed lane and top, with
 ``THREADS=4``, once the flow was up to date. Every target except
@@ -715,6 +716,73 @@ four edges is not run. The four-state run's rule for ``ring_out_valid``
 data beat, and the run passes only because none of its three packets meets
 its ring reset. ``tb/README.rst`` describes the bench of release 2.1, and
 the patched bench's changes are described here.
+
+Counter reads in the top bench
+------------------------------
+
+The top bench judges every read of ``ITERATIONS`` and ``RETIRED`` by the
+rules of the interface specification (sections "Configuration ring",
+"Crossing times" and "Idle"), from the ring edge H at which the read's
+response header leaves the node. It keeps the time of every core edge and
+the count of records taken at each, so it knows the value of a sample
+loaded at any core edge L. Read from the RTL, that sample holds the records
+taken up to edge L - 2, and the node captures it at the third ring edge
+after L. A read must return 0 where the rules allow it, or a sample loaded
+at a core edge that the rules allow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - When H falls
+     - What the read may return
+   * - Both domains running (the age rule)
+     - A sample loaded more than 2 T\ :sub:`r` and at most
+       771 T\ :sub:`c` + 12 T\ :sub:`r` before H, which is 834 core
+       cycles at 952 ps and 843 at 833 ps
+   * - After a ring reset alone, before the capture that reloads
+       ``CONTROL`` and ``TOLERANCE``
+     - A sample loaded between the pin's fall and R, and the age rule from
+       R + 7. For a reset seen at fewer than 4 edges, or a core out of reset
+       for fewer than 30 cycles, 0 or a sample loaded after the fall until
+       20 ring cycles after the release
+   * - From a core reset until the first sample after it arrives
+     - The sample held from before the reset, loaded within the greatest
+       age before the core's clearing edge. The first sample after it
+       arrives at the third ring edge after C\ :sub:`R` + 768, or as the
+       answer to the node's ask when a ring reset's reload is still due
+   * - After both resets, and at power-up in every order of the releases
+     - 0 until the node can have captured the core's answer to its ask
+       (from the third ring edge after C\ :sub:`R` + 25, or R + 1), then 0
+       or the age rule until the fourth edge after it (or R + 7), then the
+       age rule
+
+``RETIRED`` is judged exactly. The bench sees iterations only through the
+hit records, so ``ITERATIONS`` is held between the iterations of the
+records taken by the first allowed load edge and the most that the rays
+taken so far can have run by the last. Between resets neither copy may
+decrease, and a read may never be ahead of the bench's own count.
+
+Reads were added where no run met a rule: during and after the core reset
+of ``core_reset_odd`` and ``core_reset_even`` (``RETIRED`` back to back
+until four ring edges past the capture of the sample loaded at
+C\ :sub:`R` + 768), through the reload window of a second ring reset in
+``ring_reset_odd`` and ``ring_reset_even``, and at the end of
+``reset_overlap``, through a core reset and a ring reset released while the
+core is still held, after which the reads must return 0. The bad input
+``tests/cases/idle_status/ring_reset_keeps_counters.patch`` keeps the copies
+through a ring reset, and ``reset_overlap`` fails on it at 952 ps and at
+833 ps. The runs are recorded in *Top bench counter checks*.
+
+What the counter checks do not cover: ``ITERATIONS`` only within the bounds
+above, two core resets after one ring reset with the second before the
+first one's new sample has arrived (the bench fails such a read as a case
+it does not model, and no run makes one), and ring resets shorter than four
+edges, which no run makes. The ``directed`` run's release with the core
+still in reset reads only ``CONTROL``, so only ``reset_overlap`` catches the
+bad input. ``tb/README.rst`` still gives the bench's earlier counter rule
+(1,200 cycles from the end of the read, skipped for two sample periods
+after either reset), which this section replaces.
 
 Checks of earlier releases
 --------------------------

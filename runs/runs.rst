@@ -351,3 +351,23 @@ own record.
      - 6,982.8
      - ``release_2_3.rst``
      - 6a97811
+   * - top bench counter checks (make signoff of both grades, four configurations), 1.05 GHz ECO top
+     - sign-off
+     - +130.7
+     - 0
+     - +9.0
+     - release 2.1's route
+     - 0
+     - 6,906.0
+     - ``bench_counters.rst``
+     - 5187d9d
+   * - top bench counter checks (make signoff of both grades, four configurations), 1.2 GHz ECO top
+     - sign-off
+     - +30.4
+     - 0
+     - +5.4
+     - release 2.1's route
+     - 0
+     - 6,982.8
+     - ``bench_counters.rst``
+     - 5187d9d

@@ -27,9 +27,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Release 2.3 keeps release 2.1's lanes, footprint, pins, limits and targets, and
 changes the tops in metal alone. Each figure comes from `make signoff` of commit
-6a97811 on a clean clone beside the working checkout, with `make handoff` after it
-([runs/release_2_3.rst](runs/release_2_3.rst)), unless the row names another
-source. The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
+5187d9d, whose top bench judges every counter read by the interface's rules
+([runs/bench_counters.rst](runs/bench_counters.rst)), in a clean clone whose build
+folder held the layouts of release 2.3's run of 6a97811, so make rebuilt only the
+patched sources. Hand-off is release 2.3's ([runs/release_2_3.rst](runs/release_2_3.rst)).
+The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_status`.
 
 | Target (specification) | Limit | 1.05 GHz | 1.2 GHz | Source | State |
 |---|---|---|---|---|---|
@@ -56,13 +58,15 @@ source. The tops are the ECO tops `hiu_top_idle_status` and `hiu_top_1200_idle_s
 | Top cells | 60,000 | 31,100 synthesized (patched RTL), 46,387 placed | 31,308, 46,667 | top sign-off | closed |
 | Placed instances, LANES = 12 | about 330,000 | 12 x 22,731 + 46,387 = 319,159 | 12 x 22,959 + 46,667 = 322,175 | size check | LANES at its largest value |
 | Whole packets across a ring reset | interface specification, section Resets | each ring reset run cuts 6 kinds of packet at 8 phases, 5 leave whole and 3 are dropped whole; both runs fail on release 2.2's RTL in the simulator | the same at 833 ps | sign-off bench | closed |
+| Counter reads, age and resets | interface specification, sections Crossing times and Idle | every read judged from its response header: at most 771 Tc + 12 Tr old (834 cycles), and by the reset rules after each reset; oldest seen 774 cycles; a bad input fails | 843 cycles; oldest seen 778 | sign-off bench | closed |
 | CONTROL.idle, ID 0x48495502 | interface specification, section Idle | 12 bench runs pass; netlist equal to the patched RTL in both proofs | the same at 833 ps | sign-off; `equiv-eco` | closed |
 | Metal-only change | cells 0 added, removed, resized, moved; M6 to M9 and V5 to V8 kept | 127 nets rerouted, 60 spares; only M1 to M5, V1 to V4 changed | the same | `[frozen]`, goals; `layer-diff-eco` | closed |
 | Base layers of release 2.1 | final DEFs' SHA-256 | lane and top equal | equal | `check-base-*` | closed |
 | Global routing | no overflow | lane 1 track on 1 edge; top 28 on 28 after the repair | lane 1 on 1; top 5 on 5 | route stage | open, listed; detailed routing clean |
 
-All four configurations passed their whole runs. Of the release runs only the
-1.05 GHz lane's was run for release 2.3 (PASS), the others were stopped to land. Every
+All four configurations passed their whole runs, with the same figures as release
+2.3's run of 6a97811. Of the release runs only the 1.05 GHz lane's was run for
+release 2.3 (PASS), and none with the present bench. Every
 target is met but global routing's overflow of release 2.1's base, which the
 sign-off command does not judge (causes in `signoff/pending`). The footprint
 contract rests on the project's check, because the command cannot start
@@ -80,9 +84,9 @@ placed layout and the 1.05 GHz lane's layout checks, and runs the project's chec
 on all six layouts, each with its bad input
 ([doc/verification.rst](doc/verification.rst)). The tops' whole runs and the
 1.2 GHz grade's function checks run in `make signoff`. A `.ci/run` of 4b39289 on a
-clean clone passed in 1,794 s (aim 1,800 s), against 1,073 s for release 2.2's CI,
-because release 2.3's sweep makes the two ring reset runs about three times longer
-and the function checks repeat them. CI needs up to 18 GB of memory and 16 GB of
+clean clone passed in 1,794 s (aim 1,800 s), and CI of 23598bc in 1,971 s, against
+1,073 s for release 2.2's CI, because release 2.3's sweep makes the two ring reset
+runs about three times longer and the function checks repeat them. CI needs up to 18 GB of memory and 16 GB of
 free disk.
 
 `make signoff` builds every level of both grades to GDS, then runs the whole
