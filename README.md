@@ -83,10 +83,10 @@ top, takes all four levels and both ECO tops to GDS with the early sign-off on e
 placed layout and the 1.05 GHz lane's layout checks, and runs the project's checks
 on all six layouts, each with its bad input
 ([doc/verification.rst](doc/verification.rst)). The tops' whole runs and the
-1.2 GHz grade's function checks run in `make signoff`. A `.ci/run` of 4b39289 on a
-clean clone passed in 1,794 s (aim 1,800 s), and CI of 23598bc in 1,971 s, against
-1,073 s for release 2.2's CI, because release 2.3's sweep makes the two ring reset
-runs about three times longer and the function checks repeat them. CI needs up to 18 GB of memory and 16 GB of
+1.2 GHz grade's function checks run in `make signoff`. A `.ci/run` of 17a6a93 on a
+clean clone passed in 1,610 s on a quiet machine (aim 1,800 s); CI of 23598bc took
+1,971 s and release 2.2's 1,073 s, since release 2.3's sweep makes the two ring
+reset runs about three times longer and the function checks repeat them. CI needs up to 18 GB of memory and 16 GB of
 free disk.
 
 `make signoff` builds every level of both grades to GDS, then runs the whole
