@@ -698,10 +698,10 @@ resets are asserted and released through two-stage synchronizers, so they act tw
 three cycles of their own clock after the pin changes. In edges: a domain's registers
 are cleared at the third edge of its clock after its reset pin falls (the edge after
 the second one that samples the pin low). The ring node's are cleared one edge later
-when a header leaves the node at the second edge (see ``ring_rst_n`` low below). The
-second edge that samples the pin high again is called R at the ring node and
-C\ :sub:`R` at the core. It starts the
-domain's first cycle out of reset. The crossing times are in `Crossing times`_.
+when a header leaves the node at the second edge, and not at all if only the first
+edge samples the pin low (see ``ring_rst_n`` low below). The second edge that samples
+the pin high again is called R at the ring node and C\ :sub:`R` at the core. It starts
+the domain's first cycle out of reset. The crossing times are in `Crossing times`_.
 
 .. list-table::
    :header-rows: 1
@@ -725,11 +725,12 @@ domain's first cycle out of reset. The crossing times are in `Crossing times`_.
        ``hit_ready`` is ignored while ``hit_valid`` is 0.
    * - ``ring_rst_n`` low
      - The ring node drops any packet inside it, and ``ring_out_valid`` falls at the
-       third ring edge after the pin falls at the latest. A packet leaves whole or not at
-       all. If a header leaves the node at the second ring edge after the pin falls, the
-       node takes its reset one edge later, exactly as if the pin had fallen a cycle
-       later, so that the data beat leaves at the third edge and ``ring_out_valid``
-       falls at the fourth. The core keeps its configuration and its traffic.
+       third ring edge after the pin falls, or at the fourth in the case below. A packet
+       leaves whole or not at all. If a header leaves the node at the second ring edge
+       after the pin falls, the node takes its reset one edge later, exactly as if the
+       pin had fallen a cycle later, so that the data beat leaves at the third edge
+       and ``ring_out_valid`` falls at the fourth. The core keeps its configuration and
+       its traffic.
    * - ``ring_rst_n`` released
      - ``CONTROL`` and ``TOLERANCE`` are reloaded from the core's configuration, so
        that the two domains agree again, within 20 ``ring_clk`` cycles (at ring edge

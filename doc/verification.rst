@@ -780,9 +780,7 @@ first one's new sample has arrived (the bench fails such a read as a case
 it does not model, and no run makes one), and ring resets shorter than four
 edges, which no run makes. The ``directed`` run's release with the core
 still in reset reads only ``CONTROL``, so only ``reset_overlap`` catches the
-bad input. ``tb/README.rst`` still gives the bench's earlier counter rule
-(1,200 cycles from the end of the read, skipped for two sample periods
-after either reset), which this section replaces.
+bad input.
 
 Checks of earlier releases
 --------------------------
